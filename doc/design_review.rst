@@ -1,0 +1,253 @@
+=========================
+Bullace-EGM design review
+=========================
+
+The plan was reviewed before design work, against the requirements alone, by
+working concrete cases through it and recomputing its budgets. Rows R1 to R16
+are that review's findings. Rows S1 to S5 are the cases of a second review, of
+the plan as fixed, and their fixes are now in *Bullace-EGM specification* and
+*Bullace-EGM interface*. Each row gives the failing case, its severity, the
+fix or the reason for none, and what covers it.
+
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - Keys 100, 101 and 102 arrive on link 0 and 103 on link 1. Once 100
+       and 101 are played, u_slice0 and u_slice4 have both offers granted and
+       show nothing for a loop, so 103 plays and 102 is later dropped as late
+       on both planes.
+     - serious
+     - A blind slice stands in with a key below everything it may still
+       hold, and no key above a stand-in plays until the slice's offers catch
+       up. Drops go on. Since S1 the stand-in is the slice's bound.
+     - Testbench run review_order, and the offer and grant model
+   * - R2
+     - Source 5 holds head H and second S, and H is popped while N joins. The
+       pop reads the old next slot of S, so N is never offered, freed or
+       credited, and after 128 such events the link stops. With one cell
+       queued the same happens to the head.
+     - serious
+     - The joining slot and key are forwarded into the popped queue.
+     - Testbench run review_order at both queue depths, and the slice
+       pipeline model
+   * - R3
+     - If only the long arm gets a repeater stage, a play to u_slice0 in
+       cycle 0 and one to u_slice3 in cycle 2 return in the same cycle, and
+       the OR merges two cells.
+     - serious
+     - Every slice has one latency from the top's grant register to the OR
+       register. A stage added for one slice is added for all and deepens the
+       output buffer.
+     - Assertion that no two return buses are nonzero in one cycle, in every
+       testbench run
+   * - R4
+     - In R1's blind window the twin of a played key is compared after a
+       later play and counted as late instead of duplicate.
+     - minor
+     - R1's stand-in rule keeps the last played key unchanged while the
+       twin's slice is blind.
+     - Every testbench run compares the counters with the reference model
+   * - R5
+     - The core domain is reset while it holds 120 cells of a link and the
+       sender is not. The free map returns to 128 slots but no credit goes
+       back, so the sender keeps 8 credits for good. A cell started in the
+       first cycle after reset meets a slice still in reset.
+     - serious
+     - The link sender shares the core reset and starts from zero credits.
+       In reset link_credit is low and beats are ignored, and after reset each
+       slice returns 128 credits, one per cycle.
+     - Testbench run resets, a core reset in mid-traffic with traffic
+       resumed and a cell on the first credit
+   * - R6
+     - With core_rst_n alone held low, a write of PLAYOUT_DELAY is answered
+       OKAY and lost.
+     - serious
+     - The core reset is registered into the axil domain, and awready, wready
+       and arready stay low while it is asserted and one axil cycle after.
+     - Testbench run resets, a write and a read during a core reset alone
+       and in the first axil cycle after it
+   * - R7
+     - From an unknown start the divider's toggle flop stays unknown in
+       four-state simulation, axil_clk never rises and every AXI4-Lite output
+       stays unknown after reset.
+     - serious
+     - The divider is held at 0 while both domains are in reset, and the axil
+       reset, synchronized on core_clk, is released only after the divider has
+       run two axil cycles.
+     - Four-state reset simulation, and testbench run resets on the netlist
+       from random start states
+   * - R8
+     - Bit 22 of a timestamp flips on plane A. The cell is queued ahead of
+       its successors, the slice offers a slot that is not its source's head,
+       and a grant then frees a slot twice or links two queues. A future
+       timestamp blocks its source's queue until the link runs out of credits.
+     - serious
+     - The slice discards a cell whose timestamp is ahead of its fabric time
+       or 2^22 ticks or more behind it, or whose key does not follow its
+       source's tail key. A grant that names no head is ignored and raises
+       event_bad_grant.
+     - Testbench run errors, a corrupted timestamp and a corrupted in-range
+       source on one plane, with the other plane's copies played in order
+   * - R9
+     - mapper_ready is low for 2^23 ticks. The buffered cells then look like
+       the future to the half-range compare, nothing is due, and all links
+       stay stalled for another 2^23 ticks.
+     - serious
+     - A sweep marks cells overdue at 2^22 ticks. Overdue keys compare lowest
+       and are dropped as late.
+     - Testbench run stall, across more than 2^22 ticks of fabric time
+   * - R10
+     - The output buffer has one cycle of margin. Each cycle added to the
+       grant-to-beat path costs about 0.2 cycles per cell at 10 beats.
+     - minor
+     - The buffer holds at least 10 beats plus one per added cycle.
+     - Testbench run workload, FIGURE cycles_per_cell at most 2.0
+   * - R11
+     - With a playout delay of 2^22 ticks the played key is forgotten at once
+       and its twin plays too.
+     - minor
+     - PLAYOUT_DELAY holds at most 2^21 - 1 ticks, and a larger write is
+       refused with SLVERR.
+     - Testbench run registers, at the largest value and one above it
+   * - R12
+     - Withdrawn. Port delays counted from the clock edge at the block's
+       clock port left the mapper outputs 61 to 103 ps short after 550 to
+       590 ps of insertion.
+     - withdrawn
+     - Budgets count from the mean clock arrival at the level's own
+       registers, as sign-off counts block ports, so insertion is not charged
+       to them. Registers on port paths sit within 5% of the period of that
+       mean.
+     - signoff timing and clock checks at both levels, and the flat timing
+       of the assembled block
+   * - R13
+     - Beside u_slice1 the vertical channel would carry two slices' 413
+       signals each, 845 wires against 770 tracks in 12 um.
+     - serious
+     - The return OR is chained, one junction per channel, so a channel
+       carries one return bus. The mapper pins sit on the notch's horizontal
+       inner edge.
+     - Global route of the top at the specification's floorplan, with no
+       overflow
+   * - R14
+     - Spending the two spare latency cycles takes the output to 2.2 cycles
+       per cell, and unequal stages break the OR.
+     - minor
+     - The spares are not spent on stages (R3, R10).
+     - As R3 and R10, and testbench run latency
+   * - R15
+     - 12 um is 44.4 rows and a 78 um slice is 288.9 rows, so the six column
+       slices see the M6 and M8 straps at five different phases.
+     - minor
+     - Channels of 44 rows (11.88 um) and a slice pitch of 86.40 um, five
+       pitches of the top's 17.28 um M8 straps.
+     - The project's floorplan check of channel widths and slice pitch, and
+       signoff's grid check at the top
+   * - R16
+     - Taking the divider's clock next to the root puts the axil sinks at
+       about 300 ps against 550 to 590 ps for core sinks, which costs hold
+       padding on every crossing path.
+     - minor
+     - The divider takes its clock at about 270 ps into the tree, so the axil
+       sinks land in the core window, within 714 ps.
+     - The project's insertion and skew report for both clocks
+   * - S1
+     - One blind slice stops all plays. Its stand-in, the last granted key,
+       is below every playable key, so every blind spell halts plays for a
+       whole loop.
+     - serious
+     - The slice gives a bound on its other keys (offer_bound ports), and a
+       blind slice stands in with that bound. Plays stop only while the bound
+       is the lowest candidate.
+     - Testbench run workload, FIGURE cycles_per_cell, and testbench run
+       review_order
+   * - S2
+     - The sweep marks a second overdue while its head is not, so the slice
+       offers the second ahead of its head. The top grants it and the slice
+       ignores the grant without counting it, so offer_count never catches up
+       and the slice stays blind for good.
+     - serious
+     - A second counts as overdue only while its head is marked too
+       (offer_overdue ports), and offer_count counts every grant, applied or
+       ignored.
+     - Testbench run stall, BAD_GRANT_COUNT checked at 0 in every testbench
+       run, and the slice pipeline model
+   * - S3
+     - During a joint reset axil_clk_out stops, so a register master clocked
+       by it sees no edge while reset is asserted and is never reset.
+     - serious
+     - The block drives axil_rst_n_out, low for at least four axil_clk_out
+       cycles after the clock starts, and the register master is reset by it.
+     - Testbench run resets, a joint reset with the master on
+       axil_rst_n_out
+   * - S4
+     - A sender that leaves reset a few cycles after the slice misses the
+       first of the 128 credits, which are then lost for good.
+     - serious
+     - The slice waits 64 cycles after its reset ends before returning its
+       credits, and the sender must be out of reset within those 64 cycles.
+     - Testbench run resets, with the sender released at the latest allowed
+       cycle
+   * - S5
+     - A write accepted just after the core registers entered reset is
+       answered OKAY and lost.
+     - serious
+     - The readies are blocked from the core reset synchronizer's output
+       first, and the core registers' reset asserts at least two axil cycles
+       later, so a write accepted before the block always reaches its
+       register.
+     - Testbench run resets, writes in every cycle around the core reset's
+       assertion
+
+
+Testbench runs
+==============
+
+The rows above name these runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it drives
+   * - workload
+     - Sustained traffic on all eight links with backlogged windows. Prints
+       FIGURE cycles_per_cell and gives the activity for power.
+   * - latency
+     - A backlog on one link pair and due-time steps without contention.
+       Prints FIGURE grant_to_offer_cycles and FIGURE due_to_beat_cycles.
+   * - review_order
+     - The ordering cases of R1, R2, R4 and S1.
+   * - resets
+     - Each reset alone and both together, in mid-traffic, with an access in
+       the first cycle after each reset ends.
+   * - errors
+     - Malformed cells, bad keys, overflow and copies corrupted on one plane.
+   * - registers
+     - The register map, access types, collisions and the PLAYOUT_DELAY limit.
+   * - stall
+     - Long mapper stalls across 2^22 ticks of fabric time and the overdue
+       sweep.
+
+The offer and grant model and the slice pipeline model are described in
+*Protocol models*.
+
+
+Review of the interface changes
+===============================
+
+This section will hold the review of the interface changes that S1 to S5
+brought, namely the bound ports, offer_overdue, offer_count counting every
+grant, axil_rst_n_out, the 64-cycle credit wait and the reset ordering.

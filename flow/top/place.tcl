@@ -1,0 +1,38 @@
+# Top placement
+
+set build_dir $::env(BUILD_DIR)
+set views_dir $::env(SLICE_VIEWS)
+set_thread_count $::env(THREADS)
+
+source flow/common/platform.tcl
+read_lef $views_dir/link_slice.lef
+read_liberty $views_dir/link_slice_$corner.lib
+read_db $build_dir/floorplan.odb
+read_sdc constraints/egress_merger.sdc
+
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Placement
+# The top's cells fill a small share of the channel and output stage rows, so a high target density keeps
+# each unit together instead of spreading it over the whole L.
+global_placement -timing_driven -density 0.60
+
+# Repair
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_tns
+report_wns
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build_dir/placed.odb
+write_def $build_dir/placed.def

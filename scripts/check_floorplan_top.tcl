@@ -1,0 +1,249 @@
+# Floorplan check of the top
+#   CHECK_DEF=build/top/placed.def SLICE_VIEWS=build/top/placeholder openroad -exit scripts/check_floorplan_top.tcl
+
+source flow/common/lef.tcl
+read_lef $::env(SLICE_VIEWS)/link_slice.lef
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set failures 0
+
+proc check {name passed detail} {
+  if {$passed} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr ::failures
+  }
+}
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+set row_height [ord::microns_to_dbu 0.27]
+set channel [expr {44 * $row_height}]
+
+# Outline
+# The die is the bounding box less its upper-right quarter.
+set die [$block getDieArea]
+set die_width [$die dx]
+set die_height [$die dy]
+set notch_x [expr {$die_width / 2}]
+set notch_y [expr {$die_height / 2}]
+set points [[$block getDieAreaPolygon] getPoints]
+set corners {}
+for {set i 0} {$i < [$points size]} {incr i} {
+  lappend corners [list [[$points get $i] getX] [[$points get $i] getY]]
+}
+set corners [lsort -unique $corners]
+set wanted [lsort -unique [list {0 0} [list $die_width 0] [list $die_width $notch_y] [list $notch_x $notch_y] \
+  [list $notch_x $die_height] [list 0 $die_height]]]
+check outline [expr {$corners eq $wanted}] \
+  [format "%.3f x %.3f um, corners %s" [microns $die_width] [microns $die_height] $corners]
+
+# Nothing in the notch
+proc inside_notch {box} {
+  expr {[$box xMax] > $::notch_x && [$box yMax] > $::notch_y && [$box xMin] < $::die_width && [$box yMin] < $::die_height}
+}
+set intruders {}
+foreach row [$block getRows] {
+  if {[inside_notch [$row getBBox]]} { lappend intruders "row [$row getName]" }
+}
+foreach inst [$block getInsts] {
+  if {[inside_notch [$inst getBBox]]} { lappend intruders "instance [$inst getName]" }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[inside_notch $box]} { lappend intruders "[$net getName] on [[$box getTechLayer] getName]" }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[inside_notch $box]} { lappend intruders "pin [$bterm getName]" }
+    }
+  }
+}
+check notch_clear [expr {![llength $intruders]}] "[llength $intruders] objects in the notch [lrange $intruders 0 4]"
+
+set outside {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > $die_width || [$box yMax] > $die_height} {
+        lappend outside "[$net getName] at [microns [$box xMin]] [microns [$box yMin]]"
+      }
+    }
+  }
+}
+check supply_inside [expr {![llength $outside]}] "[llength $outside] supply shapes beyond the die [lrange $outside 0 2]"
+
+# Slices
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "link_slice"} { dict set slices [$inst getName] [$inst getBBox] }
+}
+check slice_count [expr {[dict size $slices] == 8}] "[dict size $slices] instances of link_slice"
+foreach k {0 1 2 3 4 5 6 7} {
+  set inst [$block findInst u_slice$k]
+  check "orientation u_slice$k" [expr {$inst ne "NULL" && [$inst getOrient] eq "R0"}] \
+    [expr {$inst eq "NULL" ? "missing" : [$inst getOrient]}]
+}
+if {[dict size $slices] != 8} {
+  puts "check_floorplan_top: $failures checks failed"
+  exit 1
+}
+proc edge {k side} {
+  set box [dict get $::slices u_slice$k]
+  $box $side
+}
+
+# Column
+set column_ok 1
+foreach k {0 1 2 3 4 5} {
+  if {[edge $k xMin] != 0} { set column_ok 0 }
+}
+check column_west [expr {$column_ok}] "u_slice0 to u_slice5 with their west edge on the die's left edge"
+set order_ok 1
+foreach k {1 2 3 4 5} {
+  if {[edge $k yMin] >= [edge [expr {$k - 1}] yMin]} { set order_ok 0 }
+}
+check column_order $order_ok "u_slice0 at the top to u_slice5 at the foot"
+check quadrant_slices [expr {[edge 6 xMin] >= $notch_x && [edge 7 xMin] >= $notch_x && [edge 6 yMin] > [edge 7 yMin]
+  && [edge 6 yMax] < $notch_y}] "u_slice6 above u_slice7 in the lower-right quadrant"
+
+# Channels
+# Each slice has a plain channel of 44 rows above it, and the vertical channel is as wide.
+set gaps {}
+foreach {lower upper} {1 0 2 1 3 2 4 3 5 4 7 6} {
+  lappend gaps "u_slice$lower [expr {([edge $upper yMin] - [edge $lower yMax]) / double($row_height)}]"
+}
+lappend gaps "u_slice0 [expr {($die_height - [edge 0 yMax]) / double($row_height)}]"
+set bad [lmap gap $gaps { if {[lindex $gap 1] == 44} continue; set gap }]
+check horizontal_channels [expr {![llength $bad]}] "rows above each slice: [join $gaps {, }]"
+set output_floor [expr {[edge 6 yMax] + $channel}]
+check output_stage_channel [expr {$output_floor < $notch_y}] \
+  [format "u_slice6 keeps 44 rows above it, the output stage spans %.3f to %.3f um" [microns $output_floor] [microns $notch_y]]
+set vertical [expr {([edge 6 xMin] - [edge 4 xMax]) / double($row_height)}]
+set beside_notch [expr {($notch_x - [edge 0 xMax]) / double($row_height)}]
+check vertical_channel [expr {$vertical == 44 && $beside_notch == 44}] \
+  "[format %.2f $vertical] rows beside u_slice6, [format %.2f $beside_notch] rows beside the notch"
+
+# Grid phase
+# The slice pitch is a whole number of M8 strap pitches, so every slice sees the straps at one phase.
+set m8_starts {}
+foreach box [[$block findNet VDD] getSWires] {
+  foreach wire [$box getWires] {
+    if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M8"} { lappend m8_starts [$wire yMin] }
+  }
+}
+set m8_starts [lsort -integer -unique $m8_starts]
+set m8_pitch 0
+if {[llength $m8_starts] > 2} {
+  set m8_pitch [expr {[lindex $m8_starts 1] - [lindex $m8_starts 0]}]
+}
+set slice_pitch [expr {[edge 4 yMin] - [edge 5 yMin]}]
+set phases [lsort -unique [lmap k {0 1 2 3 4 5 6 7} {
+  expr {$m8_pitch ? ([edge $k yMin] - [lindex $m8_starts 0]) % $m8_pitch : -1}
+}]]
+check slice_pitch [expr {$m8_pitch > 0 && $slice_pitch % $m8_pitch == 0}] \
+  [format "slice pitch %.3f um, M8 strap pitch %.3f um" [microns $slice_pitch] [microns $m8_pitch]]
+check grid_phase [expr {[llength $phases] == 1}] "M8 phases seen by the slices: [lmap phase $phases {microns $phase}]"
+
+# Pins
+proc pin_box {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} { return "" }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
+    }
+  }
+  return ""
+}
+proc ports_like {pattern} {
+  lmap bterm [$::block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    $bterm getName
+  }
+}
+proc edge_of {box} {
+  lassign $box x0 y0 x1 y1
+  if {$x0 <= 0} { return left }
+  if {$y0 <= 0} { return bottom }
+  if {$y1 == $::notch_y && $x0 >= $::notch_x} { return notch }
+  return other
+}
+
+set wrong {}
+set link_rows {}
+for {set k 0} {$k < 8} {incr k} {
+  set names [concat [list "link_valid\[$k\]" "link_sop\[$k\]" "link_credit\[$k\]"] \
+    [lmap i [lsearch -all [lrepeat 64 x] x] { expr {"link_data\[[expr {64 * $k + $i}]\]"} }]]
+  set low {}
+  set high {}
+  foreach name $names {
+    set box [pin_box $name]
+    if {$box eq "" || [edge_of $box] ne "left"} { lappend wrong $name; continue }
+    lappend low [lindex $box 1]
+    lappend high [lindex $box 3]
+  }
+  if {[llength $low]} { dict set link_rows $k [list [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]] }
+}
+check link_edge [expr {![llength $wrong]}] "[llength $wrong] link ports off the left edge [lrange $wrong 0 4]"
+set beside {}
+foreach k {0 1 2 3 4 5} {
+  if {![dict exists $link_rows $k]} continue
+  lassign [dict get $link_rows $k] low high
+  if {$low < [edge $k yMin] || $high > [edge $k yMax]} { lappend beside u_slice$k }
+}
+check links_beside_slices [expr {![llength $beside]}] "links 0 to 5 beside their slices, misplaced: $beside"
+set plane_order [expr {[dict size $link_rows] == 8}]
+if {$plane_order} {
+  set plane_a_low [tcl::mathfunc::min {*}[lmap k {0 1 2 3} { lindex [dict get $link_rows $k] 0 }]]
+  foreach k {6 7} {
+    lassign [dict get $link_rows $k] low high
+    if {$high > $plane_a_low || $low < [lindex [dict get $link_rows 4] 1]} { set plane_order 0 }
+  }
+}
+check link_order $plane_order "plane A above plane B, links 6 and 7 between links 3 and 4"
+
+set wrong {}
+foreach name [ports_like mapper_*] {
+  if {[edge_of [pin_box $name]] ne "notch"} { lappend wrong $name }
+}
+check mapper_edge [expr {[llength [ports_like mapper_*]] && ![llength $wrong]}] \
+  "[llength $wrong] of [llength [ports_like mapper_*]] mapper ports off the notch's horizontal inner edge [lrange $wrong 0 4]"
+
+set wrong {}
+set bottom [concat core_clk core_rst_n axil_rst_n [ports_like fabric_time*] [ports_like axil_*] \
+  scan_en test_mode [ports_like scan_in*] [ports_like scan_out*]]
+foreach name $bottom {
+  if {[edge_of [pin_box $name]] ne "bottom"} { lappend wrong $name }
+}
+check bottom_edge [expr {![llength $wrong]}] "[llength $wrong] of [llength $bottom] ports off the bottom edge [lrange $wrong 0 4]"
+lassign [pin_box core_clk] x0 y0 x1 y1
+check clock_pin [expr {$x0 >= [edge 5 xMax] && $x1 <= [edge 7 xMin]}] \
+  [format "core_clk at %.3f um, the vertical channel spans %.3f to %.3f um" \
+    [microns [expr {($x0 + $x1) / 2}]] [microns [edge 5 xMax]] [microns [edge 7 xMin]]]
+
+# Pin layers
+set low_level [[$tech findLayer M2] getRoutingLevel]
+set high_level [[$tech findLayer M7] getRoutingLevel]
+set outside {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  set level [[$tech findLayer [lindex [pin_box [$bterm getName]] 4]] getRoutingLevel]
+  if {$level < $low_level || $level > $high_level} { lappend outside [$bterm getName] }
+}
+check pin_layers [expr {![llength $outside]}] "[llength $outside] signal ports outside M2 to M7"
+
+if {$failures} {
+  puts "check_floorplan_top: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan_top: all checks passed"

@@ -1,0 +1,64 @@
+# Link slice: synthesis by gatesyn, floorplan and placement by laypnr
+
+SLICE_DIR := build/slice
+SLICE_RTL := rtl/common/merger_pkg.sv \
+  $(filter-out rtl/common/merger_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/slice/*.sv))
+SLICE_FLOW := $(wildcard flow/common/*.tcl) flow/slice/settings.tcl
+
+LAYPNR := laypnr -threads 4 -no_splash -exit
+MEASURE = /usr/bin/time -f "$@: %e s, %M kB" -a -o $(SLICE_DIR)/runtime.txt
+
+.PHONY: synth-slice floorplan-slice place-slice picture-slice views-slice check-floorplan check-floorplan-bad
+
+# Synthesis
+
+synth-slice: $(SLICE_DIR)/synth.v
+
+$(SLICE_DIR)/synth.v: $(SLICE_RTL) constraints/link_slice.sdc tools/synth.tcl
+	mkdir -p $(SLICE_DIR)
+	$(MEASURE) gatesyn tools/synth.tcl slice > $(SLICE_DIR)/synth.log 2>&1
+
+# Floorplan, taps, power grid, pins and scan swap
+
+floorplan-slice: $(SLICE_DIR)/floorplan.odb
+
+$(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/synth.v $(SLICE_FLOW) flow/slice/floorplan.tcl \
+    flow/slice/tapcell.tcl flow/slice/pdn.tcl flow/slice/pins.tcl
+	RESULTS_DIR=$(SLICE_DIR) $(MEASURE) $(LAYPNR) flow/slice/floorplan.tcl > $(SLICE_DIR)/floorplan.log 2>&1
+
+# Scan stitching and placement
+
+place-slice: $(SLICE_DIR)/placed.def
+
+$(SLICE_DIR)/placed.def: $(SLICE_DIR)/floorplan.odb flow/slice/place.tcl
+	RESULTS_DIR=$(SLICE_DIR) $(MEASURE) $(LAYPNR) flow/slice/place.tcl > $(SLICE_DIR)/place.log 2>&1
+
+# Picture
+
+picture-slice: doc/images/link_slice_placed.png
+
+# The picture is cut to 16 colours, which keeps it under 100 kB.
+doc/images/link_slice_placed.png: $(SLICE_DIR)/placed.def flow/slice/picture.tcl
+	RESULTS_DIR=$(SLICE_DIR) IMAGE=$(SLICE_DIR)/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/slice/picture.tcl > $(SLICE_DIR)/picture.log 2>&1
+	convert $(SLICE_DIR)/placed.png -colors 16 $@
+
+# Abstract and timing views, one corner a session
+
+views-slice: $(SLICE_DIR)/link_slice_SS.lib $(SLICE_DIR)/link_slice_FF.lib
+
+$(SLICE_DIR)/link_slice_%.lib: $(SLICE_DIR)/placed.def flow/slice/views.tcl
+	RESULTS_DIR=$(SLICE_DIR) CORNER=$* $(LAYPNR) flow/slice/views.tcl > $(SLICE_DIR)/views_$*.log 2>&1
+
+# Floorplan and scan check, and its failure on a bad settings file
+
+check-floorplan: $(SLICE_DIR)/placed.def
+	CHECK_DEF=$(SLICE_DIR)/placed.def CHECK_SETTINGS=flow/slice/settings.tcl \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(SLICE_DIR)/check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(SLICE_DIR)/check.log; exit $$status
+
+check-floorplan-bad: $(SLICE_DIR)/placed.def
+	! CHECK_DEF=$(SLICE_DIR)/placed.def CHECK_SETTINGS=tests/cases/wrong_pin_side.tcl \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(SLICE_DIR)/check_bad.log 2>&1
+	grep -E '^FAIL pin_sides' $(SLICE_DIR)/check_bad.log

@@ -1,9 +1,13 @@
 # Floorplan check of the top
-#   CHECK_DEF=build/top/placed.def SLICE_VIEWS=build/top/placeholder openroad -exit scripts/check_floorplan_top.tcl
+#   CHECK_DEF=build/top/placed.def SLICE_VIEWS=build/top/slice_views openroad -exit scripts/check_floorplan_top.tcl
+# CHECK_FAULT names a script from tests/cases that spoils the design before the checks.
 
 source flow/common/lef.tcl
 read_lef $::env(SLICE_VIEWS)/link_slice.lef
 read_def $::env(CHECK_DEF)
+if {[info exists ::env(CHECK_FAULT)]} {
+  source $::env(CHECK_FAULT)
+}
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -241,6 +245,76 @@ foreach bterm [$block getBTerms] {
   if {$level < $low_level || $level > $high_level} { lappend outside [$bterm getName] }
 }
 check pin_layers [expr {![llength $outside]}] "[llength $outside] signal ports outside M2 to M7"
+
+# Scan chains
+# Each chain is followed from scan_in through SI and QN of its flops to scan_out. The divider's toggle
+# flop must stay off every chain, and no chain may end on a flop that an asynchronous reset port feeds.
+set first_stages {}
+foreach port {core_rst_n axil_rst_n} {
+  foreach pin [[[$block findBTerm $port] getNet] getITerms] {
+    if {[[$pin getMTerm] getName] eq "D"} { lappend first_stages [[$pin getInst] getName] }
+  }
+}
+# Repair puts buffers and inverter pairs on the chain, so a net is followed through them to the next SI
+# pins and ports.
+proc scan_sinks {net} {
+  set flops {}
+  set ports [lmap bterm [$net getBTerms] { $bterm getName }]
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$pin getMTerm] getName] eq "SI"} {
+      lappend flops $inst
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lassign [scan_sinks $output] more_flops more_ports
+        lappend flops {*}$more_flops
+        lappend ports {*}$more_ports
+      }
+    }
+  }
+  list $flops $ports
+}
+
+set on_chain {}
+for {set index 32} {$index < 36} {incr index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set length 0
+  set fault ""
+  set last ""
+  while {$fault eq ""} {
+    lassign [scan_sinks $net] next ports
+    if {"scan_out\[$index\]" in $ports} break
+    if {[llength $next] != 1} {
+      set fault "[llength $next] SI pins after $length flops, on net [$net getName]"
+      break
+    }
+    set inst [lindex $next 0]
+    set last [$inst getName]
+    if {[dict exists $on_chain $last]} {
+      set fault "$last is reached twice"
+      break
+    }
+    dict set on_chain $last $index
+    if {[string match *u_divider?divided* $last]} { set fault "the divider flop $last is on it" }
+    incr length
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} { set fault "$last drives nothing" }
+  }
+  if {$fault eq "" && $last in $first_stages} { set fault "it ends on the synchronizer flop $last" }
+  check "scan_chain $index" [expr {$fault eq "" && $length > 0}] \
+    [expr {$fault eq "" ? "$length flops from scan_in\[$index\] to scan_out\[$index\]" : $fault}]
+}
+set scan_flops 0
+set divider_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {[string match *u_divider?divided* [$inst getName]]} { incr divider_flops }
+}
+check scan_cover [expr {[dict size $on_chain] == $scan_flops && $divider_flops == 1}] \
+  "[dict size $on_chain] of $scan_flops scan flops on the chains, $divider_flops divider flop found"
 
 if {$failures} {
   puts "check_floorplan_top: $failures checks failed"

@@ -24,14 +24,15 @@ proc port_net {block name} {
 }
 
 # Replace every flop by its scan twin, with SE on scan_en and SI open, and
-# put the test enable of every clock gate on scan_en.
-proc swap_scan_flops {block enable_port} {
+# put the test enable of every clock gate on scan_en. Flops named in kept
+# stay as they are.
+proc swap_scan_flops {block enable_port {kept {}}} {
   set db [ord::get_db]
   set enable [port_net $block $enable_port]
   set swapped 0
   foreach inst [$block getInsts] {
     set twin [scan_twin [[$inst getMaster] getName]]
-    if {$twin eq ""} {
+    if {$twin eq "" || [$inst getName] in $kept} {
       continue
     }
     set master [$db findMaster $twin]
@@ -66,6 +67,9 @@ proc swap_scan_flops {block enable_port} {
     }
   }
   puts "scan: $swapped flops swapped, $gates clock gates moved to $enable_port"
+  if {[llength $kept]} {
+    puts "scan: [llength $kept] flops kept off the chains: $kept"
+  }
 }
 
 # Cut tie cells and nets that nothing reads any more
@@ -94,11 +98,24 @@ proc remove_dead_ties {block} {
   }
 }
 
+# A chain's last flop drives scan_out, so it may drive no other port and may
+# not be a synchronizer's first stage.
+proc can_end_chain {inst first_stages} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net ne "NULL" && [llength [$net getBTerms]]} {
+    return 0
+  }
+  expr {[$inst getName] ni $first_stages}
+}
+
 # Stitch the scan flops into chains by place. The flops are cut into vertical
 # strips of equal count, one a chain, and each strip is walked from the north
-# edge down in bands, east and west in turn. Chain i runs from scan_in[i] to
-# scan_out[i]. Every flop inverts, as SDFH has only QN.
-proc stitch_scan_chains {block chains band} {
+# edge down in bands, east and west in turn. Chain i runs from
+# scan_in[first + i] to scan_out[first + i]. Every flop inverts, as SDFH has
+# only QN. A flop whose D comes straight from one of the asynchronous ports
+# is a synchronizer's first stage, and it is moved off the end of its chain
+# because the tester would sample it there.
+proc stitch_scan_chains {block chains band {first 0} {asynchronous_ports {}}} {
   set flops {}
   foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -109,14 +126,29 @@ proc stitch_scan_chains {block chains band} {
   if {![llength $flops]} {
     error "scan: no scan flops"
   }
+  set first_stages {}
+  foreach port $asynchronous_ports {
+    set found 0
+    foreach pin [[port_net $block $port] getITerms] {
+      if {[$pin getMTerm] ne "NULL" && [[$pin getMTerm] getName] eq "D"} {
+        lappend first_stages [[$pin getInst] getName]
+        incr found
+      }
+    }
+    if {!$found} {
+      error "scan: no synchronizer flop takes $port"
+    }
+  }
+
   set band_dbu [ord::microns_to_dbu $band]
   set flops [lsort -integer -index 1 $flops]
   set count [llength $flops]
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $count / $chains}]
-    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set index [expr {$first + $chain}]
+    set low [expr {$chain * $count / $chains}]
+    set high [expr {($chain + 1) * $count / $chains - 1}]
     set strip {}
-    foreach flop [lrange $flops $first $last] {
+    foreach flop [lrange $flops $low $high] {
       lassign $flop inst x y
       set row [expr {$y / $band_dbu}]
       set key [expr {$row % 2 ? -$x : $x}]
@@ -124,8 +156,18 @@ proc stitch_scan_chains {block chains band} {
     }
     set strip [lsort -integer -index 2 $strip]
     set strip [lsort -integer -decreasing -index 1 $strip]
+    set end [llength $strip]
+    while {$end > 0 && ![can_end_chain [lindex $strip $end-1 0] $first_stages]} {
+      incr end -1
+    }
+    if {$end == 0} {
+      error "scan: no flop can end chain $index"
+    }
+    if {$end < [llength $strip]} {
+      set strip [concat [lrange $strip 0 $end-2] [lrange $strip $end end] [list [lindex $strip $end-1]]]
+    }
 
-    set previous [port_net $block "scan_in\[$chain\]"]
+    set previous [port_net $block "scan_in\[$index\]"]
     foreach flop $strip {
       set inst [lindex $flop 0]
       set pin [$inst findITerm SI]
@@ -138,9 +180,9 @@ proc stitch_scan_chains {block chains band} {
       }
     }
 
-    set output [$block findBTerm "scan_out\[$chain\]"]
+    set output [$block findBTerm "scan_out\[$index\]"]
     if {$output eq "NULL"} {
-      error "scan: no port scan_out\[$chain\]"
+      error "scan: no port scan_out\[$index\]"
     }
     set old [$output getNet]
     $output disconnect
@@ -151,10 +193,10 @@ proc stitch_scan_chains {block chains band} {
       odb::dbNet_destroy $old
     }
     if {[llength [$previous getBTerms]]} {
-      error "scan: the last flop of chain $chain already drives a port"
+      error "scan: the last flop of chain $index already drives a port"
     }
     $output connect $previous
-    puts "scan: chain $chain has [llength $strip] flops"
+    puts "scan: chain $index has [llength $strip] flops"
   }
   remove_dead_ties $block
 }

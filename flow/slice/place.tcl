@@ -5,8 +5,37 @@ source flow/common/scan.tcl
 source flow/slice/settings.tcl
 
 read_db $::env(RESULTS_DIR)/floorplan.odb
-read_sdc constraints/$design_name.sdc
 set block [ord::get_db_block]
+
+# Constraints
+# Any warning while the SDC is read counts as a fault, since the usual one is a name that matches nothing.
+with_output_to_variable sdc_messages { read_sdc constraints/$design_name.sdc }
+puts -nonewline $sdc_messages
+set sdc_warnings [regexp -all -line {^\[WARNING} $sdc_messages]
+if {$sdc_warnings} {
+  error "place: $sdc_warnings warnings while reading the constraints"
+}
+
+# SRAMs fixed inside the core and clear of each other
+set core [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    error "place: $name is [$inst getPlacementStatus]"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "place: $name leaves the core"
+  }
+  foreach {other x0 y0 x1 y1} $macro_boxes {
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      error "place: $name overlaps $other"
+    }
+  }
+  lappend macro_boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
@@ -14,6 +43,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 global_placement -density $place_density
 stitch_scan_chains $block $scan_chains $scan_band
 write_db $::env(RESULTS_DIR)/stitched.odb
+
+# Every endpoint timed, once SI is no longer open
+if {![check_setup -verbose]} {
+  error "place: unclocked registers, ports without a delay or unconstrained endpoints"
+}
 
 # Timing-driven placement
 global_placement -timing_driven -density $place_density

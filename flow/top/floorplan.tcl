@@ -5,6 +5,7 @@ set views_dir $::env(SLICE_VIEWS)
 set_thread_count $::env(THREADS)
 
 source flow/common/platform.tcl
+source flow/common/scan.tcl
 read_lef $views_dir/link_slice.lef
 read_liberty $views_dir/link_slice_$corner.lib
 read_verilog $::env(NETLIST)
@@ -74,6 +75,15 @@ tapcell -distance 24 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 source flow/top/power.tcl
 source flow/top/pins.tcl
+
+# Scan flops
+# The divider's toggle flop clocks the register domain, so it keeps its plain flop and stays off the chains.
+set divider [lmap cell [get_cells -hierarchical *u_divider?divided*] { get_full_name $cell }]
+if {[llength $divider] != 1} {
+  error "floorplan: expected one divider flop, found [llength $divider]: $divider"
+}
+swap_scan_flops $block scan_en $divider
+global_connect
 
 write_db $build_dir/floorplan.odb
 write_def $build_dir/floorplan.def

@@ -5,16 +5,32 @@ set views_dir $::env(SLICE_VIEWS)
 set_thread_count $::env(THREADS)
 
 source flow/common/platform.tcl
+source flow/common/scan.tcl
+source flow/top/checks.tcl
 read_lef $views_dir/link_slice.lef
 read_liberty $views_dir/link_slice_$corner.lib
 read_db $build_dir/floorplan.odb
-read_sdc constraints/egress_merger.sdc
+set block [ord::get_db_block]
+
+# Constraints and macros
+read_constraints constraints/egress_merger.sdc
+check_macros $block
 
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-# Placement
+# First placement, for the chain order
 # The top's cells fill a small share of the channel and output stage rows, so a high target density keeps
 # each unit together instead of spreading it over the whole L.
+global_placement -density 0.60
+stitch_scan_chains $block 4 5.4 32 {core_rst_n axil_rst_n}
+write_db $build_dir/stitched.odb
+
+# Every endpoint timed, once SI is no longer open
+# In the functional mode scan_in is cut by a false path, so the first SI of each chain and the slices'
+# scan_in pins time nothing there.
+check_constrained {scan_in[*]}
+
+# Timing-driven placement
 global_placement -timing_driven -density 0.60
 
 # Repair
@@ -23,7 +39,12 @@ repair_design
 detailed_placement
 repair_timing -setup
 detailed_placement
+global_connect
+
+# Legality and supplies
 check_placement -verbose
+check_macros $block
+check_supplies $block
 
 # Reports
 estimate_parasitics -placement

@@ -14,9 +14,9 @@ SLICE_VIEWS ?= $(TOP_BUILD)/placeholder
 endif
 
 TOP_ENV := FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp BUILD_DIR=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) THREADS=$(TOP_THREADS)
-TOP_FLOW := flow/top/floorplan.tcl flow/top/power.tcl flow/top/pins.tcl constraints/egress_merger.sdc
+TOP_FLOW := flow/top/floorplan.tcl flow/top/power.tcl flow/top/pins.tcl flow/common/scan.tcl constraints/egress_merger.sdc
 
-.PHONY: slice-views synth-top floorplan-top place-top picture-top
+.PHONY: slice-views synth-top floorplan-top place-top picture-top check-floorplan-top check-floorplan-top-bad
 
 $(TOP_BUILD)/placeholder/link_slice.lef: flow/top/placeholder_abstract.tcl rtl/slice/link_slice.sv
 	tclsh flow/top/placeholder_abstract.tcl rtl/slice/link_slice.sv $(TOP_BUILD)/placeholder
@@ -41,7 +41,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_FLOW)
 
 floorplan-top: $(TOP_BUILD)/floorplan.odb
 
-$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb flow/top/place.tcl
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb flow/top/place.tcl flow/top/checks.tcl
 	$(TOP_ENV) laypnr -exit flow/top/place.tcl > $(TOP_BUILD)/place.log 2>&1
 
 place-top: $(TOP_BUILD)/placed.odb
@@ -54,3 +54,15 @@ doc/images/egress_merger_placed.png: $(TOP_BUILD)/placed.odb flow/top/picture.tc
 	magick $(TOP_BUILD)/placed_full.png -resize 800x1200 -colors 64 $@
 
 picture-top: doc/images/egress_merger_placed.png
+
+# Floorplan and scan check, and its failure with the divider on a chain
+
+check-floorplan-top: $(TOP_BUILD)/placed.odb
+	CHECK_DEF=$(TOP_BUILD)/placed.def SLICE_VIEWS=$(SLICE_VIEWS) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan_top.tcl > $(TOP_BUILD)/check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(TOP_BUILD)/check.log; exit $$status
+
+check-floorplan-top-bad: $(TOP_BUILD)/placed.odb
+	! CHECK_DEF=$(TOP_BUILD)/placed.def SLICE_VIEWS=$(SLICE_VIEWS) CHECK_FAULT=tests/cases/divider_on_chain.tcl \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan_top.tcl > $(TOP_BUILD)/check_bad.log 2>&1
+	grep -E '^FAIL scan_chain 33: the divider flop' $(TOP_BUILD)/check_bad.log

@@ -1,0 +1,93 @@
+{
+  "top": "egress_merger",
+  "files": [
+    "rtl/common/merger_pkg.sv",
+    "rtl/common/clock_divider.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/slice/credit_counter.sv",
+    "rtl/slice/header_sram.sv",
+    "rtl/slice/key_table.sv",
+    "rtl/slice/link_receiver.sv",
+    "rtl/slice/link_slice.sv",
+    "rtl/slice/next_table.sv",
+    "rtl/slice/payload_sram.sv",
+    "rtl/slice/read_engine.sv",
+    "rtl/slice/slice_tournament.sv",
+    "rtl/slice/slot_free_map.sv",
+    "rtl/slice/source_queues.sv",
+    "rtl/top/axil_slave.sv",
+    "rtl/top/clock_reset.sv",
+    "rtl/top/egress_merger.sv",
+    "rtl/top/merge_arbiter.sv",
+    "rtl/top/offer_table.sv",
+    "rtl/top/output_buffer.sv",
+    "rtl/top/register_file.sv",
+    "rtl/top/return_combine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "egress_merger_tb",
+    "files": [
+      "tb/merger_reference.sv",
+      "tb/egress_merger_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=order +seed=1",
+      "+test=queues +seed=1",
+      "+test=errors +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=axil_reset +seed=1",
+      "+test=stall +seed=1",
+      "+test=registers +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/merger_reference.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "link_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/egress_merger.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

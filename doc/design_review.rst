@@ -31,7 +31,7 @@ Findings
      - A blind slice stands in with a key below everything it may still
        hold, and no key above a stand-in plays until the slice's offers catch
        up. Drops go on. Since S1 the stand-in is the slice's bound.
-     - Testbench run review_order, and the offer and grant model
+     - Testbench run order, and the offer and grant model
    * - R2
      - Source 5 holds head H and second S, and H is popped while N joins. The
        pop reads the old next slot of S, so N is never offered, freed or
@@ -39,7 +39,7 @@ Findings
        queued the same happens to the head.
      - serious
      - The joining slot and key are forwarded into the popped queue.
-     - Testbench run review_order at both queue depths, and the slice
+     - Testbench run queues at both queue depths, and the slice
        pipeline model
    * - R3
      - If only the long arm gets a repeater stage, a play to u_slice0 in
@@ -67,7 +67,7 @@ Findings
      - The link sender shares the core reset and starts from zero credits.
        In reset link_credit is low and beats are ignored, and after reset each
        slice returns 128 credits, one per cycle.
-     - Testbench run resets, a core reset in mid-traffic with traffic
+     - Testbench run core_reset, a core reset in mid-traffic with traffic
        resumed and a cell on the first credit
    * - R6
      - With core_rst_n alone held low, a write of PLAYOUT_DELAY is answered
@@ -75,7 +75,7 @@ Findings
      - serious
      - The core reset is registered into the axil domain, and awready, wready
        and arready stay low while it is asserted and one axil cycle after.
-     - Testbench run resets, a write and a read during a core reset alone
+     - Testbench run core_reset, a write and a read during a core reset alone
        and in the first axil cycle after it
    * - R7
      - From an unknown start the divider's toggle flop stays unknown in
@@ -85,7 +85,7 @@ Findings
      - The divider is held at 0 while both domains are in reset, and the axil
        reset, synchronized on core_clk, is released only after the divider has
        run two axil cycles.
-     - Four-state reset simulation, and testbench run resets on the netlist
+     - Four-state reset simulation, and testbench run axil_reset on the netlist
        from random start states
    * - R8
      - Bit 22 of a timestamp flips on plane A. The cell is queued ahead of
@@ -139,7 +139,10 @@ Findings
        carries one return bus. The mapper pins sit on the notch's horizontal
        inner edge.
      - Global route of the top at the specification's floorplan, with no
-       overflow
+       overflow. Open: a trial global route of the placed top left 62,920
+       gcell edges over capacity beside u_slice1 and u_slice2, because the
+       offers and grants of slices 0 to 2 share the vertical channel with the
+       return bus (run record *Top trial global route*)
    * - R14
      - Spending the two spare latency cycles takes the output to 2.2 cycles
        per cell, and unequal stages break the OR.
@@ -189,7 +192,7 @@ Findings
      - serious
      - The block drives axil_rst_n_out, low for at least four axil_clk_out
        cycles after the clock starts, and the register master is reset by it.
-     - Testbench run resets, a joint reset with the master on
+     - Testbench run axil_reset, a joint reset with the master on
        axil_rst_n_out
    * - S4
      - A sender that leaves reset a few cycles after the slice misses the
@@ -197,7 +200,7 @@ Findings
      - serious
      - The slice waits 64 cycles after its reset ends before returning its
        credits, and the sender must be out of reset within those 64 cycles.
-     - Testbench run resets, with the sender released at the latest allowed
+     - Testbench run core_reset, with the sender released at the latest allowed
        cycle
    * - S5
      - A write accepted just after the core registers entered reset is
@@ -207,7 +210,7 @@ Findings
        first, and the core registers' reset asserts at least two axil cycles
        later, so a write accepted before the block always reaches its
        register.
-     - Testbench run resets, writes in every cycle around the core reset's
+     - Testbench run core_reset, writes in every cycle around the core reset's
        assertion
 
 
@@ -228,18 +231,29 @@ The rows above name these runs of the top-level testbench.
    * - latency
      - A backlog on one link pair and due-time steps without contention.
        Prints FIGURE grant_to_offer_cycles and FIGURE due_to_beat_cycles.
-   * - review_order
-     - The ordering cases of R1, R2, R4 and S1.
-   * - resets
-     - Each reset alone and both together, in mid-traffic, with an access in
-       the first cycle after each reset ends.
+   * - order
+     - The ordering cases of R1, R4 and S1, bursts and a late-copy stream.
+   * - queues
+     - R2, the same-cycle pop and join at both queue depths on both planes,
+       with the playout delay swept.
    * - errors
-     - Malformed cells, bad keys, overflow and copies corrupted on one plane.
+     - Malformed cells, bad keys, overflow and copies corrupted on one plane
+       (R8).
+   * - core_reset
+     - A core reset alone in mid-traffic, a cell on the first credit, and AXI4-Lite
+       accesses around the reset and in the first cycle after it (R5, R6, S4,
+       S5).
+   * - axil_reset
+     - An axil reset alone and a joint reset in mid-traffic, with an access in
+       the first cycle allowed after each (R7, S3).
    * - registers
-     - The register map, access types, collisions and the PLAYOUT_DELAY limit.
+     - The register map, access types, collisions and the PLAYOUT_DELAY limit
+       (R11).
    * - stall
-     - Long mapper stalls across 2^22 ticks of fabric time and the overdue
-       sweep.
+     - A mapper stall across more than 2^23 ticks of fabric time and the
+       overdue sweep (R9, S2).
+   * - random
+     - Fabric time wrap, random mapper backpressure and gaps inside cells.
 
 The offer and grant model and the slice pipeline model are described in
 *Protocol models*.
@@ -248,6 +262,78 @@ The offer and grant model and the slice pipeline model are described in
 Review of the interface changes
 ===============================
 
-This section will hold the review of the interface changes that S1 to S5
-brought, namely the bound ports, offer_overdue, offer_count counting every
-grant, axil_rst_n_out, the 64-cycle credit wait and the reset ordering.
+The fixes of S1 to S5 changed the slice's ports (the bound, offer_overdue,
+offer_count of every grant), added axil_rst_n_out, the 64-cycle credit wait
+and the reset ordering, and settled the return latency and the register map.
+The change was reviewed like the plan, against the requirements alone, with
+concrete cases. C1 to C6 below name the parts of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - T1
+     - Both offers are the head and second of one source, so the bound is
+       offer 1's key. Source k is only on link k and stamps pairs of cells at
+       consecutive ticks. Once offer 1 plays, the stand-in equals the last
+       played key and no slice plays for five cycles: 4.5 cycles per cell.
+     - serious
+     - Open. The slice gives the next head as the bound when the source holds
+       exactly two cells, which is exact, but with three or more cells of one
+       source the bound is still offer 1's key. A third key per source would
+       close it.
+     - Testbench run order prints the rate in this pattern (2.915 cycles per
+       cell with one source, 2.153 with two)
+   * - T2
+     - Two offers with two grants outstanding cannot reach 2.0 cycles per cell
+       with the planned loop: three consecutive keys in one slice leave four
+       idle cycles, and random traffic measures 2.32 to 2.39 in a cycle model.
+     - serious
+     - Open. A third grantable offer with three grants outstanding gives
+       about 2.02, and a shorter grant loop with three offers 2.00. The
+       requirements name two offers, so this needs a decision.
+     - Testbench run workload, 2.027 cycles per cell (run record *Workload
+       throughput*), listed as a miss
+   * - T3
+     - The bound's overdue mark is not gated by the head's, so a third cell
+       marked first makes an overdue stand-in that stops plays for up to 127
+       cycles.
+     - minor
+     - Not present in the RTL: the bound is a source's second (gated by its
+       head), another source's head, or offer 1's key with its gated mark.
+     - Testbench run stall
+   * - T4
+     - The delay line of C5 is specified only as at least two axil cycles.
+       Clocked on axil_clk it stops during a joint reset; a release delayed
+       too far loses the first write after reset.
+     - minor
+     - The line is built of core_clk flops, and the readies open only after
+       the line has cleared, so no write is accepted before the registers
+       leave reset.
+     - Testbench run core_reset, writes in every cycle around assertion and
+       release
+   * - T5
+     - axil_rst_n_out has no stated value while the divider is held, and
+       from axil-domain flops it may stay high at the first edge.
+     - minor
+     - The divider is held only after four core cycles of joint reset, so the
+       register domain and axil_rst_n_out see the reset before the clock
+       stops. In four-state simulation the output is unknown during the very
+       first power-up reset, before the divider has run.
+     - Testbench run axil_reset; four-state reset simulation (not yet run)
+   * - T6
+     - How byte strobes apply to the PLAYOUT_DELAY range check and to counter
+       clears was not stated.
+     - minor
+     - Settled in *Bullace-EGM interface*, section Registers.
+     - Testbench run registers
+
+The review found C2 (the overdue second and offer_count of every grant), C4
+(the credit wait), C6 (return latency and register map) and the intent of C3
+sound, and the SRAM write bandwidth sufficient at two plays per eight cycles
+for one slice.

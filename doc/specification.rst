@@ -439,15 +439,43 @@ served follows that figure, and throughput does not.
 Measured size
 -------------
 
-This section is filled from the first synthesis of the slice and the top.
-Until then the figures above are estimates.
+The first synthesis at the SS corner (run table, rows for the slice and the
+top) gave nearly twice the planned size for the slice. Each source costs
+about 920 cells and about 16,500 cells do not depend on SOURCES, because every
+flop carries the inverter that keeps its polarity, the key table has two
+128-to-1 read ports of 24 bits (the second-key refill and the sweep), and the
+tournament is a top-3 tree that also gives the bound. SOURCES is therefore 24,
+the smallest accepted value and the one nearest 24,000 cells.
+
+.. list-table:: Measured size
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Level
+     - Cells
+     - Flops
+   * - Slice, SOURCES = 24, with inferred clock gates
+     - 34,822 and 5 SRAMs
+     - 9,112
+   * - Slice, SOURCES = 32, without clock gates
+     - 46,164
+     - 10,810
+   * - Top, without the slices
+     - 20,693
+     - 6,749
+
+The block then holds about 8 x 34,800 + 20,700 = 299,000 cells after
+synthesis, against the 208,000 of the requirements. The 24,000-cell target of
+the slice is not met and stays listed as a miss.
 
 
 Floorplan
 =========
 
-The areas below rest on the estimated cell area of section Size and are set
-again from the first synthesis.
+The derivation below uses the planned cell area of section Size. The flow
+sets the outlines again from the synthesized area with scan flops, by the same
+rules: the slice is 196.560 x 88.830 um (329 rows) at 53.9% utilization, and
+the top's die and channels follow from it (*Top outline*).
 
 Slice outline
 -------------
@@ -733,97 +761,88 @@ not charged to them. Less the 35 ps setup uncertainty, a path has 1,141 ps,
 and each level's delays carry 5% OCV. We split that time between the slice's
 own flop-to-pin or pin-to-flop path and the top's wire.
 
-The slice's own part is small. Its port register may sit up to 59 ps (5% of
-the period) from the mean arrival, the clock-to-output of a DFFHQNx1 flop is
-about 75 to 85 ps at SS, and up to about 80 um of wire inside the slice adds
-about 45 ps. With 5% OCV that is about 200 ps for an output and 150 ps for an
-input, so we give the slice 300 ps. The top keeps 1,141 - 300 = 841 ps, which
-is the delay the slice sees outside each pin.
+Each budget is the top's part of the path: the clock-to-output of the top's
+register (about 95 ps at SS), the wire to the slice's pin, and derate and
+margin. The slice keeps the rest, which covers its port register's offset from
+the mean arrival (up to 59 ps, 5% of the period), its own flop-to-pin or
+pin-to-flop wire and, for rst_n, the fan-out of the reset inside the slice.
 
 The top's longest wire is u_slice0's, about 550 um to the output stage.
 Repeated with BUFx12f_ASAP7_75t_R every 69 um on M7, such a wire takes about
 310 ps at SS. This is an estimate from the slow-corner Liberty tables and the
 M7 resistance and capacitance used for parasitics, not a run of the top. With
 up to three junction OR levels, setup and 5% OCV, the return path needs about
-415 ps of the top's 841 ps. Offers and grants need less, because they pass no
-OR.
+415 ps, so returns get 700 ps. Offers and grants pass no OR and get 600 ps.
+Fabric time fans out from the bottom edge to all eight slices, up to about
+650 um, and gets 700 ps. Links and credits pass through the top to block ports
+with a 470 ps budget, and the channel wire to u_slice6 and u_slice7 adds up to
+about 150 ps, so they get 650 ps. In shift mode every slice port gets 40% of
+the 10 ns period each way, as the block's ports do.
 
-Link, credit and scan ports pass through the top to block ports whose budgets
-are fixed (*Bullace-EGM interface*, section Block ports). For links and
-credits the top then keeps 841 - 470 = 371 ps for at most about 250 um of
-wire (u_slice6 and u_slice7, about 150 ps). In func mode the scan ports run to
-the bottom edge, about 650 um from u_slice0 (about 385 ps), against 470 ps at
-the block. The chain's first and last flops sit at the slice's pins, so the
-slice's part is cut to 150 ps and the top keeps 1,141 - 150 - 470 = 521 ps. In
-shift mode the block gives 4,000 ps (40% of 10 ns) each way and we leave the
-top 1,000 ps of wire, so every slice port sees 5,000 ps outside.
-
-.. list-table:: Slice port budgets, ns, counted from the mean clock arrival
+.. list-table:: Slice port budgets, ps, counted from the mean clock arrival
    :header-rows: 1
-   :widths: 34 8 26 16 16
+   :widths: 44 8 16 16 16
 
    * - Ports
      - Dir
-     - Far end at the top
      - func, max
+     - left to the slice
      - shift, max
-   * - grant_valid, grant_play, grant_slot
-     - in
-     - Grant register, up to 550 um
-     - 0.841
-     - 5.000
    * - fabric_time
      - in
-     - Fabric time register at the bottom edge, up to 650 um
-     - 0.841
-     - 5.000
-   * - rst_n
-     - in
-     - The slice's reset register
-     - 0.841
-     - 5.000
+     - 700
+     - 441
+     - 4,000
    * - link_valid, link_sop, link_data
      - in
-     - Block link ports, up to 250 um
-     - 0.841
-     - 5.000
-   * - scan_en, test_mode
-     - in
-     - Block test ports
-     - 0.841
-     - 5.000
-   * - scan_in
-     - in
-     - Block scan_in, up to 650 um
-     - 0.991
-     - 5.000
-   * - offer_valid, offer_time, offer_source, offer_slot, offer_overdue,
-       offer_count, offer_bound_valid, offer_bound_time, offer_bound_source,
-       offer_bound_overdue
-     - out
-     - Offer register, up to 550 um
-     - 0.841
-     - 5.000
-   * - return_valid, return_last, return_data, return_header
-     - out
-     - OR register in the output stage, up to 550 um
-     - 0.841
-     - 5.000
-   * - event_malformed, event_bad_key, event_overflow, event_bad_grant
-     - out
-     - Discard counters
-     - 0.841
-     - 5.000
+     - 650
+     - 491
+     - 4,000
    * - link_credit
      - out
-     - Block link_credit port, up to 250 um
-     - 0.841
-     - 5.000
+     - 650
+     - 491
+     - 4,000
+   * - grant_valid, grant_play, grant_slot
+     - in
+     - 600
+     - 541
+     - 4,000
+   * - offer_* (all offer and bound ports)
+     - out
+     - 600
+     - 541
+     - 4,000
+   * - return_valid, return_last, return_data, return_header
+     - out
+     - 700
+     - 441
+     - 4,000
+   * - event_malformed, event_bad_key, event_overflow, event_bad_grant
+     - out
+     - 600
+     - 541
+     - 4,000
+   * - rst_n
+     - in
+     - 600
+     - 541
+     - 4,000
+   * - scan_in, scan_en, test_mode
+     - in
+     - 600
+     - 541
+     - 4,000
    * - scan_out
      - out
-     - Block scan_out, up to 650 um
-     - 0.991
-     - 5.000
+     - 600
+     - 541
+     - 4,000
+
+The column "left to the slice" is 1,141 ps less the budget. The placed slice
+meets every budget with at least 127 ps to spare (rst_n), and returns, the
+tightest data path, with 166 ps (placement run of the slice, see the run
+table).
 
 These are the input and output delays of the slice's sign-off configuration.
 Every minimum delay is 0, so each level closes hold on its own side. Inputs

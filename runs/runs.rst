@@ -1,0 +1,99 @@
+Run table
+=========
+
+Every row is one run of the flow or the testbench on the commit named. Slack
+is at the SS corner in func mode with ideal clocks, 35 ps setup and 10 ps
+hold uncertainty and 5% OCV, from placement parasitics unless the stage says
+otherwise. Area is the outline's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - first synthesis, SOURCES 32 and 24
+     - link_slice
+     - 3e12e0a
+     - synthesis
+     - met by estimate
+     - \-
+     - \-
+     - \-
+     - \-
+     - 46,164 / 38,631 cells
+   * - slice placement
+     - link_slice
+     - 06925de
+     - placed, four chains
+     - +65.9
+     - 0
+     - -9.2
+     - \-
+     - not run
+     - 17,460 (196.56 x 88.83)
+   * - slice trial global route
+     - link_slice
+     - 06925de
+     - global route (trial, outside the flow)
+     - +36.1
+     - not measured
+     - \-
+     - 0 (worst gcell 118%)
+     - not run
+     - 17,460
+   * - first top placement, 32-source slice
+     - egress_merger
+     - bf9c938
+     - placed
+     - -222, then +123.8
+     - -4,867, then 0
+     - -9.3
+     - \-
+     - not run
+     - 208,300 (L)
+   * - top trial global route
+     - egress_merger
+     - bf9c938
+     - global route (trial, outside the flow)
+     - -55
+     - not measured
+     - \-
+     - 62,920 gcell edges
+     - not run
+     - 208,300 (L)
+   * - top placement with scan, 24-source slice
+     - egress_merger
+     - 08c7a85
+     - placed, four chains
+     - +113.9
+     - 0
+     - -9.15
+     - \-
+     - not run
+     - 189,000 (L, 416.88 x 604.26 less the notch)
+   * - testbench, ten runs
+     - both
+     - b297f26
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9 of 10 runs pass; cycles_per_cell 2.027
+
+Records
+-------
+
+- *Slice size and SOURCES* (the first synthesis)
+- *Top placement timing* (the first top placement)
+- *Top trial global route* (congestion in the vertical channel)
+- *Workload throughput* (the testbench's cycles per cell)

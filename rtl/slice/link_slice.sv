@@ -26,6 +26,8 @@ module link_slice #(
   output logic [23:0]  offer_bound_time,
   output logic [5:0]   offer_bound_source,
   output logic         offer_bound_overdue,
+  output logic [6:0]   offer_bound_slot,
+  output logic         offer_bound_exact,
 
   // grants
   input  logic         grant_valid,
@@ -301,7 +303,9 @@ module link_slice #(
     .bound_valid    (offer_bound_valid),
     .bound_time     (offer_bound_time),
     .bound_source   (offer_bound_source),
-    .bound_overdue  (offer_bound_overdue)
+    .bound_overdue  (offer_bound_overdue),
+    .bound_slot     (offer_bound_slot),
+    .bound_exact    (offer_bound_exact)
   );
 
   // Reads and returns

@@ -1,9 +1,10 @@
 // The slice tournament finds the three lowest source heads, each carrying its own second, and
-// from them the two offers and the bound. A second always ranks below its own head, so the two
-// lowest leaves are the lowest head and the lower of its second and the next head, and the third
-// lowest follows the same way. The first stage sorts blocks of four sources with all their
-// compares in parallel and merges pairs of blocks, the later stages merge on up to the root, and
-// the last also picks the offers and the bound into the offer register.
+// from them the two offers and the bound, with the bound's slot whenever the bound is exactly the
+// third lowest key. A second always ranks below its own head, so the two lowest leaves are the
+// lowest head and the lower of its second and the next head, and the third lowest follows the
+// same way. The first stage sorts blocks of four sources with all their compares in parallel and
+// merges pairs of blocks, the later stages merge on up to the root, and the last also picks the
+// offers and the bound into the offer register.
 module slice_tournament
   import merger_pkg::*;
 #(
@@ -36,7 +37,9 @@ module slice_tournament
   output logic                              bound_valid,
   output logic [TIME_BITS-1:0]              bound_time,
   output logic [SOURCE_BITS-1:0]            bound_source,
-  output logic                              bound_overdue
+  output logic                              bound_overdue,
+  output logic [SLOT_BITS-1:0]              bound_slot,
+  output logic                              bound_exact
 );
 
   localparam int LEVELS = $clog2(SOURCES);
@@ -47,11 +50,6 @@ module slice_tournament
     cell_key_t key;
     logic [SLOT_BITS-1:0] slot;
   } entry_t;
-
-  typedef struct packed {
-    logic valid;
-    cell_key_t key;
-  } rival_t;
 
   typedef struct packed {
     logic valid;
@@ -69,7 +67,7 @@ module slice_tournament
   typedef struct packed {
     leader_t rank1;
     leader_t rank2;
-    rival_t rank3;
+    entry_t rank3;
   } group_t;
 
   // Invalid entries sort above every valid one
@@ -85,14 +83,6 @@ module slice_tournament
     entry.key.source = source;
     entry.slot = second.slot;
     return entry;
-  endfunction
-
-  // The third place only feeds the bound, which needs no slot
-  function automatic rival_t rival(input logic valid, input cell_key_t key);
-    rival_t result;
-    result.valid = valid;
-    result.key = key;
-    return result;
   endfunction
 
   // Three lowest of two sorted groups
@@ -114,22 +104,22 @@ module slice_tournament
       c.rank1 = a.rank1;
       if (a2_b1) begin
         c.rank2 = a.rank2;
-        c.rank3 = a3_b1 ? a.rank3 : rival(b.rank1.head.valid, b.rank1.head.key);
+        c.rank3 = a3_b1 ? a.rank3 : b.rank1.head;
       end
       else begin
         c.rank2 = b.rank1;
-        c.rank3 = a2_b2 ? rival(a.rank2.head.valid, a.rank2.head.key) : rival(b.rank2.head.valid, b.rank2.head.key);
+        c.rank3 = a2_b2 ? a.rank2.head : b.rank2.head;
       end
     end
     else begin
       c.rank1 = b.rank1;
       if (a1_b2) begin
         c.rank2 = a.rank1;
-        c.rank3 = a2_b2 ? rival(a.rank2.head.valid, a.rank2.head.key) : rival(b.rank2.head.valid, b.rank2.head.key);
+        c.rank3 = a2_b2 ? a.rank2.head : b.rank2.head;
       end
       else begin
         c.rank2 = b.rank2;
-        c.rank3 = a1_b3 ? rival(a.rank1.head.valid, a.rank1.head.key) : b.rank3;
+        c.rank3 = a1_b3 ? a.rank1.head : b.rank3;
       end
     end
     return c;
@@ -161,7 +151,7 @@ module slice_tournament
       if (place[i] == 2'd1)
         c.rank2 = c.rank2 | leaf[i];
       if (place[i] == 2'd2)
-        c.rank3 = c.rank3 | rival(leaf[i].head.valid, leaf[i].head.key);
+        c.rank3 = c.rank3 | leaf[i].head;
     end
     return c;
   endfunction
@@ -238,10 +228,8 @@ module slice_tournament
   entry_t lowest_head;
   entry_t lowest_second;
   entry_t middle_head;
-  logic middle_second_valid;
-  cell_key_t middle_second_key;
-  logic third_head_valid;
-  cell_key_t third_head_key;
+  entry_t middle_second;
+  entry_t third_head;
   logic same_source;
   logic first_below_middle;
   logic first_below_third;
@@ -250,36 +238,41 @@ module slice_tournament
   entry_t offer_high;
   logic bound_entry_valid;
   cell_key_t bound_key;
+  logic bound_entry_exact;
+  logic [SLOT_BITS-1:0] bound_entry_slot;
 
   always_comb begin
     lowest_head = root.rank1.head;
     lowest_second = follower_entry(root.rank1.second, root.rank1.head.key.source);
     middle_head = root.rank2.head;
-    middle_second_valid = root.rank2.second.valid;
-    middle_second_key.overdue = root.rank2.second.overdue;
-    middle_second_key.time_stamp = root.rank2.second.time_stamp;
-    middle_second_key.source = root.rank2.head.key.source;
-    third_head_valid = root.rank3.valid;
-    third_head_key = root.rank3.key;
+    middle_second = follower_entry(root.rank2.second, root.rank2.head.key.source);
+    third_head = root.rank3;
     same_source = entry_less(lowest_second.valid, lowest_second.key, middle_head.valid, middle_head.key);
-    first_below_middle = entry_less(lowest_second.valid, lowest_second.key, middle_second_valid, middle_second_key);
-    first_below_third = entry_less(lowest_second.valid, lowest_second.key, third_head_valid, third_head_key);
-    middle_below_third = entry_less(middle_second_valid, middle_second_key, third_head_valid, third_head_key);
+    first_below_middle = entry_less(lowest_second.valid, lowest_second.key, middle_second.valid, middle_second.key);
+    first_below_third = entry_less(lowest_second.valid, lowest_second.key, third_head.valid, third_head.key);
+    middle_below_third = entry_less(middle_second.valid, middle_second.key, third_head.valid, third_head.key);
     offer_low = lowest_head;
     offer_high = same_source ? lowest_second : middle_head;
 
     // A source with more than two cells has a third key we cannot see, so offer 1 stands in
+    // and the bound is not exact
     if (same_source) begin
       bound_entry_valid = root.rank1.deep ? lowest_second.valid : middle_head.valid;
       bound_key = root.rank1.deep ? lowest_second.key : middle_head.key;
+      bound_entry_exact = !root.rank1.deep && middle_head.valid;
+      bound_entry_slot = middle_head.slot;
     end
     else if (first_below_middle) begin
-      bound_entry_valid = first_below_third ? lowest_second.valid : third_head_valid;
-      bound_key = first_below_third ? lowest_second.key : third_head_key;
+      bound_entry_valid = first_below_third ? lowest_second.valid : third_head.valid;
+      bound_key = first_below_third ? lowest_second.key : third_head.key;
+      bound_entry_exact = bound_entry_valid;
+      bound_entry_slot = first_below_third ? lowest_second.slot : third_head.slot;
     end
     else begin
-      bound_entry_valid = middle_below_third ? middle_second_valid : third_head_valid;
-      bound_key = middle_below_third ? middle_second_key : third_head_key;
+      bound_entry_valid = middle_below_third ? middle_second.valid : third_head.valid;
+      bound_key = middle_below_third ? middle_second.key : third_head.key;
+      bound_entry_exact = bound_entry_valid;
+      bound_entry_slot = middle_below_third ? middle_second.slot : third_head.slot;
     end
   end
 
@@ -306,6 +299,8 @@ module slice_tournament
       bound_time <= '0;
       bound_source <= '0;
       bound_overdue <= 1'b0;
+      bound_slot <= '0;
+      bound_exact <= 1'b0;
     end
     else begin
       offer_valid <= {offer_high.valid, offer_low.valid};
@@ -318,6 +313,8 @@ module slice_tournament
       bound_time <= bound_entry_valid ? bound_key.time_stamp : '0;
       bound_source <= bound_entry_valid ? bound_key.source : '0;
       bound_overdue <= bound_entry_valid & bound_key.overdue;
+      bound_slot <= bound_entry_exact ? bound_entry_slot : '0;
+      bound_exact <= bound_entry_exact;
     end
   end
 

@@ -92,6 +92,8 @@ module egress_merger
   logic [SLICES-1:0][TIME_BITS-1:0]     offer_bound_time;
   logic [SLICES-1:0][SOURCE_BITS-1:0]   offer_bound_source;
   logic [SLICES-1:0]                    offer_bound_overdue;
+  logic [SLICES-1:0][SLOT_BITS-1:0]     offer_bound_slot;
+  logic [SLICES-1:0]                    offer_bound_exact;
   logic [SLICES-1:0]                    grant_valid;
   logic [SLICES-1:0]                    grant_play;
   logic [SLICES-1:0][SLOT_BITS-1:0]     grant_slot;
@@ -124,6 +126,8 @@ module egress_merger
     .offer_bound_time    (offer_bound_time[0]),
     .offer_bound_source  (offer_bound_source[0]),
     .offer_bound_overdue (offer_bound_overdue[0]),
+    .offer_bound_slot    (offer_bound_slot[0]),
+    .offer_bound_exact   (offer_bound_exact[0]),
     .grant_valid         (grant_valid[0]),
     .grant_play          (grant_play[0]),
     .grant_slot          (grant_slot[0]),
@@ -159,6 +163,8 @@ module egress_merger
     .offer_bound_time    (offer_bound_time[1]),
     .offer_bound_source  (offer_bound_source[1]),
     .offer_bound_overdue (offer_bound_overdue[1]),
+    .offer_bound_slot    (offer_bound_slot[1]),
+    .offer_bound_exact   (offer_bound_exact[1]),
     .grant_valid         (grant_valid[1]),
     .grant_play          (grant_play[1]),
     .grant_slot          (grant_slot[1]),
@@ -194,6 +200,8 @@ module egress_merger
     .offer_bound_time    (offer_bound_time[2]),
     .offer_bound_source  (offer_bound_source[2]),
     .offer_bound_overdue (offer_bound_overdue[2]),
+    .offer_bound_slot    (offer_bound_slot[2]),
+    .offer_bound_exact   (offer_bound_exact[2]),
     .grant_valid         (grant_valid[2]),
     .grant_play          (grant_play[2]),
     .grant_slot          (grant_slot[2]),
@@ -229,6 +237,8 @@ module egress_merger
     .offer_bound_time    (offer_bound_time[3]),
     .offer_bound_source  (offer_bound_source[3]),
     .offer_bound_overdue (offer_bound_overdue[3]),
+    .offer_bound_slot    (offer_bound_slot[3]),
+    .offer_bound_exact   (offer_bound_exact[3]),
     .grant_valid         (grant_valid[3]),
     .grant_play          (grant_play[3]),
     .grant_slot          (grant_slot[3]),
@@ -264,6 +274,8 @@ module egress_merger
     .offer_bound_time    (offer_bound_time[4]),
     .offer_bound_source  (offer_bound_source[4]),
     .offer_bound_overdue (offer_bound_overdue[4]),
+    .offer_bound_slot    (offer_bound_slot[4]),
+    .offer_bound_exact   (offer_bound_exact[4]),
     .grant_valid         (grant_valid[4]),
     .grant_play          (grant_play[4]),
     .grant_slot          (grant_slot[4]),
@@ -299,6 +311,8 @@ module egress_merger
     .offer_bound_time    (offer_bound_time[5]),
     .offer_bound_source  (offer_bound_source[5]),
     .offer_bound_overdue (offer_bound_overdue[5]),
+    .offer_bound_slot    (offer_bound_slot[5]),
+    .offer_bound_exact   (offer_bound_exact[5]),
     .grant_valid         (grant_valid[5]),
     .grant_play          (grant_play[5]),
     .grant_slot          (grant_slot[5]),
@@ -334,6 +348,8 @@ module egress_merger
     .offer_bound_time    (offer_bound_time[6]),
     .offer_bound_source  (offer_bound_source[6]),
     .offer_bound_overdue (offer_bound_overdue[6]),
+    .offer_bound_slot    (offer_bound_slot[6]),
+    .offer_bound_exact   (offer_bound_exact[6]),
     .grant_valid         (grant_valid[6]),
     .grant_play          (grant_play[6]),
     .grant_slot          (grant_slot[6]),
@@ -369,6 +385,8 @@ module egress_merger
     .offer_bound_time    (offer_bound_time[7]),
     .offer_bound_source  (offer_bound_source[7]),
     .offer_bound_overdue (offer_bound_overdue[7]),
+    .offer_bound_slot    (offer_bound_slot[7]),
+    .offer_bound_exact   (offer_bound_exact[7]),
     .grant_valid         (grant_valid[7]),
     .grant_play          (grant_play[7]),
     .grant_slot          (grant_slot[7]),
@@ -427,6 +445,8 @@ module egress_merger
     .offer_bound_time    (offer_bound_time),
     .offer_bound_source  (offer_bound_source),
     .offer_bound_overdue (offer_bound_overdue),
+    .offer_bound_slot    (offer_bound_slot),
+    .offer_bound_exact   (offer_bound_exact),
     .slice_event         (slice_event),
     .issue               (issue),
     .issue_slot          (issue_slot),

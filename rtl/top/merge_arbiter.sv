@@ -67,6 +67,7 @@ module merge_arbiter
   logic [SLICES-1:0]                at_last_q;
   logic [SLICES-1:0]                below_last_q;
   logic [SLICES-1:0]                due_q;
+  logic [SLICES-1:0]                aged_q;
   logic [PAIRS-1:0]                 ahead_q;
   logic [PAIRS-1:0]                 equal_q;
   logic [SLICES-1:0]                predict_seen_q;
@@ -75,7 +76,9 @@ module merge_arbiter
   logic [SLICES-1:0]                at_last;
   logic [SLICES-1:0]                below_last;
   logic [SLICES-1:0]                due;
+  logic [SLICES-1:0]                aged;
   logic [SLICES-1:0]                same_slot;
+  logic [SLICES-1:0][TIME_BITS-1:0] age;
 
   // Pair order, ties to the lower slice
   always_comb begin
@@ -89,11 +92,15 @@ module merge_arbiter
     end
   end
 
+  // A key 2^22 ticks old is dropped as late even before its slice marks it overdue. The last played
+  // key is forgotten at that age, so such a key could otherwise play after a later one.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       at_last[s] = last_held && candidate_key[s] == last_key;
       below_last[s] = last_held && key_less(candidate_key[s], last_key);
       due[s] = !time_precedes(horizon_q, candidate_key[s].time_stamp);
+      age[s] = fabric_time - candidate_key[s].time_stamp;
+      aged[s] = age[s][TIME_BITS-1:TIME_BITS-2] == 2'b01;
       same_slot[s] = first_slot[s] == slot_q[s];
     end
   end
@@ -118,6 +125,7 @@ module merge_arbiter
     at_last_q <= at_last;
     below_last_q <= below_last;
     due_q <= due;
+    aged_q <= aged;
     ahead_q <= ahead;
     equal_q <= equal;
   end
@@ -179,7 +187,7 @@ module merge_arbiter
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       duplicate[s] = !key_q[s].overdue && (in_flight_play ? at_played[s] : at_last_q[s]);
-      drop_type[s] = key_q[s].overdue || duplicate[s] || (in_flight_play ? below_played[s] : below_last_q[s]);
+      drop_type[s] = key_q[s].overdue || aged_q[s] || duplicate[s] || (in_flight_play ? below_played[s] : below_last_q[s]);
     end
   end
 

@@ -337,3 +337,57 @@ The review found C2 (the overdue second and offer_count of every grant), C4
 (the credit wait), C6 (return latency and register map) and the intent of C3
 sound, and the SRAM write bandwidth sufficient at two plays per eight cycles
 for one slice.
+
+Review of the third offer
+=========================
+
+To answer T2 the exact bound became a grantable third offer, with three
+grants outstanding at one slice. That change was reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - U1
+     - A first draft made the slice's last granted key its stand-in once
+       every visible key was granted. A slice holding one lone duplicate
+       then stands in with a key at the last played key after its drop, and
+       with plane B 1,000 cycles behind, cells waited about 993 cycles after
+       they were due, filling plane A's slices to 113 of 128 cells.
+     - serious
+     - Fixed before the RTL landed: with every visible key granted, the
+       stand-in is the bound's key if the bound is valid, and there is no
+       stand-in otherwise.
+     - Testbench run order (blind slice at 2.153 cycles per cell with two
+       sources), the offer table's assertions
+   * - U2
+     - After the exact bound is granted the slice stands in with that key
+       for the rest of the loop, so three consecutive keys in one slice
+       still leave a gap of five cycles, and with a weak bound two keys do.
+       A cycle model gives 2.21 to 2.33 cycles per cell on random traffic,
+       against about 2.01 with exact third and fourth keys.
+     - serious
+     - Open. The weak bound is the common case in the workload run (2.027).
+       The next step is an exact bound in every case (each source's third
+       key in the slice), then a lower bound on the fourth key.
+     - Testbench run workload, listed as a miss
+   * - U3
+     - With three plays per loop a slice's payload SRAMs are read 6 cycles in
+       8, and every write buffer peaks at exactly two entries. One cut cell
+       from a malformed sender then overflows a buffer and corrupts the next
+       good cell's data.
+     - serious
+     - A write that finds its buffer full discards its cell, which is then
+       counted as an overflow, so no good cell returns corrupted data. The
+       grant loop must stay at 8 cycles or more.
+     - Testbench run errors, the slice's write buffer assertions
+
+The review found the granted exact bound always to be its source's head when
+its grant arrives, since grants are applied in order and a later arrival
+below it is already due and late, and found offer_count modulo 4 sufficient
+for three grants outstanding.

@@ -252,7 +252,8 @@ cycle, which FABRIC_TIME shows. A key is due when (F - timestamp) mod 2^24 is
 at least PLAYOUT_DELAY. The top holds the last played key L from its play
 until (F - L.timestamp) mod 2^24 reaches 2^22, when it is forgotten (STATUS
 bit 1 falls). A key that equals L is dropped as a duplicate, and a key that
-precedes L or is overdue is dropped as late. Every other key is played once it
+precedes L, is overdue, or lies 2^22 ticks or more behind F is dropped as
+late. Every other key is played once it
 is due, the lowest key first. A cell is
 marked overdue once the slice's fabric time (the fabric_time port value two
 cycles earlier) is 2^22 ticks or more past its timestamp, at the latest 130
@@ -613,6 +614,16 @@ specification*, section Slice port budgets.
      - 24, 6, 1
      - north
      - Key of the bound
+   * - offer_bound_exact
+     - out
+     - 1
+     - north
+     - The bound is exactly the slice's third lowest key and may be granted
+   * - offer_bound_slot
+     - out
+     - 7
+     - north
+     - Slot of an exact bound, 0 otherwise
    * - grant_valid, grant_play
      - in
      - 1, 1
@@ -665,7 +676,10 @@ port.
 
 The bound is a lower bound for every key the slice holds other than its two
 offers, cells that joined after the offers were formed excepted. It is
-invalid when the slice holds no key besides the offers.
+invalid when the slice holds no key besides the offers. When
+offer_bound_exact is high the bound is the third lowest key itself, and
+offer_bound_slot is its slot. Once offers 0 and 1 are granted that slot is its
+source's head, so the top may grant it as a third offer.
 
 A grant in cycle c names a slot that must be its source's head. A play grant
 gives return word 0 (return_valid 1, return_last 0) in cycle c+3 and word 1
@@ -676,7 +690,7 @@ that the slice relies on:
 * At most one grant per cycle over all slices.
 * At most one play per two cycles, so return words never overlap and no slice
   gets plays in consecutive cycles.
-* At most two grants outstanding at one slice, counting from grants sent to
+* At most three grants outstanding at one slice, counting from grants sent to
   offer_count.
 * A grant names only a slot that the slice has offered.
 

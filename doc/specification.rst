@@ -115,10 +115,11 @@ macros hold the payload and one ``fakeram7_128x64`` the headers, each behind a
 wrapper.
 
 Reads always win, so each wrapper has a two-entry write buffer. A play reads
-the payload SRAMs for two cycles, and one slice gets at most two plays per
-grant loop of seven cycles or more, so every payload SRAM is free for at
-least three cycles in seven. The link writes each payload SRAM twice in nine cycles, at
-least four cycles apart, which two entries absorb. An assertion checks in
+the payload SRAMs for two cycles, and one slice gets at most three plays per
+grant loop of eight cycles, so every payload SRAM is free for at least two
+cycles in eight. The link writes each payload SRAM twice in nine cycles, at
+least four cycles apart, which two entries absorb with no entry to spare. A
+grant loop shorter than eight cycles would overflow them. An assertion checks in
 every simulation that no write buffer overflows. A cell joins its source queue
 only once all nine of its words are in the SRAMs.
 
@@ -143,16 +144,18 @@ that was freed in the meantime is dropped.
 Tournament and offers
 ---------------------
 
-A top-2 merge tree over the 2 x SOURCES leaves (head and second of each
-source) gives the two lowest keys in two pipeline stages. They are registered
-as offer 0 and offer 1 with their slots and overdue marks, together with a
-bound. The bound is a key that every other key in the slice equals or
-follows, new arrivals excepted. When the offers come from different sources
-the bound is the third lowest leaf. When they are the head and second of one
-source, that source's third cell is not a leaf, so the slice gives either the
-lower of the third leaf and that source's third key, or simply offer 1's key,
-which is valid but weaker. The bound is invalid when the slice holds no key
-besides its offers.
+A tournament over the source heads, each carrying its second, gives the three
+lowest keys of the slice in two pipeline stages. The two lowest are registered
+as offer 0 and offer 1 with their slots and overdue marks. The third is the
+bound, a key that every other key in the slice equals or follows, new arrivals
+excepted. When the offers come from different sources, the bound is the
+lowest of the two offer sources' seconds and the lowest other head, which is
+exactly the third lowest key, and it is published with its slot and
+offer_bound_exact set. The same holds when both offers are the head and
+second of a source that holds exactly two cells. When that source holds three
+or more, its third key is not in the tree, so the bound is offer 1's key,
+valid but weaker, and offer_bound_exact is clear. The bound is invalid when
+the slice holds no key besides its offers.
 
 Grants and returns
 ------------------
@@ -223,17 +226,24 @@ Offer table and candidates
 --------------------------
 
 For every slice the top keeps the latest contents of its offer ports, the
-number of grants sent modulo 4, and the slots and keys of up to two grants not
-yet seen in offer_count. The difference d between grants sent and offer_count
-is 0, 1 or 2, because the top never has more than two grants outstanding at
-one slice. An offer whose slot is an outstanding grant is stale and is not
-used.
+number of grants sent modulo 4, and the slots of up to three grants not yet
+seen in offer_count. The difference d between grants sent and offer_count is
+0 to 3, because the top never has more than three grants outstanding at one
+slice. A visible key (offer 0, offer 1 or the bound) whose slot is an
+outstanding grant is stale and is not used.
 
-The candidate of a slice is the lowest of its usable offers and its bound. If
-that lowest is an offer and d is below 2, the candidate is grantable.
-Otherwise the slice is blind, and its candidate is a stand-in for keys that the
-top cannot yet see. A slice with no usable offer and no valid bound has no
-candidate.
+The candidate of a slice is the lowest of its usable visible keys. It is
+grantable when it is an offer, or the bound with offer_bound_exact set, and d
+is below 3. Otherwise the slice is blind, and its candidate is a stand-in for
+keys that the top cannot yet see. When every visible key is stale or absent,
+the stand-in is the bound's key if the bound is valid, and the slice has no
+candidate otherwise, because it then holds nothing beyond the keys already
+granted.
+
+For example, u_slice0 offers 100 and 101 with an exact bound 102, and
+u_slice1 holds 103. The top plays 100, 101 and 102 from u_slice0 in three
+consecutive play slots. If the bound were weak, 102 would stand in after the
+second play, and 103 would wait until u_slice0's offers caught up.
 
 Merge arbiter
 -------------
@@ -244,9 +254,12 @@ lower slice, so the plane A copy of a cell wins over its twin. The last
 compare-and-select takes one cycle and decides in this order:
 
 1. While CONTROL.enable is clear, nothing is granted.
-2. If the lowest grantable key is overdue, or equals or precedes the last
-   played key, it gets a drop grant. The drop counts as a duplicate when the
-   keys are equal and as late otherwise.
+2. If the lowest grantable key is overdue, lies 2^22 ticks or more behind the
+   top's fabric time, or equals or precedes the last played key, it gets a
+   drop grant. The drop counts as a duplicate when the keys are equal and as
+   late otherwise. The age rule covers a key that a slice accepted just under
+   2^22 ticks old and has not yet marked, which could otherwise play after
+   the last played key is forgotten at that age.
 3. Otherwise, if the lowest candidate is a stand-in, nothing is played.
 4. Otherwise, if that key is due, the output buffer has room and no play was
    issued in the previous cycle, it gets a play grant and becomes the last
@@ -337,43 +350,43 @@ compare-and-select grants it.
      - Grant to the slice, slice input register
      - Grant to the slice, slice input register
    * - s+2
-     - Pop, next-slot and key read
-     - SRAM address taken
+     - Head check against every source's head
+     - SRAM address for the header and word 0 taken
    * - s+3
-     - Tournament stage 1
+     - Pop, next-slot and key table read
      - SRAM data into the return register
    * - s+4
-     - Tournament stage 2
+     - Tournament stage 1
      - Word 0 to the top, OR register
    * - s+5
-     - Slice offer register
+     - Tournament stage 2
      - OR register into the output buffer
    * - s+6
-     - Offer to the top, top's offer register
+     - Offers and bound chosen, slice offer register
      - Buffer head into the output register
    * - s+7
-     - Next select can use the new offer
+     - Offer to the top, top's offer register
      - First beat on mapper_data
+   * - s+8
+     - Compare stage of the arbiter
+     -
+   * - s+9
+     - Next select can use the new offer
+     -
 
-The grant leaves the top's grant register at the end of cycle s and the next
-offer is in the top's offer register at the end of s+6, so the grant loop is
-6 cycles against the requirement's 9. A key that is at a slice's offer port
-already due in cycle s-1 is selected in s and its first beat is on
-mapper_data in s+7, which is 8 cycles against the requirement's 12. The same 8
-cycles hold for a waiting key that the fabric_time port makes due in cycle
-s-1, because the top registers fabric_time once before the arbiter.
-
-The measured figures are defined in *Bullace-EGM interface*, section
-Measurements. FIGURE grant_to_offer_cycles is the time from select to select
-less one, and FIGURE due_to_beat_cycles counts from the top's fabric time
-register, so with the one-cycle select of the table they read 6 and 7. At this
-clock an eight-way minimum of 31-bit keys does not fit into one cycle with the
-last compare-and-select, so the arbiter needs a compare stage ahead of it.
-That stage adds a cycle to the loop as the top sees it (FIGURE
-grant_to_offer_cycles 7), and where the due check sits in it, a cycle to the
-due path (FIGURE due_to_beat_cycles 8, or 9 from the fabric_time port). Both
-stay within the requirement's 9 and 12. The stage does not change the round
-trip from grant to beat, so the output buffer keeps its size.
+At this clock an eight-way minimum of 31-bit keys does not fit into one cycle
+with the last compare-and-select, so the arbiter has a compare stage ahead of
+it, and the slice needs a cycle for its head check ahead of the pop. The grant
+leaves the top's grant register at the end of cycle s and the next offer is in
+the top's offer register at the end of s+7, so the grant loop is 7 cycles
+against the requirement's 9, and FIGURE grant_to_offer_cycles, the time from
+select to select less one, reads 8. A key that the fabric_time port makes due
+is seen by the arbiter's due check two registers later (the fabric time
+register and the due horizon register), is selected after the compare stage,
+and its first beat is on mapper_data 7 cycles after the select, so FIGURE
+due_to_beat_cycles reads 9 against the requirement's 12. The compare stage
+does not change the round trip from grant to beat, so the output buffer keeps
+its size.
 
 The spare cycles are not for repeater stages. The wire from u_slice0 to the
 output stage, about 550 um, fits in one cycle (section Slice port budgets). A
@@ -385,25 +398,29 @@ cell per cycle, half of them duplicates. Plays then need 4/9 of a cell per
 cycle, which is 89% of the output's one cell per two cycles, and grants need
 8/9 per cycle against the arbiter's one. A backlogged output therefore runs
 at 2.0 cycles per cell, set by the two 256-bit beats of a cell and the rule of
-one play per two cycles. With two offers and a loop of 7 or 8 cycles from
-select to select, one slice can take two grants per loop, far above its link's 1/9 cell
-per cycle.
+one play per two cycles, as long as the lowest key is always grantable.
 
-A slice is blind only when two of its keys are granted within one loop, and
-the bound is what keeps plays going while it is. The blind slice's stand-in is
-its bound, the lowest key it may hold besides the granted ones, and plays stop
-only while that bound is the lowest candidate of all slices. For example,
-u_slice0 offers keys 100 and 101 with bound 200, and u_slice1 holds 102 to
-110 (their plane B twins in u_slice4 and u_slice5 behave alike). After 100 and 101 are played, u_slice0 is blind with stand-in 200, so
-102, 103 and onwards keep playing one per two cycles while u_slice0's offer
-catches up. Had the stand-in been the last granted key (101), it would have
-been lower than every playable key and stopped all plays for the whole loop.
-If instead u_slice0's bound were 102, plays would wait for it, which is
-correct, because a cell with key 102 in u_slice0 must play before 103. With
-traffic spread over the links a slice rarely takes two grants in one loop
-(each slice averages one grant in 9 cycles), and its bound is rarely the
-lowest candidate, so plays continue at one per two cycles.
+It is not when the next keys in order sit in one slice whose grants are still
+outstanding. With two offers, the keys after them are unknown to the top for
+the 8 cycles from select to select, so a slice holding three consecutive keys
+would stop plays for about four cycles. The exact bound is therefore a third
+grantable offer, and a slice may have three grants outstanding. A slice whose
+three visible keys are all granted stands in with its bound, the lowest key it
+may hold besides the granted ones. Plays stop only while that stand-in is the
+lowest candidate of all slices, which takes four consecutive keys in one slice
+within one loop, or three where the bound is weak.
 
+For example, u_slice0 offers keys 100 and 101 with bound 200, and u_slice1
+holds 102 to 110 (their plane B twins in u_slice4 and u_slice5 behave alike).
+After 100 and 101 are played, u_slice0's stand-in is 200, so 102, 103 and
+onwards keep playing one per two cycles while u_slice0's offer catches up. If
+instead u_slice0's bound were 102 and exact, it would be played third. Had the
+stand-in been the last granted key (101), it would have been lower than every
+playable key and stopped all plays for the whole loop.
+
+The workload run measures 2.027 cycles per cell (run record *Workload
+throughput*), because in that traffic the weak bound is common. Making the
+bound exact in every case needs each source's third key in the slice.
 
 Size
 ====

@@ -12,7 +12,8 @@ module header_sram (
   input  logic [6:0]  write_address,
   input  logic [63:0] write_data,
   output logic        write_done,
-  output logic [1:0]  write_queued
+  output logic [1:0]  write_queued,
+  output logic        write_refused
 );
 
   logic [1:0]  count;
@@ -27,8 +28,9 @@ module header_sram (
 
   assign drain = !read_valid && count != 2'd0;
 
-  // A write that finds the buffer full is dropped. The grant rules keep this from happening.
+  // A write that finds the buffer full is refused, and the receiver discards its cell
   assign accept = write_valid && !(count == 2'd2 && !drain);
+  assign write_refused = write_valid && !accept;
   assign push_second = count == 2'd2 || (count == 2'd1 && !drain);
 
   always_comb begin
@@ -85,8 +87,6 @@ module header_sram (
   // Checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(write_valid && count == 2'd2 && !drain))
-        else $error("header write buffer overflow");
       if (read_valid && !scan_en)
         assert (memory_enable && !drain && memory_address == read_address)
           else $error("header read delayed");

@@ -1,6 +1,7 @@
 // The link receiver frames the registered link beats into cells, takes a slot at each start, writes
 // the beats to the SRAM buffers and checks the header one cycle later. A good cell waits until
 // every word queued ahead of its last one has reached its SRAM and then joins its source queue.
+// A cell with a bad key or with a write that its SRAM buffer refused is discarded at its last beat.
 // A cell cut short by a new start hands its slot to the new cell, so slots are taken at most once
 // every nine cycles.
 module link_receiver
@@ -48,6 +49,7 @@ module link_receiver
   output logic [63:0]                       write_data,
   input  logic [4:0]                        write_done,
   input  logic [4:0][1:0]                   write_queued,
+  input  logic [4:0]                        write_refused,
 
   // join
   output logic                              join_valid,
@@ -68,6 +70,7 @@ module link_receiver
   logic [SLOT_BITS-1:0]   cell_slot;
   logic                   cell_holds_slot;
   logic                   cell_bad;
+  logic                   cell_refused;
   logic [TIME_BITS-1:0]   cell_time;
   logic [SOURCE_BITS-1:0] cell_source;
 
@@ -81,6 +84,7 @@ module link_receiver
   logic [SLOT_BITS-1:0]   start_slot;
   logic                   start_holds;
   logic                   last;
+  logic                   refused;
   logic                   finish_good;
   logic                   finish_bad;
   logic                   verdict_bad;
@@ -95,14 +99,16 @@ module link_receiver
   assign start_slot = reuse ? cell_slot : next_free_slot;
   assign start_holds = reuse || next_free_valid;
   assign last = payload && payload_index == 3'd7;
-  assign finish_good = last && cell_holds_slot && !cell_bad;
-  assign finish_bad = last && cell_holds_slot && cell_bad;
+  assign refused = write_refused != '0;
+  assign finish_good = last && cell_holds_slot && !cell_bad && !refused;
+  assign finish_bad = last && cell_holds_slot && (cell_bad || refused);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_cell <= 1'b0;
       cell_holds_slot <= 1'b0;
       cell_bad <= 1'b0;
+      cell_refused <= 1'b0;
     end
     else begin
       if (start) begin
@@ -112,7 +118,16 @@ module link_receiver
       else if (last) begin
         in_cell <= 1'b0;
       end
-      cell_bad <= !start && (cell_bad || verdict_bad);
+
+      // The header write of a start belongs to the new cell
+      if (start) begin
+        cell_bad <= refused;
+        cell_refused <= refused;
+      end
+      else begin
+        cell_bad <= cell_bad || verdict_bad || refused;
+        cell_refused <= cell_refused || refused;
+      end
     end
   end
 
@@ -145,10 +160,11 @@ module link_receiver
   assign header_write_slot = start_slot;
   assign write_data = beat_data;
 
-  // Payload beat k+1 goes to SRAM k mod 4, word k / 4 of the slot
+  // Payload beat k+1 goes to SRAM k mod 4, word k / 4 of the slot. A cell already known to be
+  // bad writes no more beats, to leave the buffer entries to the next cell.
   always_comb begin
     payload_write_valid = '0;
-    payload_write_valid[payload_index[1:0]] = payload && cell_holds_slot;
+    payload_write_valid[payload_index[1:0]] = payload && cell_holds_slot && !cell_bad;
     payload_write_address = {cell_slot, payload_index[2]};
   end
 
@@ -271,7 +287,7 @@ module link_receiver
     end
     else begin
       event_malformed <= cut || stray;
-      event_overflow <= overflow;
+      event_overflow <= overflow || (finish_bad && (cell_refused || refused));
       event_bad_key <= verdict_bad;
     end
   end
@@ -282,6 +298,8 @@ module link_receiver
     if (rst_n) begin
       assert (!(finish_good && pending_valid && !join_valid))
         else $error("cell complete while the previous one still waits to join");
+      assert (!(finish_good && cell_refused))
+        else $error("write buffer overflow: a cell with a refused write completes as good");
     end
   end
 `endif

@@ -124,6 +124,7 @@ module link_slice #(
   logic [63:0]                       write_data;
   logic [4:0]                        write_done;
   logic [4:0][1:0]                   write_queued;
+  logic [4:0]                        write_refused;
   logic                              join_valid;
   logic [SOURCE_BITS-1:0]            join_source;
   logic [SLOT_BITS-1:0]              join_slot;
@@ -138,6 +139,9 @@ module link_slice #(
   logic [SOURCES-1:0][TIME_BITS-1:0] second_time;
   logic [SOURCES-1:0]                second_overdue;
   logic [SOURCES-1:0]                third_valid;
+  logic [SOURCES-1:0][SLOT_BITS-1:0] third_slot;
+  logic [SOURCES-1:0][TIME_BITS-1:0] third_time;
+  logic [SOURCES-1:0]                third_overdue;
   logic [SOURCES-1:0][SLOT_BITS-1:0] tail_slot;
   logic [SOURCES-1:0][TIME_BITS-1:0] tail_time;
 
@@ -174,6 +178,7 @@ module link_slice #(
     .write_data            (write_data),
     .write_done            (write_done),
     .write_queued          (write_queued),
+    .write_refused         (write_refused),
     .join_valid            (join_valid),
     .join_source           (join_source),
     .join_slot             (join_slot),
@@ -201,7 +206,7 @@ module link_slice #(
     .write_valid    (key_write_valid),
     .write_slot     (key_write_slot),
     .write_time     (key_write_time),
-    .refill_slot    (refill_slot),
+    .refill_slot    (refill_next),
     .refill_time    (refill_time),
     .refill_overdue (refill_overdue),
     .tail_slot      (tail_mark_slot),
@@ -239,9 +244,9 @@ module link_slice #(
     .join_time       (join_time),
     .join_overdue    (join_overdue),
     .refill_slot     (refill_slot),
+    .refill_next     (refill_next),
     .refill_time     (refill_time),
     .refill_overdue  (refill_overdue),
-    .refill_next     (refill_next),
     .chain_valid     (chain_valid),
     .chain_slot      (chain_slot),
     .chain_next      (chain_next),
@@ -256,6 +261,9 @@ module link_slice #(
     .second_time     (second_time),
     .second_overdue  (second_overdue),
     .third_valid     (third_valid),
+    .third_slot      (third_slot),
+    .third_time      (third_time),
+    .third_overdue   (third_overdue),
     .tail_slot       (tail_slot),
     .tail_time       (tail_time)
   );
@@ -292,7 +300,10 @@ module link_slice #(
     .second_slot    (second_slot),
     .second_time    (second_time),
     .second_overdue (second_overdue),
-    .deep           (third_valid),
+    .third_valid    (third_valid),
+    .third_slot     (third_slot),
+    .third_time     (third_time),
+    .third_overdue  (third_overdue),
     .count_step     (grant_popped),
     .offer_valid    (offer_valid),
     .offer_time     (offer_time),
@@ -348,7 +359,8 @@ module link_slice #(
       .write_address (payload_write_address),
       .write_data    (write_data),
       .write_done    (write_done[k]),
-      .write_queued  (write_queued[k])
+      .write_queued  (write_queued[k]),
+      .write_refused (write_refused[k])
     );
   end
 
@@ -363,7 +375,8 @@ module link_slice #(
     .write_address (header_write_slot),
     .write_data    (write_data),
     .write_done    (write_done[4]),
-    .write_queued  (write_queued[4])
+    .write_queued  (write_queued[4]),
+    .write_refused (write_refused[4])
   );
 
   // Credits
@@ -374,6 +387,33 @@ module link_slice #(
     .release_valid (release_valid),
     .link_credit   (link_credit)
   );
+
+`ifndef SYNTHESIS
+  // Slots with a refused write since they were taken
+  logic [SLOTS-1:0] refused_slots;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refused_slots <= '0;
+    end
+    else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (write_refused[4] && header_write_slot == SLOT_BITS'(i))
+          refused_slots[i] <= 1'b1;
+        else if (write_refused[3:0] != '0 && payload_write_address[SLOT_BITS:1] == SLOT_BITS'(i))
+          refused_slots[i] <= 1'b1;
+        else if (key_write_valid && key_write_slot == SLOT_BITS'(i))
+          refused_slots[i] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && join_valid)
+      assert (!refused_slots[join_slot])
+        else $error("slot %0d joins its queue with a refused write", join_slot);
+  end
+`endif
 
   // Scan chains are stitched after synthesis
   logic unused_test;

@@ -1,10 +1,10 @@
 // The slice tournament finds the three lowest source heads, each carrying its own second, and
-// from them the two offers and the bound, with the bound's slot whenever the bound is exactly the
-// third lowest key. A second always ranks below its own head, so the two lowest leaves are the
-// lowest head and the lower of its second and the next head, and the third lowest follows the
-// same way. The first stage sorts blocks of four sources with all their compares in parallel and
-// merges pairs of blocks, the later stages merge on up to the root, and the last also picks the
-// offers and the bound into the offer register.
+// the lowest head also carries its third. From them it picks the two offers and the bound, which
+// is always exactly the third lowest key, with its slot. A second always ranks below its own head,
+// so the two lowest keys are the lowest head and the lower of its second and the next head, and
+// the third lowest follows the same way. The first stage sorts blocks of four sources with all
+// their compares in parallel and merges pairs of blocks, the later stages merge on up to the root,
+// and the last also picks the offers and the bound into the offer register.
 module slice_tournament
   import merger_pkg::*;
 #(
@@ -22,7 +22,10 @@ module slice_tournament
   input  logic [SOURCES-1:0][SLOT_BITS-1:0] second_slot,
   input  logic [SOURCES-1:0][TIME_BITS-1:0] second_time,
   input  logic [SOURCES-1:0]                second_overdue,
-  input  logic [SOURCES-1:0]                deep,
+  input  logic [SOURCES-1:0]                third_valid,
+  input  logic [SOURCES-1:0][SLOT_BITS-1:0] third_slot,
+  input  logic [SOURCES-1:0][TIME_BITS-1:0] third_time,
+  input  logic [SOURCES-1:0]                third_overdue,
 
   // one grant reflected in the leaves from this cycle on
   input  logic                              count_step,
@@ -61,11 +64,17 @@ module slice_tournament
   typedef struct packed {
     entry_t head;
     follower_t second;
-    logic deep;
   } leader_t;
 
   typedef struct packed {
+    leader_t leader;
+    follower_t third;
+  } leaf_t;
+
+  // Only the lowest head's third can be the bound, so only rank 1 carries one
+  typedef struct packed {
     leader_t rank1;
+    follower_t rank1_third;
     leader_t rank2;
     entry_t rank3;
   } group_t;
@@ -102,6 +111,7 @@ module slice_tournament
     a3_b1 = entry_less(a.rank3.valid, a.rank3.key, b.rank1.head.valid, b.rank1.head.key);
     if (a1_b1) begin
       c.rank1 = a.rank1;
+      c.rank1_third = a.rank1_third;
       if (a2_b1) begin
         c.rank2 = a.rank2;
         c.rank3 = a3_b1 ? a.rank3 : b.rank1.head;
@@ -113,6 +123,7 @@ module slice_tournament
     end
     else begin
       c.rank1 = b.rank1;
+      c.rank1_third = b.rank1_third;
       if (a1_b2) begin
         c.rank2 = a.rank1;
         c.rank3 = a2_b2 ? a.rank2.head : b.rank2.head;
@@ -126,8 +137,8 @@ module slice_tournament
   endfunction
 
   // Lowest three of four leaves, from all six compares at once
-  function automatic group_t sort_four(input leader_t leaf0, input leader_t leaf1, input leader_t leaf2, input leader_t leaf3);
-    leader_t leaf [4];
+  function automatic group_t sort_four(input leaf_t leaf0, input leaf_t leaf1, input leaf_t leaf2, input leaf_t leaf3);
+    leaf_t leaf [4];
     logic [3:0][3:0] ahead;
     logic [3:0][1:0] place;
     group_t c;
@@ -138,7 +149,7 @@ module slice_tournament
     ahead = '0;
     for (int i = 0; i < 4; i++) begin
       for (int j = i + 1; j < 4; j++) begin
-        ahead[j][i] = entry_less(leaf[j].head.valid, leaf[j].head.key, leaf[i].head.valid, leaf[i].head.key);
+        ahead[j][i] = entry_less(leaf[j].leader.head.valid, leaf[j].leader.head.key, leaf[i].leader.head.valid, leaf[i].leader.head.key);
         ahead[i][j] = !ahead[j][i];
       end
     end
@@ -146,12 +157,14 @@ module slice_tournament
       place[i] = 2'(ahead[0][i]) + 2'(ahead[1][i]) + 2'(ahead[2][i]) + 2'(ahead[3][i]);
     c = '0;
     for (int i = 0; i < 4; i++) begin
-      if (place[i] == 2'd0)
-        c.rank1 = c.rank1 | leaf[i];
+      if (place[i] == 2'd0) begin
+        c.rank1 = c.rank1 | leaf[i].leader;
+        c.rank1_third = c.rank1_third | leaf[i].third;
+      end
       if (place[i] == 2'd1)
-        c.rank2 = c.rank2 | leaf[i];
+        c.rank2 = c.rank2 | leaf[i].leader;
       if (place[i] == 2'd2)
-        c.rank3 = c.rank3 | leaf[i].head;
+        c.rank3 = c.rank3 | leaf[i].leader.head;
     end
     return c;
   endfunction
@@ -169,23 +182,28 @@ module slice_tournament
   end
 
   // Tree in heap order: node i merges 2i and 2i+1, block node BLOCKS+b sorts leaves 4b to 4b+3
-  leader_t leaf [LEAVES];
+  leaf_t leaf [LEAVES];
   group_t node_value [1:2*BLOCKS-1] /* verilator split_var */;
   group_t node_out [2:2*BLOCKS-1] /* verilator split_var */;
 
   for (genvar s = 0; s < LEAVES; s++) begin : g_leaf
     if (s < SOURCES) begin : g_used
+      // A key counts as overdue only while every key ahead of it in its queue does, so that
+      // the sweep, which marks slots in any order, never lets it pass them.
       always_comb begin
-        leaf[s].head.valid = head_valid[s];
-        leaf[s].head.key.overdue = head_overdue[s];
-        leaf[s].head.key.time_stamp = head_time[s];
-        leaf[s].head.key.source = SOURCE_BITS'(s);
-        leaf[s].head.slot = head_slot[s];
-        leaf[s].second.valid = second_valid[s];
-        leaf[s].second.overdue = second_overdue[s] & head_overdue[s];
-        leaf[s].second.time_stamp = second_time[s];
-        leaf[s].second.slot = second_slot[s];
-        leaf[s].deep = deep[s];
+        leaf[s].leader.head.valid = head_valid[s];
+        leaf[s].leader.head.key.overdue = head_overdue[s];
+        leaf[s].leader.head.key.time_stamp = head_time[s];
+        leaf[s].leader.head.key.source = SOURCE_BITS'(s);
+        leaf[s].leader.head.slot = head_slot[s];
+        leaf[s].leader.second.valid = second_valid[s];
+        leaf[s].leader.second.overdue = second_overdue[s] & head_overdue[s];
+        leaf[s].leader.second.time_stamp = second_time[s];
+        leaf[s].leader.second.slot = second_slot[s];
+        leaf[s].third.valid = third_valid[s];
+        leaf[s].third.overdue = third_overdue[s] & second_overdue[s] & head_overdue[s];
+        leaf[s].third.time_stamp = third_time[s];
+        leaf[s].third.slot = third_slot[s];
       end
     end
     else begin : g_unused
@@ -227,10 +245,12 @@ module slice_tournament
 
   entry_t lowest_head;
   entry_t lowest_second;
+  entry_t lowest_third;
   entry_t middle_head;
   entry_t middle_second;
   entry_t third_head;
   logic same_source;
+  logic third_below_middle;
   logic first_below_middle;
   logic first_below_third;
   logic middle_below_third;
@@ -238,40 +258,36 @@ module slice_tournament
   entry_t offer_high;
   logic bound_entry_valid;
   cell_key_t bound_key;
-  logic bound_entry_exact;
   logic [SLOT_BITS-1:0] bound_entry_slot;
 
   always_comb begin
     lowest_head = root.rank1.head;
     lowest_second = follower_entry(root.rank1.second, root.rank1.head.key.source);
+    lowest_third = follower_entry(root.rank1_third, root.rank1.head.key.source);
     middle_head = root.rank2.head;
     middle_second = follower_entry(root.rank2.second, root.rank2.head.key.source);
     third_head = root.rank3;
     same_source = entry_less(lowest_second.valid, lowest_second.key, middle_head.valid, middle_head.key);
+    third_below_middle = entry_less(lowest_third.valid, lowest_third.key, middle_head.valid, middle_head.key);
     first_below_middle = entry_less(lowest_second.valid, lowest_second.key, middle_second.valid, middle_second.key);
     first_below_third = entry_less(lowest_second.valid, lowest_second.key, third_head.valid, third_head.key);
     middle_below_third = entry_less(middle_second.valid, middle_second.key, third_head.valid, third_head.key);
     offer_low = lowest_head;
     offer_high = same_source ? lowest_second : middle_head;
 
-    // A source with more than two cells has a third key we cannot see, so offer 1 stands in
-    // and the bound is not exact
     if (same_source) begin
-      bound_entry_valid = root.rank1.deep ? lowest_second.valid : middle_head.valid;
-      bound_key = root.rank1.deep ? lowest_second.key : middle_head.key;
-      bound_entry_exact = !root.rank1.deep && middle_head.valid;
-      bound_entry_slot = middle_head.slot;
+      bound_entry_valid = third_below_middle ? lowest_third.valid : middle_head.valid;
+      bound_key = third_below_middle ? lowest_third.key : middle_head.key;
+      bound_entry_slot = third_below_middle ? lowest_third.slot : middle_head.slot;
     end
     else if (first_below_middle) begin
       bound_entry_valid = first_below_third ? lowest_second.valid : third_head.valid;
       bound_key = first_below_third ? lowest_second.key : third_head.key;
-      bound_entry_exact = bound_entry_valid;
       bound_entry_slot = first_below_third ? lowest_second.slot : third_head.slot;
     end
     else begin
       bound_entry_valid = middle_below_third ? middle_second.valid : third_head.valid;
       bound_key = middle_below_third ? middle_second.key : third_head.key;
-      bound_entry_exact = bound_entry_valid;
       bound_entry_slot = middle_below_third ? middle_second.slot : third_head.slot;
     end
   end
@@ -313,8 +329,8 @@ module slice_tournament
       bound_time <= bound_entry_valid ? bound_key.time_stamp : '0;
       bound_source <= bound_entry_valid ? bound_key.source : '0;
       bound_overdue <= bound_entry_valid & bound_key.overdue;
-      bound_slot <= bound_entry_exact ? bound_entry_slot : '0;
-      bound_exact <= bound_entry_exact;
+      bound_slot <= bound_entry_valid ? bound_entry_slot : '0;
+      bound_exact <= bound_entry_valid;
     end
   end
 

@@ -1,8 +1,9 @@
 // Each source queue is a linked list with its head, second, third and tail slots in registers
-// and the keys of head, second and tail beside them. A grant is checked against the heads in one
-// cycle and popped in the next, where the key table refills the second and the next-slot table
-// the third. A cell joining the popped source in that same cycle is forwarded into the place the
-// pop leaves free, which is the head, the second or the third depending on the queue length.
+// and the keys of all four beside them. A grant is checked against the heads in one cycle and
+// popped in the next, where the third moves up to the second and the next-slot table and the key
+// table give the new third. A cell joining the popped source in that same cycle is forwarded into
+// the place the pop leaves free, which is the head, the second or the third depending on the
+// queue length.
 module source_queues
   import merger_pkg::*;
 #(
@@ -27,9 +28,9 @@ module source_queues
 
   // key table and next-slot table
   output logic [SLOT_BITS-1:0]              refill_slot,
+  input  logic [SLOT_BITS-1:0]              refill_next,
   input  logic [TIME_BITS-1:0]              refill_time,
   input  logic                              refill_overdue,
-  input  logic [SLOT_BITS-1:0]              refill_next,
   output logic                              chain_valid,
   output logic [SLOT_BITS-1:0]              chain_slot,
   output logic [SLOT_BITS-1:0]              chain_next,
@@ -48,11 +49,12 @@ module source_queues
   output logic [SOURCES-1:0][TIME_BITS-1:0] second_time,
   output logic [SOURCES-1:0]                second_overdue,
   output logic [SOURCES-1:0]                third_valid,
+  output logic [SOURCES-1:0][SLOT_BITS-1:0] third_slot,
+  output logic [SOURCES-1:0][TIME_BITS-1:0] third_time,
+  output logic [SOURCES-1:0]                third_overdue,
   output logic [SOURCES-1:0][SLOT_BITS-1:0] tail_slot,
   output logic [SOURCES-1:0][TIME_BITS-1:0] tail_time
 );
-
-  logic [SOURCES-1:0][SLOT_BITS-1:0] third_slot;
 
   // Grant check against the heads as they stand after the pop in flight
   logic [SOURCES-1:0] pop_select;
@@ -138,13 +140,17 @@ module source_queues
   logic [SOURCES-1:0]                second_overdue_next;
   logic [SOURCES-1:0]                third_valid_next;
   logic [SOURCES-1:0][SLOT_BITS-1:0] third_slot_next;
+  logic [SOURCES-1:0][TIME_BITS-1:0] third_time_next;
+  logic [SOURCES-1:0]                third_overdue_next;
   logic [SOURCES-1:0]                head_swept;
   logic [SOURCES-1:0]                second_swept;
+  logic [SOURCES-1:0]                third_swept;
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
       head_swept[s] = sweep_set && sweep_slot == head_slot[s];
       second_swept[s] = sweep_set && sweep_slot == second_slot[s];
+      third_swept[s] = sweep_set && sweep_slot == third_slot[s];
 
       head_valid_next[s] = head_valid[s];
       head_slot_next[s] = head_slot[s];
@@ -156,6 +162,8 @@ module source_queues
       second_overdue_next[s] = second_overdue[s] | second_swept[s];
       third_valid_next[s] = third_valid[s];
       third_slot_next[s] = third_slot[s];
+      third_time_next[s] = third_time[s];
+      third_overdue_next[s] = third_overdue[s] | third_swept[s];
 
       if (popping[s]) begin
         if (!second_valid[s]) begin
@@ -175,15 +183,19 @@ module source_queues
             second_overdue_next[s] = join_marked;
           end
           else begin
-            second_slot_next[s] = refill_slot;
-            second_time_next[s] = refill_time;
-            second_overdue_next[s] = refill_overdue;
+            second_slot_next[s] = third_slot[s];
+            second_time_next[s] = third_time[s];
+            second_overdue_next[s] = third_overdue[s] | third_swept[s];
             if (more_than_three) begin
               third_slot_next[s] = refill_next;
+              third_time_next[s] = refill_time;
+              third_overdue_next[s] = refill_overdue;
             end
             else begin
               third_valid_next[s] = joining[s];
               third_slot_next[s] = join_slot;
+              third_time_next[s] = join_time;
+              third_overdue_next[s] = join_marked;
             end
           end
         end
@@ -204,6 +216,8 @@ module source_queues
         else if (!third_valid[s]) begin
           third_valid_next[s] = 1'b1;
           third_slot_next[s] = join_slot;
+          third_time_next[s] = join_time;
+          third_overdue_next[s] = join_marked;
         end
       end
     end
@@ -230,6 +244,8 @@ module source_queues
     second_time <= second_time_next;
     second_overdue <= second_overdue_next;
     third_slot <= third_slot_next;
+    third_time <= third_time_next;
+    third_overdue <= third_overdue_next;
   end
 
   always_ff @(posedge clk) begin

@@ -283,10 +283,8 @@ concrete cases. C1 to C6 below name the parts of the change.
        consecutive ticks. Once offer 1 plays, the stand-in equals the last
        played key and no slice plays for five cycles: 4.5 cycles per cell.
      - serious
-     - Open. The slice gives the next head as the bound when the source holds
-       exactly two cells, which is exact, but with three or more cells of one
-       source the bound is still offer 1's key. A third key per source would
-       close it.
+     - Fixed. Each source keeps its third key in registers, and the bound is
+       the lower of that key and the lowest other head.
      - Testbench run order prints the rate in this pattern (2.915 cycles per
        cell with one source, 2.153 with two)
    * - T2
@@ -294,11 +292,12 @@ concrete cases. C1 to C6 below name the parts of the change.
        with the planned loop: three consecutive keys in one slice leave four
        idle cycles, and random traffic measures 2.32 to 2.39 in a cycle model.
      - serious
-     - Open. A third grantable offer with three grants outstanding gives
-       about 2.02, and a shorter grant loop with three offers 2.00. The
-       requirements name two offers, so this needs a decision.
-     - Testbench run workload, 2.027 cycles per cell (run record *Workload
-       throughput*), listed as a miss
+     - Fixed by the third offer (rows U1 to U3): the exact bound can be
+       granted, with three grants outstanding. The slice still offers its two
+       lowest keys, as the requirements say, and publishes the third as its
+       bound.
+     - Testbench run workload, 2.000 cycles per cell at seeds 1 to 4 (run
+       record *Workload throughput*)
    * - T3
      - The bound's overdue mark is not gated by the head's, so a third cell
        marked first makes an overdue stand-in that stops plays for up to 127
@@ -372,10 +371,11 @@ grants outstanding at one slice. That change was reviewed the same way.
        A cycle model gives 2.21 to 2.33 cycles per cell on random traffic,
        against about 2.01 with exact third and fourth keys.
      - serious
-     - Open. The weak bound is the common case in the workload run (2.027).
-       The next step is an exact bound in every case (each source's third
-       key in the slice), then a lower bound on the fourth key.
-     - Testbench run workload, listed as a miss
+     - Partly fixed. Each source now keeps its third key, so the bound is
+       exact in every case and the workload run reaches 2.000 at seeds 1 to
+       4. Four consecutive keys in one slice within a loop still leave a
+       gap, which a lower bound on the fourth key would close.
+     - Testbench run workload, FIGURE cycles_per_cell
    * - U3
      - With three plays per loop a slice's payload SRAMs are read 6 cycles in
        8, and every write buffer peaks at exactly two entries. One cut cell

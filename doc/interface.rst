@@ -213,13 +213,20 @@ fabric_time port value of the cycle before the header is at the link port.
      - bad key
      - freed
      - returned
+   * - A write of the cell finds its SRAM's write buffer full (only after a
+       cut cell, with three plays in the slice's grant loop); the pulse comes
+       the cycle after the cell's last beat
+     - overflow
+     - freed
+     - returned
 
 A slot is freed by a grant, play or drop, and by a discard. Every cell that
 took a slot gives back exactly one credit, also a cell cut short by a new sop
 whose slot passes to the new cell. link_credit pulses at most once per cycle,
 so credits may trail the frees by a few cycles but are never lost.
 After a core reset each slice returns 128 credits as given in section Resets.
-Overflow cannot happen with a sender that keeps to its credits.
+Neither kind of overflow can happen with a sender that keeps to its credits
+and sends well-formed cells.
 
 
 Cell order

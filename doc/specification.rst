@@ -119,7 +119,10 @@ the payload SRAMs for two cycles, and one slice gets at most three plays per
 grant loop of eight cycles, so every payload SRAM is free for at least two
 cycles in eight. The link writes each payload SRAM twice in nine cycles, at
 least four cycles apart, which two entries absorb with no entry to spare. A
-grant loop shorter than eight cycles would overflow them. An assertion checks in
+grant loop shorter than eight cycles would overflow them. A cell cut short by
+a new sop writes beat 1 early, and with three plays in the loop that can find
+the buffer full. Such a write is refused and its cell discarded as an
+overflow, so no other cell's data is lost. An assertion checks in
 every simulation that no write buffer overflows. A cell joins its source queue
 only once all nine of its words are in the SRAMs.
 
@@ -127,35 +130,35 @@ Source queues
 -------------
 
 Each source's cells form a linked list through a 128 x 7 next-slot table.
-Registers hold, for every source, the head, second and tail slots and their
-keys, so the tournament sees the two oldest cells of every source without a
-table read. A pop moves second to head and reads the new second's slot from the
-next-slot table and its key from the key table. When a pop and a join of one
+Registers hold, for every source, the head, second, third and tail slots and
+their keys, so the tournament sees the three oldest cells of every source
+without a table read. A pop moves second to head and third to second, and
+reads the new third's slot from the next-slot table and its key from the key
+table. When a pop and a join of one
 source meet in one cycle, the joining slot and key are forwarded into the
 popped queue (*Bullace-EGM interface*, section Requests that meet).
 
 A sweep reads one key table entry per cycle, so it visits every slot once in
 128 cycles. It marks a cell overdue once the slice's fabric time is 2^22 ticks
 or more past its timestamp. A second counts as overdue only while its head is
-marked too, so an overdue second never sorts ahead of its own head. A slot's
+marked too, and a third only while its second and head are, so an overdue
+cell never sorts ahead of an older cell of its own source. A slot's
 mark is cleared when a new cell takes the slot, and a sweep result for a slot
 that was freed in the meantime is dropped.
 
 Tournament and offers
 ---------------------
 
-A tournament over the source heads, each carrying its second, gives the three
-lowest keys of the slice in two pipeline stages. The two lowest are registered
-as offer 0 and offer 1 with their slots and overdue marks. The third is the
-bound, a key that every other key in the slice equals or follows, new arrivals
-excepted. When the offers come from different sources, the bound is the
-lowest of the two offer sources' seconds and the lowest other head, which is
-exactly the third lowest key, and it is published with its slot and
-offer_bound_exact set. The same holds when both offers are the head and
-second of a source that holds exactly two cells. When that source holds three
-or more, its third key is not in the tree, so the bound is offer 1's key,
-valid but weaker, and offer_bound_exact is clear. The bound is invalid when
-the slice holds no key besides its offers.
+A tournament over the source heads, each carrying its second and third, gives
+the three lowest keys of the slice in two pipeline stages. The two lowest are
+registered as offer 0 and offer 1 with their slots and overdue marks. The
+third is the bound, published with its slot: every other key in the slice
+equals or follows it, new arrivals excepted. When the offers come from
+different sources, the bound is the lowest of the two offer sources' seconds
+and the lowest other head. When both offers are one source's head and second,
+it is the lower of that source's third and the lowest other head. The bound is
+therefore always exact and offer_bound_exact equals offer_bound_valid. The
+bound is invalid when the slice holds no key besides its offers.
 
 Grants and returns
 ------------------
@@ -242,8 +245,9 @@ granted.
 
 For example, u_slice0 offers 100 and 101 with an exact bound 102, and
 u_slice1 holds 103. The top plays 100, 101 and 102 from u_slice0 in three
-consecutive play slots. If the bound were weak, 102 would stand in after the
-second play, and 103 would wait until u_slice0's offers caught up.
+consecutive play slots. Were 102 only a lower bound without its slot, it
+would stand in after the second play, and 103 would wait until u_slice0's
+offers caught up.
 
 Merge arbiter
 -------------
@@ -408,7 +412,7 @@ grantable offer, and a slice may have three grants outstanding. A slice whose
 three visible keys are all granted stands in with its bound, the lowest key it
 may hold besides the granted ones. Plays stop only while that stand-in is the
 lowest candidate of all slices, which takes four consecutive keys in one slice
-within one loop, or three where the bound is weak.
+within one loop.
 
 For example, u_slice0 offers keys 100 and 101 with bound 200, and u_slice1
 holds 102 to 110 (their plane B twins in u_slice4 and u_slice5 behave alike).
@@ -418,9 +422,10 @@ instead u_slice0's bound were 102 and exact, it would be played third. Had the
 stand-in been the last granted key (101), it would have been lower than every
 playable key and stopped all plays for the whole loop.
 
-The workload run measures 2.027 cycles per cell (run record *Workload
-throughput*), because in that traffic the weak bound is common. Making the
-bound exact in every case needs each source's third key in the slice.
+The workload run measures 2.000 cycles per cell at seeds 1 to 4 (run record
+*Workload throughput*). A review's cycle model of random traffic with exact
+third keys but no fourth gave up to about 2.06, so four consecutive keys in
+one slice remain the limit.
 
 Size
 ====

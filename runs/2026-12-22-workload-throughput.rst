@@ -22,15 +22,26 @@ grants outstanding cannot reach 2.0 on random traffic with this loop, while a
 third grantable offer with three grants outstanding gives about 2.02, and
 three offers with a shorter loop 2.00.
 
-Open: the figure stays a miss, listed in the pending list. The check in the
-testbench stays at 2.0. The candidates are a third grantable offer (the
-requirements name two), a shorter grant loop, or both, and each needs a new
-size and timing estimate for the tournament.
+Fix, in two steps. First the exact bound became a third grantable offer,
+with three grants outstanding at a slice (commits f1474a6 and 6ded8d8). That
+did not move the figure: in this traffic a slice's two offers are mostly the
+head and second of one source, where the bound was only offer 1's key, and no
+slice ever took a third grant. Then each source's third key was kept in
+registers, so the bound is exact in every case (commit 7ef6f51), and the
+window ran without gaps.
 
-================  ========  ======
-figure            measured  target
-================  ========  ======
-cycles_per_cell   2.027     2.0
-grant_to_offer    8         9
-due_to_beat       9         12
-================  ========  ======
+=====================  ========  ========  ========  ========
+cycles per cell        seed 1    seed 2    seed 3    seed 4
+=====================  ========  ========  ========  ========
+two offers             2.027     2.030     2.000     2.004
+third offer, exact     2.000     2.000     2.000     2.000
+=====================  ========  ========  ========  ========
+
+The slice grew by 761 registers (9.5% of placed cell area) and placed at
++84.1 ps. A review's cycle model still finds about 2.01 to 2.06 on random
+traffic, where four consecutive keys in one slice within a loop leave a gap.
+
+Side effect on the latency run: it inferred the grant loop from the gap
+between a slice's first and third cells, assuming the third grant waits for
+the offer refresh. The third key is now granted at once, so that method reads
+3 and no longer measures the loop.

@@ -166,8 +166,6 @@ module egress_merger_tb;
     int length;
     bit stray;
     bit ignore_credit;
-    bit may_abandon;
-    longint stamp;
   } link_cell_t;
 
   link_cell_t send_queue[LINKS][$];
@@ -177,7 +175,6 @@ module egress_merger_tb;
   int credits[LINKS];
   longint sender_hold_until[LINKS];
   int gap_percent;
-  longint abandon_age;
   longint first_credit_cycle[LINKS];
   longint first_sop_cycle[LINKS];
 
@@ -259,8 +256,6 @@ module egress_merger_tb;
     entry.length = 9;
     entry.stray = 0;
     entry.ignore_credit = 0;
-    entry.may_abandon = 0;
-    entry.stamp = stamp;
     return entry;
   endfunction
 
@@ -351,7 +346,6 @@ module egress_merger_tb;
       if (source < 0)
         continue;
       entry = make_cell(stamp, source);
-      entry.may_abandon = 1;
       push_pair(p, entry, random_range(skew_low, skew_high));
     end
   endfunction
@@ -366,11 +360,6 @@ module egress_merger_tb;
         sending[i] = 0;
         continue;
       end
-
-      // Stale copies are given up rather than sent
-      while (!sending[i] && send_queue[i].size() > 0 && abandon_age > 0 && send_queue[i][0].may_abandon &&
-             fabric_now - send_queue[i][0].stamp > abandon_age)
-        void'(send_queue[i].pop_front());
 
       if (!sending[i] && send_queue[i].size() > 0 && send_queue[i][0].ready_cycle <= cycle &&
           (credits[i] > 0 || send_queue[i][0].ignore_credit || send_queue[i][0].stray)) begin
@@ -1024,6 +1013,27 @@ module egress_merger_tb;
     fabric_step_low = 1;
     fabric_step_high = 1;
 
+    // Slices 1 and 5 hold two keys before the wrap and one after it, slices 0
+    // and 4 one after it, with a higher source than the hidden key on 1 and 5
+    while (fresh_stamp() < TIME_RANGE + 8)
+      step();
+    set_enable(0);
+    step(REGISTER_WINDOW);
+    for (int plane = 0; plane < 2; plane++) begin
+      send_key(PAIRS * plane + 1, TIME_RANGE - 1, 2 * plane, 0);
+      send_key(PAIRS * plane + 1, TIME_RANGE - 1, 2 * plane + 1, 0);
+      send_key(PAIRS * plane + 1, TIME_RANGE, 2 * plane, 0);
+      send_key(PAIRS * plane, TIME_RANGE, 2 * plane + 1, 0);
+    end
+    wait_arrivals();
+    first = plays_so_far();
+    set_enable(1);
+    wait_plays(first + 8);
+    for (int n = 0; n < 8; n++)
+      if (model.plays[first + n].key != make_key(TIME_RANGE - 1 + n / 4, n % 4))
+        fail($sformatf("play %0d across the wrap is %s", n, key_text(model.plays[first + n].key)));
+    drain_and_check();
+
     // Three keys on link 0 and a later one on link 1, all due when granting starts
     set_enable(0);
     step(REGISTER_WINDOW);
@@ -1110,6 +1120,19 @@ module egress_merger_tb;
         send_key(delay % 2, stamp + 9 * n + n % 3, 5, 1, delay % 3);
       wait_arrivals(delay + 40);
     end
+    drain_and_check();
+
+    // The head becomes due as the last cell's final beat is written
+    for (int depth = 1; depth < 3; depth++)
+      for (int delay = 9 * depth + 3; delay < 9 * depth + 19; delay++) begin
+        configure(delay, 1);
+        stamp = fresh_stamp();
+        for (int n = 0; n <= depth; n++)
+          send_key(1, stamp + n, 5, 0);
+        wait_arrivals(delay + 40);
+        for (int n = 0; n <= depth; n++)
+          expect_played(stamp + n, 5);
+      end
     drain_and_check();
   endtask
 
@@ -1328,7 +1351,6 @@ module egress_merger_tb;
     start_block(DELAY_LIMIT);
     fabric_step_low = 1024;
     fabric_step_high = 1024;
-    abandon_age = 1 << 21;
 
     // Old cells play at once and free low slots, between fresh heads
     stamp = fresh_stamp();
@@ -1362,6 +1384,11 @@ module egress_merger_tb;
     ready_hold_low = 0;
     step(600);
     drain_and_check(8000);
+
+    // Head and second of one source overdue while nothing is granted
+    for (int crossing = 0; crossing < 9; crossing++)
+      overdue_second_case(crossing, 200);
+    drain_and_check();
   endtask
 
   // Register access, collisions and limits
@@ -1505,6 +1532,89 @@ module egress_merger_tb;
     drain_and_check();
   endtask
 
+  // Keys that reach the top 2^22 ticks behind its fabric time
+
+  task automatic test_top_age();
+    start_block(0);
+    fabric_step_low = 1024;
+    fabric_step_high = 1024;
+
+    for (int plane = 0; plane < 2; plane++)
+      for (int phase = 0; phase < 128; phase += 8)
+        forgotten_key_case(PAIRS * plane, PAIRS * plane + 1, 0, phase + plane * 4, 1 + phase / 8 % 2);
+
+    forgotten_key_case(0, PAIRS, 1, 0, 1);
+    forgotten_key_case(PAIRS, 0, 1, 68, 2);
+
+    for (int crossing = 0; crossing < 9; crossing++)
+      overdue_second_case(crossing, 2 + 15 * crossing);
+    drain_and_check();
+  endtask
+
+  // X plays just before the top forgets it, then Y, below X, is accepted by
+  // another slice just under 2^22 ticks old and must be dropped as late. The
+  // sweep visits Y's slot once in 128 cycles, so the start is set by phase.
+  task automatic forgotten_key_case(int x_link, int y_link, bit twin, int phase, int margin);
+    localparam int Y_START = 25;
+    link_cell_t x_cell;
+    link_cell_t y_cell;
+    longint stamp;
+    logic [31:0] value;
+    int late_before;
+
+    read_register(LATE_COUNT, value);
+    late_before = int'(value);
+    while (cycle % 128 != phase)
+      step();
+
+    // With 1024 ticks a cycle the sop cycles set both ages exactly
+    stamp = fabric_now + longint'(Y_START - 1 + margin) * 1024 - OVERDUE_AGE;
+    x_cell = make_cell(stamp, 1);
+    y_cell = twin ? x_cell : make_cell(stamp, 0);
+    push_cell(x_link, x_cell, cycle);
+    push_cell(y_link, y_cell, cycle + Y_START);
+    wait_arrivals(60);
+
+    if (!model.play_of_key.exists(make_key(stamp, 1)))
+      fail($sformatf("X %s on link %0d was not played", key_text(make_key(stamp, 1)), x_link));
+    if (!twin && model.play_of_key.exists(make_key(stamp, 0)))
+      fail($sformatf("Y %s on link %0d, sop in phase %0d, was played after X, which the top had forgotten",
+                     key_text(make_key(stamp, 0)), y_link, (phase + Y_START) % 128));
+    read_register(LATE_COUNT, value);
+    if (int'(value) != late_before + 1)
+      fail($sformatf("LATE_COUNT rose by %0d for the %s on link %0d, expected 1", int'(value) - late_before,
+                     twin ? "twin of X" : "key below X", y_link));
+  endtask
+
+  // Head H and second S of one source on links 1 and 5 cross 2^22 ticks in
+  // one cycle while the arbiter is held off, so the sweep may mark either first
+  task automatic overdue_second_case(int crossing, int enable_after);
+    longint stamp;
+    longint crossing_cycle;
+    set_enable(0);
+    step(REGISTER_WINDOW);
+    crossing_cycle = cycle + 40 + crossing;
+    stamp = fabric_now + 40 * 1024 + longint'(crossing) * 1024 - OVERDUE_AGE;
+    send_key(1, stamp, 3);
+    send_key(1, stamp + 1, 3);
+    while (cycle < crossing_cycle + enable_after)
+      step();
+    void'(write_start(CONTROL, 1));
+    wait_arrivals(200);
+    expect_dropped(stamp, 3);
+    expect_dropped(stamp + 1, 3);
+  endtask
+
+  function automatic void expect_played(longint stamp, int source);
+    if (!model.play_of_key.exists(make_key(stamp, source)))
+      fail($sformatf("cell %s was not played", key_text(make_key(stamp, source))));
+  endfunction
+
+  function automatic void expect_dropped(longint stamp, int source);
+    if (model.play_of_key.exists(make_key(stamp, source)))
+      fail($sformatf("cell %s was played, it must be dropped as late", key_text(make_key(stamp, source))));
+  endfunction
+
   // Run
 
   task automatic finish_run();
@@ -1544,6 +1654,10 @@ module egress_merger_tb;
     fabric_now = 64'(random_range(0, 1 << 20));
     if (test_name == "random")
       fabric_now = TIME_RANGE - 5000 + random_range(0, 1000);
+    if (test_name == "order")
+      fabric_now = TIME_RANGE - 400 + random_range(0, 100);
+    if (test_name == "top_age")
+      fabric_now = OVERDUE_AGE + random_range(0, 1 << 20);
     fabric_step_low = 1;
     fabric_step_high = 1;
     fabric_jump = 0;
@@ -1556,7 +1670,6 @@ module egress_merger_tb;
     ready_percent = 100;
     ready_hold_low = 0;
     gap_percent = 0;
-    abandon_age = 0;
     skew_low = 0;
     skew_high = 0;
     source_low = 0;
@@ -1610,6 +1723,7 @@ module egress_merger_tb;
       "stall": test_stall();
       "registers": test_registers();
       "random": test_random();
+      "top_age": test_top_age();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

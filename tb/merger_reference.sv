@@ -19,7 +19,6 @@ package merger_reference_pkg;
   localparam int REGISTER_WINDOW = 16;
   localparam int KEY_CHECK_LAG = 2;
   localparam int FROZEN_CYCLES = 200;
-  localparam longint FORGET_MARGIN = 64'd1 << 17;
   localparam longint STALE_AGE = (64'd1 << 22) - (64'd1 << 20);
 
   typedef enum int {
@@ -517,6 +516,7 @@ package merger_reference_pkg;
       longint stamp;
       longint key;
       longint grant_latest;
+      longint top_time;
       int match;
       play_t play;
       play_t previous;
@@ -549,11 +549,18 @@ package merger_reference_pkg;
         return;
       end
 
+      // A key old enough for the last played key to be forgotten is itself
+      // dropped as late, so played keys increase even across a long idle time
       if (plays.size() > 0) begin
         previous = plays[plays.size() - 1];
-        if (fabric_at(first_beat) - previous.time_stamp < OVERDUE_AGE - FORGET_MARGIN && key <= previous.key)
+        if (key <= previous.key)
           report($sformatf("played key %s does not follow the last played key %s", key_text(key), key_text(previous.key)));
       end
+
+      top_time = earliest_top_time(earliest_arrival(records[key]));
+      if (top_time - stamp >= OVERDUE_AGE)
+        report($sformatf("cell %s played, but it was 2^22 ticks behind the top's fabric time %06h before it could be granted",
+                         key_text(key), top_time % TIME_RANGE));
 
       grant_latest = first_beat - GRANT_TO_BEAT_MIN;
       if (fabric_at(grant_latest - 1) - stamp < delay_low(grant_latest))
@@ -571,6 +578,11 @@ package merger_reference_pkg;
       play_of_key[key] = plays.size() - 1;
     endfunction
 
+    // The top's fabric time in the first cycle that could grant a copy
+    function longint earliest_top_time(longint arrival);
+      return fabric_at(arrival + VISIBLE_MIN - 1);
+    endfunction
+
     // Outcome of every buffered copy, once the block has drained
 
     function longint earliest_arrival(key_record record);
@@ -585,8 +597,15 @@ package merger_reference_pkg;
     // 0 duplicate, 1 late, 2 either. A copy is a duplicate when it was seen
     // before the next played key could be granted; two copies pass through
     // identical slice pipelines, so their arrivals order them within a jitter.
+    // A copy that reaches the top 2^22 ticks old is late whatever was played.
     function int dropped_as(longint arrival, int play_index);
       int next;
+      longint stamp;
+      stamp = plays[play_index].time_stamp;
+      if (earliest_top_time(arrival) - stamp >= OVERDUE_AGE)
+        return 1;
+      if (fabric_at(start_bound(stamp, arrival) + VISIBLE_MAX) - stamp >= OVERDUE_AGE)
+        return 2;
       next = play_index + 1;
       if (next >= plays.size())
         return 0;

@@ -17,7 +17,7 @@ synth-slice: $(SLICE_DIR)/synth.v
 
 $(SLICE_DIR)/synth.v: $(SLICE_RTL) constraints/link_slice.sdc tools/synth.tcl
 	mkdir -p $(SLICE_DIR)
-	$(MEASURE) gatesyn tools/synth.tcl slice > $(SLICE_DIR)/synth.log 2>&1
+	$(MEASURE) gatesyn tools/synth.tcl slice -out $(SLICE_DIR) > $(SLICE_DIR)/synth.log 2>&1
 
 # Floorplan, taps, power grid, pins and scan swap
 

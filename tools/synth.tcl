@@ -1,4 +1,4 @@
-# gatesyn tools/synth.tcl LEVEL [-macro_lib FILE].. [-blackbox MODULE]..
+# gatesyn tools/synth.tcl LEVEL [-macro_lib FILE].. [-blackbox MODULE].. [-out FOLDER]
 
 set level [lindex $argv 0]
 switch -- $level {
@@ -15,7 +15,6 @@ switch -- $level {
   }
 }
 set out build/$level
-file mkdir $out
 
 set macro_libs {}
 set blackboxes {}
@@ -23,9 +22,11 @@ foreach {option value} [lrange $argv 1 end] {
   switch -- $option {
     -macro_lib { lappend macro_libs $value }
     -blackbox { lappend blackboxes $value }
+    -out { set out $value }
     default { error "synth.tcl: unknown option $option" }
   }
 }
+file mkdir $out
 
 set_thread_count 4
 

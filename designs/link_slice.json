@@ -59,7 +59,8 @@
       "+test=axil_reset +seed=1",
       "+test=stall +seed=1",
       "+test=registers +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=top_age +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -724,11 +724,13 @@ pipeline in *Bullace-EGM specification*, section Latency and throughput.
        yet been played.
      - at most 2.0
    * - FIGURE grant_to_offer_cycles
-     - The largest value measured without contention, with a backlog on one
-       link pair and no other traffic. The first beats of a slice's first and
-       third played cells are the grant loop plus one cycle apart, because
-       the third grant waits for the offer that follows the first. The figure
-       is that distance less one.
+     - The largest value over the eight slices, measured without contention
+       with five cells of one source backlogged on one link and no other
+       traffic. The two offers and the exact bound let the slice's first
+       three cells play without waiting for an offer. The fourth key is first
+       seen by the top in the offer that counts the first grant, so the first
+       beats of the first and fourth played cells are as far apart as their
+       selects. The figure is that distance less one.
      - at most 9
    * - FIGURE due_to_beat_cycles
      - The largest number of cycles from the cycle in which the top's fabric

@@ -43,5 +43,8 @@ traffic, where four consecutive keys in one slice within a loop leave a gap.
 
 Side effect on the latency run: it inferred the grant loop from the gap
 between a slice's first and third cells, assuming the third grant waits for
-the offer refresh. The third key is now granted at once, so that method reads
-3 and no longer measures the loop.
+the offer refresh. The third key is now granted at once, so that method read
+3 and no longer measured the loop. The latency run now takes the gap between
+the first and fourth cells, since the fourth key is the first that waits for
+an offer counting the first grant. It reads 8 cycles on every slice (target
+9), and all eleven runs pass at seeds 1 to 4.

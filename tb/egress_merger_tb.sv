@@ -965,7 +965,11 @@ module egress_merger_tb;
       first = plays_so_far();
       set_enable(1);
       wait_plays(first + 5);
-      loop_cycles = int'(model.plays[first + 2].first_beat - model.plays[first].first_beat) - 1;
+
+      // The offers and the exact bound let the first three keys play without waiting,
+      // so the fourth is the first that waits for an offer counting the first grant.
+      loop_cycles = int'(model.plays[first + 3].first_beat - model.plays[first].first_beat) - 1;
+      $display("slice %0d grant loop %0d cycles", link, loop_cycles);
       if (loop_cycles > loop_worst)
         loop_worst = loop_cycles;
       step(20);

@@ -69,6 +69,100 @@ for {set k 0} {$k < 6} {incr k} {
 place_macro -macro_name u_slice6 -location [microns [list $half_width $slice_pitch]] -orientation R0 -exact
 place_macro -macro_name u_slice7 -location [microns [list $half_width 0]] -orientation R0 -exact
 
+# Return junction
+# Synthesis flattens the chained return OR into two gates a bit, a first one whose output feeds the
+# second, and it picks the slices of each freely. The first gate gets the upper column slices instead,
+# which the OR allows, and stands in the channel above u_slice3, under its bit's return pins. The buses
+# of u_slice0 to u_slice2 then come straight down over the column on M7, and only the first gates' bus
+# runs on to the output stage. Timing pulls the gates east, so each keeps to one of eight strips of the
+# pin span.
+set return_low [$slice_master getWidth]
+set return_high 0
+foreach mterm [$slice_master getMTerms] {
+  if {![string match return_* [$mterm getName]]} continue
+  set return_low [expr {min($return_low, [[$mterm getBBox] xMin])}]
+  set return_high [expr {max($return_high, [[$mterm getBBox] xMax])}]
+}
+set strip_width [expr {($return_high - $return_low + 7) / 8}]
+set channel_floor [expr {2 * $slice_pitch + $slice_rows * $row_height}]
+set strips {}
+for {set i 0} {$i < 8} {incr i} {
+  set strip [odb::dbRegion_create $block return_junction_$i]
+  set strip_low [expr {$return_low + $i * $strip_width}]
+  odb::dbBox_create $strip $strip_low $channel_floor [expr {min($strip_low + $strip_width, $return_high)}] $notch_y
+  $strip setRegionType INCLUSIVE
+  lappend strips $strip
+}
+
+set junction_gates 0
+foreach mterm [$slice_master getMTerms] {
+  set pin [$mterm getName]
+  if {![string match return_* $pin] || [$mterm getIoType] ne "OUTPUT"} continue
+  set gate_of {}
+  for {set k 0} {$k < 8} {incr k} {
+    set loads [lmap load [[[[$block findInst u_slice$k] findITerm $pin] getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set load
+    }]
+    if {[llength $loads] != 1} {
+      error "floorplan: $pin of u_slice$k has [llength $loads] loads, the return OR expects one"
+    }
+    dict set gate_of $k [lindex $loads 0]
+  }
+  set gates [lsort -unique [lmap {k load} $gate_of { [$load getInst] getName }]]
+  if {[llength $gates] != 2} {
+    error "floorplan: the return OR of $pin spans [llength $gates] gates: $gates"
+  }
+  lassign [lmap name $gates { $block findInst $name }] first second
+  if {[$first findITerm Y] eq "NULL" || [$second findITerm Y] eq "NULL"} {
+    error "floorplan: the return OR of $pin has a gate without an output Y: $gates"
+  }
+  if {[[$second findITerm Y] getNet] in [lmap load [$first getITerms] { $load getNet }]} {
+    lassign [list $second $first] first second
+  }
+  if {[[$first findITerm Y] getNet] ni [lmap load [$second getITerms] { $load getNet }]} {
+    error "floorplan: the return OR of $pin is not two chained gates: $gates"
+  }
+
+  set upper [lsort -integer [dict keys [dict filter $gate_of script {k load} { expr {[$load getInst] eq $first} }]]]
+  set wanted [lrange {0 1 2 3 4 5 6 7} 0 [llength $upper]-1]
+  set moving_up [lmap k [dict keys $gate_of] { if {$k in $wanted && $k ni $upper} { set k } else continue }]
+  set moving_down [lmap k $upper { if {$k ni $wanted} { set k } else continue }]
+  foreach up $moving_up down $moving_down {
+    set up_pin [dict get $gate_of $up]
+    set down_pin [dict get $gate_of $down]
+    set up_net [$up_pin getNet]
+    set down_net [$down_pin getNet]
+    $up_pin disconnect
+    $down_pin disconnect
+    $up_pin connect $down_net
+    $down_pin connect $up_net
+  }
+  [lindex $strips [expr {([[$mterm getBBox] xMin] - $return_low) / $strip_width}]] addInst $first
+  incr junction_gates
+}
+puts "floorplan: $junction_gates return junction gates take u_slice0 to u_slice3"
+
+# Vertical channel
+# The vertical channel carries wires only, but for the rows beside u_slice3, which join the output stage.
+# Buffers beside the upper column would pull the long bundles of u_slice0 to u_slice2 off M7 and into the
+# channel, and the ports under u_slice7 would get buffers that no horizontal wire reaches across the slice.
+# Rows beside a slice go, and the horizontal channels' rows above the notch end at the column.
+set column_width [expr {$slice_sites * $site_width}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set band [expr {[$box yMin] / $slice_pitch}]
+  if {$band != 2 && [$box yMax] <= $band * $slice_pitch + $slice_rows * $row_height} {
+    odb::dbRow_destroy $row
+  } elseif {[$box yMin] >= $notch_y} {
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL \
+      [expr {($column_width - [$box xMin]) / $site_width}] $site_width
+  }
+}
+
 # Rows and taps
 tapcell -distance 24 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1.08 -halo_width_y 0.54

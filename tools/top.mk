@@ -16,7 +16,7 @@ endif
 TOP_ENV := FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp BUILD_DIR=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) THREADS=$(TOP_THREADS)
 TOP_FLOW := flow/top/floorplan.tcl flow/top/power.tcl flow/top/pins.tcl flow/common/scan.tcl constraints/egress_merger.sdc
 
-.PHONY: slice-views synth-top floorplan-top place-top picture-top check-floorplan-top check-floorplan-top-bad
+.PHONY: slice-views synth-top floorplan-top place-top groute-top picture-top check-floorplan-top check-floorplan-top-bad
 
 $(TOP_BUILD)/placeholder/link_slice.lef: flow/top/placeholder_abstract.tcl rtl/slice/link_slice.sv
 	tclsh flow/top/placeholder_abstract.tcl rtl/slice/link_slice.sv $(TOP_BUILD)/placeholder
@@ -45,6 +45,16 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb flow/top/place.tcl flow/top/
 	$(TOP_ENV) laypnr -exit flow/top/place.tcl > $(TOP_BUILD)/place.log 2>&1
 
 place-top: $(TOP_BUILD)/placed.odb
+
+# Trial global route, outside CI
+# The overflow file keeps the router's last overflow count and its final table's total.
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/placed.odb flow/top/global_route.tcl
+	$(TOP_ENV) laypnr -exit flow/top/global_route.tcl > $(TOP_BUILD)/groute.log 2>&1
+	set -o pipefail; grep -E 'GRT-9038|^Total ' $(TOP_BUILD)/groute.log | tail -2 > $(TOP_BUILD)/groute_overflow.txt
+	cat $(TOP_BUILD)/groute_overflow.txt
+	grep -E '^(tns|wns) ' $(TOP_BUILD)/groute_timing.rpt
+
+groute-top: $(TOP_BUILD)/groute.odb
 
 # Drawn finely enough to show single cells, then scaled down to keep the file small
 doc/images/egress_merger_placed.png: $(TOP_BUILD)/placed.odb flow/top/picture.tcl

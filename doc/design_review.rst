@@ -140,9 +140,11 @@ Findings
        inner edge.
      - Global route of the top at the specification's floorplan, with no
        overflow. Open: a trial global route of the placed top left 62,920
-       gcell edges over capacity beside u_slice1 and u_slice2, because the
-       offers and grants of slices 0 to 2 share the vertical channel with the
-       return bus (run record *Top trial global route*)
+       gcell edges over capacity beside u_slice1 and u_slice2 (run record
+       *Top trial global route*). Synthesis had flattened the chained OR, so
+       no junction stood in the upper channels. With the OR's gates regrouped
+       by the floorplan and no rows beside the upper column, 993 edges remain
+       (run record *Top global route congestion*)
    * - R14
      - Spending the two spare latency cycles takes the output to 2.2 cycles
        per cell, and unequal stages break the OR.

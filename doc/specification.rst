@@ -476,9 +476,9 @@ the smallest accepted value and the one nearest 24,000 cells.
    * - Level
      - Cells
      - Flops
-   * - Slice, SOURCES = 24, with inferred clock gates
-     - 34,822 and 5 SRAMs
-     - 9,112
+   * - Slice, SOURCES = 24, with inferred clock gates, three keys a source
+     - 39,140 and 5 SRAMs
+     - 9,951
    * - Slice, SOURCES = 32, without clock gates
      - 46,164
      - 10,810
@@ -486,8 +486,11 @@ the smallest accepted value and the one nearest 24,000 cells.
      - 20,693
      - 6,749
 
-The block then holds about 8 x 34,800 + 20,700 = 299,000 cells after
-synthesis, against the 208,000 of the requirements. The 24,000-cell target of
+The slice row is from the synthesis of commit 7ef6f51, which added each
+source's third key and the exact bound (761 more registers than the 34,822
+cells and 9,112 flops before it). The block then holds about
+8 x 39,100 + 20,700 = 334,000 cells after synthesis, against the 208,000 of
+the requirements. The 24,000-cell target of
 the slice is not met and stays listed as a miss.
 
 
@@ -496,7 +499,7 @@ Floorplan
 
 The derivation below uses the planned cell area of section Size. The flow
 sets the outlines again from the synthesized area with scan flops, by the same
-rules: the slice is 196.560 x 88.830 um (329 rows) at 53.9% utilization, and
+rules: the slice is 203.040 x 91.800 um (340 rows) at 54.0% utilization, and
 the top's die and channels follow from it (*Top outline*).
 
 Slice outline

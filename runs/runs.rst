@@ -89,6 +89,36 @@ otherwise. Area is the outline's.
      - \-
      - \-
      - 9 of 10 runs pass; cycles_per_cell 2.027
+   * - slice placement, three keys a source
+     - link_slice
+     - 7ef6f51
+     - placed, four chains
+     - +84.1
+     - 0
+     - not measured
+     - \-
+     - not run
+     - 18,639 (203.04 x 91.80)
+   * - top trial global route, return OR regrouped
+     - egress_merger
+     - 7ae27ab
+     - global route (trial, outside the flow)
+     - +78.5
+     - 0
+     - \-
+     - 993 gcell edges
+     - not run
+     - L, 24-source slice views
+   * - testbench, eleven runs, seeds 1 to 4
+     - both
+     - 14c88dd
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all runs pass; cycles_per_cell 2.000, grant_to_offer 8, due_to_beat 9
 
 Records
 -------
@@ -97,3 +127,4 @@ Records
 - *Top placement timing* (the first top placement)
 - *Top trial global route* (congestion in the vertical channel)
 - *Workload throughput* (the testbench's cycles per cell)
+- *Top global route congestion* (the return OR's junctions and the vertical channel)

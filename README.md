@@ -18,17 +18,17 @@ sign-off runs are the next stage.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, placed setup WNS at SS, func, ideal clocks | 1176 ps, WNS -59 ps or better | slice +65.9 ps, top +113.9 ps | slice placement, 06925de; top placement, 08c7a85 |
+| Core clock, placed setup WNS at SS, func, ideal clocks | 1176 ps, WNS -59 ps or better | slice +84.1 ps, top +113.9 ps | slice placement, 7ef6f51; top placement, 08c7a85 |
 | Placed hold WNS at SS, ideal clocks | 0 | slice -9.2 ps, top -9.15 ps (link inputs) | as above; hold repair follows the clock tree |
-| Output rate over a backlog | 2.0 cycles per cell at most | 2.027 (miss) | testbench workload run, b297f26 |
-| Grant to next offer | 9 cycles at most | 8 | testbench latency run, b297f26 |
+| Output rate over a backlog | 2.0 cycles per cell at most | 2.000 at seeds 1 to 4 | testbench workload run, 7ef6f51 |
+| Grant to next offer | 9 cycles at most | 8 | testbench latency run, 14c88dd |
 | Due key to first beat | 12 cycles at most | 9 | testbench latency run, b297f26 |
-| Slice size | about 24,000 cells | 34,822 cells and 5 SRAMs at SOURCES = 24 (miss) | slice synthesis, 06925de |
+| Slice size | about 24,000 cells | 39,140 cells and 5 SRAMs at SOURCES = 24 (miss) | slice synthesis, 7ef6f51 |
 | Top size | about 16,000 cells | 20,693 cells | top synthesis, 08c7a85 |
-| Slice utilization at the floorplan | 54% | 53.9% (55.7% placed) | slice placement, 06925de |
+| Slice utilization at the floorplan | 54% | 54.0% (56% placed) | slice placement, 7ef6f51 |
 | SLVT share | 25% of cells at most | slice 9.1%, top 11% | placement runs above |
 | Channels between slices | at most 12 um | 11.88 um (44 rows) | top floorplan, 08c7a85 |
-| Top global route | no overflow | 62,920 gcell edges over (miss) | trial global route, bf9c938 |
+| Top global route | no overflow | 993 gcell edges over (miss) | trial global route, 7ae27ab |
 | Insertion, skew, IR drop, hold at FF, DRC, LVS | see the specification | not yet run | |
 
 Each run has a row in the run table (*Run table*, runs/) and a record where

@@ -453,8 +453,9 @@ reset.
      - Clock runs, axil_rst_n_out stays high
    * - axil_rst_n alone
      - AXI4-Lite slave
-     - awready, wready, arready, bvalid and rvalid low. The links, the
-       mapper port and the counters go on working.
+     - awready, wready, arready, bvalid and rvalid low, and bresp and rresp
+       OKAY. The reset gates them directly, so they hold without a clock
+       edge. The links, the mapper port and the counters go on working.
      - Clock runs, axil_rst_n_out low
    * - Both
      - Everything
@@ -497,9 +498,11 @@ reset.
      - At the first rising edge of axil_clk after the output of its
        synchronizer on core_clk falls
    * - Divider held at 0, axil_clk_out stopped low
-     - While both synchronized resets are asserted, and not before
-       axil_rst_n_out has fallen, so that a master sees it low at the first
-       rising edge after the restart
+     - Once both synchronized resets have been asserted for four core
+       cycles, and while they stay asserted. axil_rst_n_out is held low for
+       as long as the clock is stopped, even where it stopped before the
+       output's register had seen an edge (from power-up), so that a master
+       sees it low at the first rising edge after the restart
    * - Divider runs again
      - Once either domain leaves reset
    * - axil domain leaves reset

@@ -69,9 +69,15 @@ module axil_slave (
   logic        write_mapped;
   logic        delay_too_large;
   logic        write_error;
+  logic        bvalid_q;
+  logic [1:0]  bresp_q;
 
-  assign awready = !address_held && !bvalid && !blocked;
-  assign wready = !data_held && !bvalid && !blocked;
+  // Handshake outputs are held low combinationally in reset, since the register
+  // clock can be stopped then
+  assign awready = rst_n && !address_held && !bvalid_q && !blocked;
+  assign wready = rst_n && !data_held && !bvalid_q && !blocked;
+  assign bvalid = rst_n && bvalid_q;
+  assign bresp = rst_n ? bresp_q : OKAY;
 
   assign write_mapped = write_word <= 10'd5 || (write_word >= 10'd8 && write_word <= 10'd39);
   assign delay_too_large = write_word == 10'd1 && ((strobe_q[2] && data_q[23:21] != '0) || (strobe_q[3] && data_q[31:24] != '0));
@@ -84,8 +90,8 @@ module axil_slave (
       address_held <= 1'b0;
       data_held <= 1'b0;
       write_fire <= 1'b0;
-      bvalid <= 1'b0;
-      bresp <= OKAY;
+      bvalid_q <= 1'b0;
+      bresp_q <= OKAY;
     end
     else begin
       write_fire <= 1'b0;
@@ -93,8 +99,8 @@ module axil_slave (
         address_held <= 1'b0;
         data_held <= 1'b0;
         write_fire <= !write_error;
-        bvalid <= 1'b1;
-        bresp <= write_error ? SLVERR : OKAY;
+        bvalid_q <= 1'b1;
+        bresp_q <= write_error ? SLVERR : OKAY;
       end
       else begin
         if (awvalid && awready) begin
@@ -103,8 +109,8 @@ module axil_slave (
         if (wvalid && wready) begin
           data_held <= 1'b1;
         end
-        if (bvalid && bready) begin
-          bvalid <= 1'b0;
+        if (bvalid_q && bready) begin
+          bvalid_q <= 1'b0;
         end
       end
     end
@@ -121,9 +127,13 @@ module axil_slave (
   end
 
   // Read
-  logic read_pending;
+  logic       read_pending;
+  logic       rvalid_q;
+  logic [1:0] rresp_q;
 
-  assign arready = !read_pending && !rvalid && !blocked;
+  assign arready = rst_n && !read_pending && !rvalid_q && !blocked;
+  assign rvalid = rst_n && rvalid_q;
+  assign rresp = rst_n ? rresp_q : OKAY;
 
   always_ff @(posedge clk) begin
     if (arvalid && arready) begin
@@ -134,21 +144,21 @@ module axil_slave (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
-      rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
       rdata <= '0;
-      rresp <= OKAY;
+      rresp_q <= OKAY;
     end
     else if (read_pending) begin
       read_pending <= 1'b0;
-      rvalid <= 1'b1;
+      rvalid_q <= 1'b1;
       rdata <= read_mapped ? read_data : '0;
-      rresp <= read_mapped ? OKAY : SLVERR;
+      rresp_q <= read_mapped ? OKAY : SLVERR;
     end
     else if (arvalid && arready) begin
       read_pending <= 1'b1;
     end
-    else if (rvalid && rready) begin
-      rvalid <= 1'b0;
+    else if (rvalid_q && rready) begin
+      rvalid_q <= 1'b0;
     end
   end
 

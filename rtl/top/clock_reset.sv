@@ -1,6 +1,7 @@
 // Clocks and resets: synchronizes both reset inputs on core_clk, divides core_clk for the register
-// domain and orders the resets of both domains. The divider stops only after the register domain has
-// seen its reset, and that reset is released four register clock cycles after the divider restarts.
+// domain and orders the resets of both domains. The divider stops after four cycles of joint reset,
+// the register domain is held in reset while it is stopped, and that reset is released four register
+// clock cycles after the divider restarts.
 // The core registers enter reset six core cycles after the rest of the core domain, so that a write
 // the register domain took just before the readies dropped still reaches them.
 module clock_reset (
@@ -65,9 +66,15 @@ module clock_reset (
 
   assign axil_release = axil_reset_n_core && run_delay[7];
 
+  logic axil_reset_q;
+
   always_ff @(posedge axil_clk) begin
-    axil_reset_n <= axil_release;
+    axil_reset_q <= axil_release;
   end
+
+  // From power-up the divider can stop before this flop has seen an edge, so the
+  // cleared delay line also holds the register domain in reset while it is stopped
+  assign axil_reset_n = axil_reset_q && run_delay[7];
 
   // Core registers follow the core reset six cycles late
   logic [5:0] register_delay;

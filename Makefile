@@ -9,6 +9,7 @@ export TMPDIR := /tmp
 .DEFAULT_GOAL := help
 
 include tools/sim.mk
+include tools/verify.mk
 include tools/slice.mk
 include tools/equiv.mk
 include tools/top.mk

@@ -98,6 +98,17 @@ if {!$shift} {
   set_false_path -to [get_ports {scan_out[*]}]
 }
 
+# Register domain restart
+# The last stage of the restart delay in the clock and reset unit rises only at a core edge on which
+# axil_clk rises, and falls only as the divider stops, so every register-domain endpoint has two core
+# cycles from it. An assertion in the unit checks the rise in every simulation.
+if {!$shift} {
+  set restart_stage [get_cells -hierarchical {*u_clock_reset*run_delay?6?*}]
+  set register_clocks [get_clocks {axil_clk axil_clk_out}]
+  set_multicycle_path 2 -setup -start -from $restart_stage -to $register_clocks
+  set_multicycle_path 1 -hold -start -from $restart_stage -to $register_clocks
+}
+
 # Resets
 # Both resets are asynchronous and enter two-flop synchronizers on core_clk. axil_rst_n comes with the
 # AXI4-Lite interface, so it has that budget against axil_clk_out.

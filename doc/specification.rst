@@ -323,6 +323,18 @@ unknown after reset. The same reset, extended to at least four axil cycles
 after the clock starts, leaves the block on axil_rst_n_out for the register
 master.
 
+From power-up the divider can stop before the axil reset register has seen
+a clock edge. The restart delay on core_clk, which the stop clears, is
+therefore ANDed into that reset, and the reset gates the slave's readies,
+valids and responses directly, so they are known and low while the clock is
+stopped and at its first edge after the restart. The delay's last stage rises
+seven core cycles after the restart, which is always a rising edge of
+axil_clk, and falls only as the divider stops. Paths from it into the axil
+domain therefore have two core cycles, which the constraints give them as a
+multicycle path. An assertion in the clock and reset unit checks the
+alignment in every simulation, and a longer delay that ends on a falling edge
+makes it fail (``make restart-assert-bad``).
+
 The core reset is registered into the axil domain, where it holds awready,
 wready and arready low. The readies are blocked from the core reset
 synchronizer's output first, and the registers' reset asserts at least two

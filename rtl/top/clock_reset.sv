@@ -56,15 +56,16 @@ module clock_reset (
     .clk_out (axil_clk)
   );
 
-  // Register domain reset: eight core cycles of running divider first
-  logic [7:0] run_delay;
+  // Register domain reset: seven core cycles of running divider first, so that the last stage rises
+  // with axil_clk
+  logic [6:0] run_delay;
   logic       axil_release;
 
   always_ff @(posedge core_clk) begin
-    run_delay <= divider_hold ? 8'd0 : {run_delay[6:0], 1'b1};
+    run_delay <= divider_hold ? 7'd0 : {run_delay[5:0], 1'b1};
   end
 
-  assign axil_release = axil_reset_n_core && run_delay[7];
+  assign axil_release = axil_reset_n_core && run_delay[6];
 
   logic axil_reset_q;
 
@@ -74,7 +75,14 @@ module clock_reset (
 
   // From power-up the divider can stop before this flop has seen an edge, so the
   // cleared delay line also holds the register domain in reset while it is stopped
-  assign axil_reset_n = axil_reset_q && run_delay[7];
+  assign axil_reset_n = axil_reset_q && run_delay[6];
+
+`ifndef SYNTHESIS
+  // The constraints give register-domain paths from run_delay[6] two core cycles. It falls only as the
+  // divider stops, and it must rise only at a core edge on which axil_clk rises.
+  assert property (@(posedge core_clk) disable iff (test_mode !== 1'b0)
+    run_delay[5] && !run_delay[6] && !divider_hold |-> !divided_clk);
+`endif
 
   // Core registers follow the core reset six cycles late
   logic [5:0] register_delay;

@@ -8,7 +8,7 @@ SCAN_TOP_DB ?= build/top/placed.odb
 VERIFY_LAYPNR = laypnr -threads $(VERIFY_THREADS) -no_splash -exit
 VERIFY_POPPY = poppy sim --seed 1 --timescale 1ns/10ps --build-threads $(VERIFY_THREADS) --threads $(VERIFY_THREADS) --cache $(VERIFY_DIR)/poppy
 
-.PHONY: verify-netlists verify-databases scan-shift scan-shift-bad reset-x reset-x-bad
+.PHONY: verify-netlists verify-databases scan-shift scan-shift-bad reset-x reset-x-bad restart-assert-bad
 
 # Netlists and chain lengths from the databases
 # The names of the databases are kept in a file that changes only with them, so that pointing
@@ -113,3 +113,15 @@ reset-x-bad: $(VERIFY_DIR)/rtl.f tb/reset_x_tb.sv tests/cases/axil_reset_release
 	  -f tests/cases/axil_reset_released_early.f > $(VERIFY_DIR)/reset_x_bad.log 2>&1
 	grep -E 'axil_clk_out unknown in 400 of 400 cycles' $(VERIFY_DIR)/reset_x_bad.log
 	grep -E 'RESET X FAIL' $(VERIFY_DIR)/reset_x_bad.log
+
+# The restart assertion of the clock and reset unit fails on a restart delay that ends off an axil_clk
+# rising edge
+restart-assert-bad: $(VERIFY_DIR)/rtl.f tb/reset_x_tb.sv tests/cases/restart_off_edge.sed
+	mkdir -p $(VERIFY_DIR)/restart_bad
+	sed -f tests/cases/restart_off_edge.sed rtl/top/clock_reset.sv > $(VERIFY_DIR)/restart_bad/clock_reset.sv
+	! cmp -s rtl/top/clock_reset.sv $(VERIFY_DIR)/restart_bad/clock_reset.sv
+	sed 's|^rtl/top/clock_reset.sv$$|$(VERIFY_DIR)/restart_bad/clock_reset.sv|' $< > $(VERIFY_DIR)/restart_bad/rtl.f
+	grep -q restart_bad/clock_reset.sv $(VERIFY_DIR)/restart_bad/rtl.f
+	! $(VERIFY_POPPY) -f $(VERIFY_DIR)/restart_bad/rtl.f tb/reset_x_tb.sv --top reset_x_tb \
+	  $(RESET_X_ARGS_together) > $(VERIFY_DIR)/restart_bad/reset_x.log 2>&1
+	grep -E 'clock_reset.sv:[0-9]+: .*assertion failed' $(VERIFY_DIR)/restart_bad/reset_x.log

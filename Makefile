@@ -13,6 +13,7 @@ include tools/verify.mk
 include tools/slice.mk
 include tools/equiv.mk
 include tools/top.mk
+include tools/reports.mk
 include model/model.mk
 
 .PHONY: help ci lock function-slice function-top mutants-slice mutants-top early-slice early-top \

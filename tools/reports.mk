@@ -1,0 +1,105 @@
+# Own reports across both levels by laypnr: clock arrival, flat timing and the levels' figures
+
+REPORTS ?= build/reports
+REPORT_THREADS ?= 4
+REPORT_LAYPNR := laypnr -threads $(REPORT_THREADS) -no_splash -exit
+REPORT_CORNERS := SS FF
+REPORT_MODES := func shift
+
+# Inputs
+# The defaults are the placed databases, with netlists and estimated parasitics written from them and
+# ideal clocks for flat timing. For routed levels, name their files and set REPORT_CLOCKS=propagated.
+# CORNER in a SPEF path stands for SS or FF, for example REPORT_SLICE_SPEF=build/slice/link_slice_CORNER.spef.
+REPORT_SLICE_FLOORPLAN ?= build/slice/floorplan.odb
+REPORT_SLICE_DB ?= build/slice/placed.odb
+REPORT_TOP_DB ?= build/top/placed.odb
+REPORT_SLICE_LEF ?= build/top/slice_views/link_slice.lef
+REPORT_SLICE_NETLIST ?= $(REPORTS)/placed/link_slice.v
+REPORT_SLICE_SPEF ?= $(REPORTS)/placed/link_slice.spef
+REPORT_TOP_NETLIST ?= $(REPORTS)/placed/egress_merger.v
+REPORT_TOP_SPEF ?= $(REPORTS)/placed/egress_merger.spef
+REPORT_CLOCKS ?= ideal
+
+# Flat session of one corner; the figure lines of its log are kept beside it
+report_flat_env = CORNER=$(1) REPORT_THREADS=$(REPORT_THREADS) \
+  TOP_NETLIST=$(REPORT_TOP_NETLIST) SLICE_NETLIST=$(REPORT_SLICE_NETLIST) \
+  TOP_SPEF=$(subst CORNER,$(1),$(REPORT_TOP_SPEF)) SLICE_SPEF=$(subst CORNER,$(1),$(REPORT_SLICE_SPEF))
+report_figures = grep -E '^(PASS|FAIL|INFO)' $(1).log > $(1).txt; cat $(1).txt; tail -1 $(1).log
+
+.PHONY: reports report-views report-clocks report-timing report-levels \
+        reports-bad report-clocks-bad report-timing-bad report-levels-bad
+
+reports: report-clocks report-timing report-levels
+
+# Netlists and estimated parasitics of the placed levels
+# Written afresh at every call, and only when the default inputs are used.
+report-views:
+ifeq ($(REPORT_TOP_NETLIST),$(REPORTS)/placed/egress_merger.v)
+	mkdir -p $(REPORTS)/placed
+	REPORT_DB=$(REPORT_SLICE_DB) REPORT_OUT=$(REPORTS)/placed/link_slice \
+	  $(REPORT_LAYPNR) scripts/reports/placed_views.tcl > $(REPORTS)/placed/link_slice.log 2>&1
+	REPORT_DB=$(REPORT_TOP_DB) SLICE_LEF=$(REPORT_SLICE_LEF) REPORT_OUT=$(REPORTS)/placed/egress_merger \
+	  $(REPORT_LAYPNR) scripts/reports/placed_views.tcl > $(REPORTS)/placed/egress_merger.log 2>&1
+endif
+
+# Clock insertion, skew and the arrival table, one session a corner
+# Both corners run before the verdict, so that the table has both.
+report-clocks: report-views
+	status=0; \
+	for corner in $(REPORT_CORNERS); do \
+	  log=$(REPORTS)/clocks_$$corner; \
+	  $(call report_flat_env,$$corner) REPORT_MODE=func REPORT_CLOCKS=propagated ARRIVAL_ROWS=$$log.tsv \
+	    $(REPORT_LAYPNR) scripts/reports/clock_report.tcl > $$log.log 2>&1 || status=1; \
+	  $(call report_figures,$$log); \
+	done; \
+	tclsh scripts/reports/arrival_table.tcl $(REPORTS)/clock_arrival.rst \
+	  $(foreach corner,$(REPORT_CORNERS),$(REPORTS)/clocks_$(corner).tsv) || status=1; \
+	exit $$status
+
+# Flat timing in both modes at both corners, one session each
+report-timing: report-views
+	status=0; \
+	for mode in $(REPORT_MODES); do \
+	  for corner in $(REPORT_CORNERS); do \
+	    log=$(REPORTS)/timing_$${mode}_$$corner; \
+	    $(call report_flat_env,$$corner) REPORT_MODE=$$mode REPORT_CLOCKS=$(REPORT_CLOCKS) PATHS_REPORT=$$log.rpt \
+	      $(REPORT_LAYPNR) scripts/reports/flat_timing.tcl > $$log.log 2>&1 || status=1; \
+	    $(call report_figures,$$log); \
+	  done; \
+	done; \
+	exit $$status
+
+# Hold buffers, Vt mix, utilization and channels of each level
+report-levels:
+	mkdir -p $(REPORTS)
+	status=0; \
+	for run in "slice floorplan $(REPORT_SLICE_FLOORPLAN)" "slice layout $(REPORT_SLICE_DB)" "top layout $(REPORT_TOP_DB)"; do \
+	  set -- $$run; \
+	  log=$(REPORTS)/level_$$1_$$2; \
+	  REPORT_LEVEL=$$1 REPORT_STAGE=$$2 REPORT_DB=$$3 SLICE_LEF=$(REPORT_SLICE_LEF) \
+	    $(REPORT_LAYPNR) scripts/reports/level_figures.tcl > $$log.log 2>&1 || status=1; \
+	  $(call report_figures,$$log); \
+	done; \
+	exit $$status
+
+# Failing cases
+# Each report is run once on a spoiled design and must fail with the figure that the fault touches.
+reports-bad: report-clocks-bad report-timing-bad report-levels-bad
+
+report-clocks-bad: report-views
+	! $(call report_flat_env,SS) REPORT_MODE=func REPORT_CLOCKS=propagated ARRIVAL_ROWS=$(REPORTS)/clocks_bad.tsv \
+	  REPORT_FAULT=tests/cases/slice_clock_tied.tcl \
+	  $(REPORT_LAYPNR) scripts/reports/clock_report.tcl > $(REPORTS)/clocks_bad.log 2>&1
+	set -o pipefail; grep -E '^FAIL clocked_sinks SS: .* without a rising clock \{u_slice3/' $(REPORTS)/clocks_bad.log | cut -c1-120
+
+report-timing-bad: report-views
+	! $(call report_flat_env,SS) REPORT_MODE=func REPORT_CLOCKS=$(REPORT_CLOCKS) PATHS_REPORT=$(REPORTS)/timing_bad.rpt \
+	  REPORT_FAULT=tests/cases/slow_top_cells.tcl \
+	  $(REPORT_LAYPNR) scripts/reports/flat_timing.tcl > $(REPORTS)/timing_bad.log 2>&1
+	grep -E '^FAIL setup_across_u_slice0 func SS' $(REPORTS)/timing_bad.log
+
+report-levels-bad:
+	mkdir -p $(REPORTS)
+	! REPORT_LEVEL=slice REPORT_STAGE=layout REPORT_DB=$(REPORT_SLICE_DB) REPORT_FAULT=tests/cases/slvt_swap.tcl \
+	  $(REPORT_LAYPNR) scripts/reports/level_figures.tcl > $(REPORTS)/levels_bad.log 2>&1
+	grep -E '^FAIL slvt_share slice layout' $(REPORTS)/levels_bad.log

@@ -79,8 +79,17 @@ module clock_reset (
 
 `ifndef SYNTHESIS
   // The constraints give register-domain paths from run_delay[6] two core cycles. It falls only as the
-  // divider stops, and it must rise only at a core edge on which axil_clk rises.
-  assert property (@(posedge core_clk) disable iff (test_mode !== 1'b0)
+  // divider stops, and it must rise only at a core edge on which axil_clk rises. The check starts at the
+  // first stop, which aligns the delay with the divider.
+  logic stop_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (divider_hold === 1'b1) begin
+      stop_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!stop_seen || test_mode !== 1'b0)
     run_delay[5] && !run_delay[6] && !divider_hold |-> !divided_clk);
 `endif
 

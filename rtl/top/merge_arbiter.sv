@@ -305,13 +305,25 @@ module merge_arbiter
   end
 
 `ifndef SYNTHESIS
+  // Checks start after eight cycles of reset, because a gate-level run starts every register at
+  // random and the reset registers can pass a short release at power-up
+  logic [3:0] reset_cycles = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n !== 1'b0 ? 4'd0 : reset_cycles + {3'd0, reset_cycles != 4'd15};
+    if (reset_cycles >= 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // One grant per cycle, one play per two cycles
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(issue));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue_play |-> !played_last_q);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue_play |-> $onehot(issue));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot0(issue));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) issue_play |-> !played_last_q);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) issue_play |-> $onehot(issue));
 
   // Played keys rise
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue_play && last_held |-> key_less(last_key, '{overdue: 1'b0, time_stamp: issue_time, source: issue_source}));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) issue_play && last_held |-> key_less(last_key, '{overdue: 1'b0, time_stamp: issue_time, source: issue_source}));
 `endif
 
 endmodule

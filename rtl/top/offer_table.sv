@@ -182,19 +182,31 @@ module offer_table
     assign first_slot[k] = now_first ? first_slot_seen : (now_second ? second_slot_seen : bound_slot_q[k]);
 
 `ifndef SYNTHESIS
+    // Checks start after eight cycles of reset, because a gate-level run starts every register at
+    // random and the reset registers can pass a short release at power-up
+    logic [3:0] reset_cycles = '0;
+    logic       reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+      reset_cycles <= rst_n !== 1'b0 ? 4'd0 : reset_cycles + {3'd0, reset_cycles != 4'd15};
+      if (reset_cycles >= 4'd8) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     // The slice sorts its offers and its bound
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) valid_q[k][1] |-> valid_q[k][0]);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) &valid_q[k] |-> key_less(first_key, second_key));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) valid_q[k][1] && bound_valid_q[k] |-> !key_less(bound_key, second_key));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bound_exact_q[k] |-> bound_valid_q[k] && valid_q[k][1]);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bound_exact_q[k] |-> bound_slot_q[k] != first_slot_seen && bound_slot_q[k] != second_slot_seen);
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) valid_q[k][1] |-> valid_q[k][0]);
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) &valid_q[k] |-> key_less(first_key, second_key));
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) valid_q[k][1] && bound_valid_q[k] |-> !key_less(bound_key, second_key));
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) bound_exact_q[k] |-> bound_valid_q[k] && valid_q[k][1]);
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) bound_exact_q[k] |-> bound_slot_q[k] != first_slot_seen && bound_slot_q[k] != second_slot_seen);
 
     // The slice never counts a grant that was not sent
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) offer_count[k] != count_q[k] |-> one_out && offer_count[k] == count_q[k] + 2'd1);
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) offer_count[k] != count_q[k] |-> one_out && offer_count[k] == count_q[k] + 2'd1);
 
     // At most three grants outstanding, none of them granted again
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue[k] |-> !three_out);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue[k] |-> !(one_out && issue_slot[k] == recent_slot_q[k]) && !(two_out && issue_slot[k] == older_slot_q[k]) && !(three_out && issue_slot[k] == oldest_slot_q[k]));
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) issue[k] |-> !three_out);
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) issue[k] |-> !(one_out && issue_slot[k] == recent_slot_q[k]) && !(two_out && issue_slot[k] == older_slot_q[k]) && !(three_out && issue_slot[k] == oldest_slot_q[k]));
 `endif
 
   end

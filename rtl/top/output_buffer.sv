@@ -119,9 +119,21 @@ module output_buffer #(
   end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) beat_valid |-> count < COUNT_BITS'(DEPTH) || pull);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reserved <= COUNT_BITS'(CAPACITY));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) mapper_valid && !mapper_ready |=> mapper_valid && $stable(mapper_data));
+  // Checks start after eight cycles of reset, because a gate-level run starts every register at
+  // random and the reset registers can pass a short release at power-up
+  logic [3:0] reset_cycles = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n !== 1'b0 ? 4'd0 : reset_cycles + {3'd0, reset_cycles != 4'd15};
+    if (reset_cycles >= 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) beat_valid |-> count < COUNT_BITS'(DEPTH) || pull);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) reserved <= COUNT_BITS'(CAPACITY));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) mapper_valid && !mapper_ready |=> mapper_valid && $stable(mapper_data));
 `endif
 
 endmodule

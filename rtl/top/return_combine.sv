@@ -57,6 +57,18 @@ module return_combine
   end
 
 `ifndef SYNTHESIS
+  // Checks start after eight cycles of reset, because a gate-level run starts every register at
+  // random and the reset registers can pass a short release at power-up
+  logic [3:0] reset_cycles = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n !== 1'b0 ? 4'd0 : reset_cycles + {3'd0, reset_cycles != 4'd15};
+    if (reset_cycles >= 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Every slice returns with one latency, so two buses are never busy at once
   logic [SLICES-1:0] busy;
 
@@ -64,7 +76,7 @@ module return_combine
     assign busy[k] = |bus[k];
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(busy));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot0(busy));
 `endif
 
 endmodule

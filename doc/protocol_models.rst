@@ -1,30 +1,31 @@
 Protocol models
 ===============
 
-The merger's top plays cells from eight link slices in key order. It does so
-by an exchange of offers and grants. Every slice offers its two lowest keys,
-a lower bound on the rest and a count of the grants it has received. The top
-grants one of those keys per cycle, as a play or a drop, before it has seen
-the effect of its earlier grants. The rules that make this safe are the
-stand-in of a blind slice, offer_count and the overdue marks, and they are
-easy to get wrong, so we checked them with two small Murphi models before the
-arbiter RTL was written. The models are ``model/offer_grant.m`` and
-``model/arbiter_pipeline.m``. Rumur turns each into a C checker, and
-``make model`` builds and runs both (see `Running the models`_).
+The merger's top plays cells from eight link slices in key order by an
+exchange of offers and grants. Every slice offers its two lowest keys, its
+third lowest key as an exact bound with its slot, and offer_count, which
+counts every grant it has received. The top grants one key per cycle, as a
+play or a drop, and may have three grants outstanding at one slice before it
+sees their effect a grant loop later. The rules that make this safe are the
+grant limit, the stand-in of a blind slice, offer_count, the overdue marks,
+the top's drop of keys 2^22 ticks old, and the way the arbiter's compare stage
+treats the grant it has just sent. They are easy to get wrong, so we check
+them with two small Murphi models, ``model/offer_grant.m`` and
+``model/arbiter_pipeline.m``. Rumur turns each into a C checker, and ``make
+model`` builds and runs both (see `Running the models`_).
 
 Offer and grant messages
 ------------------------
 
 ``offer_grant.m`` treats each slice and the top as state machines that
 exchange messages. A slice holds its cells in per-source linked queues,
-computes its offers, bound and offer_count from the queue heads and seconds,
-and applies grants in the order they were sent. The top keeps the offer table
-(grants sent and the last two grant slots and keys), picks a candidate per
-slice, runs the merge arbiter and holds the last played key. Grants in flight
-to a slice form a queue of at most two. Every step of the environment can
-interleave with every step of the design: a link starts a cell on either
-plane, a written cell joins its queue, the sweep marks a cell overdue, and
-fabric time advances.
+computes its offers and bound from its queues, and applies grants in the order
+they were sent. The top keeps the offer table (grants not yet counted and the
+slots and keys of the last three), picks a candidate per slice, runs the merge
+arbiter and holds the last played key. Grants in flight to a slice form a
+queue of at most three. Every step of the environment can interleave with
+every step of the design: a link starts a cell on either plane, a written cell
+joins its queue, the sweep marks a cell overdue, and fabric time advances.
 
 The top reads a slice's offers as the slice's current tournament result. The
 delay of the offer path is folded into the delay of the grants, which is
@@ -33,9 +34,9 @@ whose grants have not yet reached the slice, because a slice changes only by
 arrivals, which the top may see late anyway, and by grants, which offer_count
 tells apart. The cycle model below keeps both delays.
 
-A grant that names no head is an error in this model. Without corrupted keys
-the top should never send one. The variant runs below show how they arise
-under the plan's original rules.
+A grant that names no head is an error in this model, and so is a grant for a
+slot that holds another cell. Without corrupted keys the top should never send
+either.
 
 Arbiter pipeline
 ----------------
@@ -45,383 +46,567 @@ and the top update every register at once from the values at the start of the
 cycle, and the environment adds at most one event (a link starts a cell, a
 written cell joins its queue, the sweep marks a slot, fabric time advances,
 the output buffer is full, or CONTROL.enable is clear). The registers are
-those of the specification, sections Link slice and Top.
+those of *Bullace-EGM specification*, sections Link slice, Top and Latency and
+throughput, and the grant loop has the same nine cycles from select to select.
 
-.. list-table:: Grant loop in the model, cycles after the top selects in cycle c
+.. list-table:: Grant loop in the model, cycles after the select in cycle s
    :header-rows: 1
 
-   * - cycle
-     - register written at the end of the cycle
-   * - c
-     - top grant register (from the offer registers and the offer table)
-   * - c+1
-     - slice grant input register
-   * - c+2
-     - source queue registers (pop, second refilled from the next-slot table, offer_count)
-   * - c+3, c+4
-     - tournament stages 1 and 2
-   * - c+5
-     - slice offer register
-   * - c+6
-     - top offer register, so the select in c+7 sees the grant
+   * - Cycle
+     - Register written at the end of the cycle
+   * - s
+     - Top grant register, offer table (grants sent and their slots)
+   * - s+1
+     - Slice grant input register
+   * - s+2
+     - Head check register, checked against the heads as they stand after
+       the pop in flight
+   * - s+3
+     - Source queue registers (pop, second refilled through the next-slot
+       table, joining cell forwarded), slot freed, return word 0
+   * - s+4, s+5
+     - Tournament stages 1 and 2, return word 1 in s+4
+   * - s+6
+     - Slice offer register with offer_count
+   * - s+7
+     - Top offer register
+   * - s+8
+     - Compare stage register, so the select in s+9 sees the grant
 
-The slice's queue registers are the head, second and tail slots of each
-source with a 3-entry next-slot table. A pop and a join of the same source in
-one cycle use the forward of review R2 for both queue depths. A play frees
-its slot at the end of c+3, after its second read, and a drop at the end of
-c+2. Return words leave the slice in c+4 and c+5. The top drops a key that is
-overdue, at or below the last played key, or 2^22 ticks old by its own
-fabric time, and plays only when the lowest candidate of all slices is
-grantable, no play was issued in the previous cycle and the output buffer has
-room. The slice's fabric time is the top's one cycle later.
+The slice's queue registers are the head, second and tail slots of each source
+with a next-slot table. A source's third cell is read through that table for
+the bound. A pop and a join of one source in one cycle use the forward of
+review row R2 at both queue depths.
 
-The loop length is set by ``TOURNAMENT_STAGES``. We ran the planned 6 cycles,
-and 5 and 7.
+The compare stage and the select follow the merge arbiter as built. The
+compare stage registers each slice's candidate with its flags (equal to or
+below the last played key, due, 2^22 ticks old), worked out from the offer
+table of that cycle. The grant sent in that same cycle is therefore missing
+from the registers the next select reads, and the select makes up for it:
+
+* It does not grant the slice of the grant in flight, and it plays only when
+  the registers are current. They are current when nothing is in flight and
+  nothing was predicted, or when the grant in flight is a predicted drop
+  whose slot the compare stage had already stepped past.
+* After a play, the drop flags come from comparing each candidate with the
+  played key in flight instead of the registered flags. Drops then wait if
+  the played slice's view had already moved on.
+* A play predicts the drop of its twin. In the next cycle the offer table
+  takes the twin's slice one candidate further, as if the drop had been sent,
+  and the select drops the twin, so the play after it need not wait.
+* Drops go ahead of plays. The predicted slice is dropped first, and
+  otherwise the lowest numbered slice with a droppable candidate.
+
+A play needs the output to have room and no play in the previous cycle. The
+slice's fabric time is the top's one cycle later.
+
+Rules
+-----
+
+Both models use the rules of *Bullace-EGM specification*, sections Tournament
+and offers, Offer table and candidates, and Merge arbiter. Every rule has a
+switch, so that the earlier rules and some wrong ones can still be run.
+
+.. list-table:: Rule switches
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Switch
+     - Design
+     - Other values
+   * - ``GRANT_LIMIT``
+     - 3
+     - 4, wrong, with the count still modulo 4
+   * - ``BOUND_HAS_THIRD``
+     - 1, the bound is the exact third lowest key
+     - 0, the bound is taken from heads and seconds alone, so a source's
+       third cell is never the bound (wrong)
+   * - ``STANDIN_RULE``
+     - 1, the lowest ungranted visible key, else the bound's key, else none
+     - 0, the last granted key whenever blind (the plan). 2, no stand-in
+       (wrong). 3, the last granted key when nothing is visible (the first
+       text of the third offer, review row U1)
+   * - ``EXCLUDE_OUTSTANDING``
+     - 1
+     - 0, offers of outstanding grants stay usable (wrong)
+   * - ``SECOND_OVERDUE_NEEDS_HEAD``
+     - 1, a second is overdue only with its head, a third only with its
+       second and head
+     - 0, a cell's own mark makes it overdue (the plan)
+   * - ``COUNT_EVERY_GRANT``
+     - 1
+     - 0, offer_count counts applied grants only (the plan)
+   * - ``TOP_AGE_DROP``
+     - 1
+     - 0, the top drops no key for its age (the earlier text)
+   * - ``BAD_GRANT_FATAL``
+     - 1, a grant that names no head stops the run
+     - 0, the slice ignores it as the RTL does
+   * - ``JOIN_FORWARD``
+     - 1 (cycle model)
+     - 0, no forward for a pop and a join of one source
+   * - ``TRACK_IN_FLIGHT``
+     - 1 (cycle model)
+     - 0, the select ignores the grant in flight (wrong)
+   * - ``EXTRA_RETURN_STAGE``
+     - 0 (cycle model)
+     - 1, slice 0 alone has one more register on its return path (review
+       row R3)
 
 Sizes
 -----
 
 .. list-table::
    :header-rows: 1
+   :widths: 36 40 24
 
-   * - item
-     - model
-     - design
-   * - slices
+   * - Item
+     - Model
+     - Design
+   * - Slices
      - 2
      - 8
-   * - sources per slice
+   * - Sources per slice
      - 2
-     - SOURCES (32)
-   * - slots per slice
-     - 3
+     - SOURCES (24)
+   * - Slots per slice
+     - 3, in the fourth-key runs 4 in slice 0 and 1 in slice 1
      - 128
-   * - timestamp
-     - modulo 8, one step is 2^21 ticks
-     - modulo 2^24
-   * - overdue age and last played key forgotten
+   * - Timestamp
+     - Modulo 8, one step is 2^21 ticks
+     - Modulo 2^24
+   * - Overdue mark, top's age drop, last played key forgotten
      - 2 steps
      - 2^22 ticks
-   * - playout delay
-     - 0
-     - up to 2^21 - 1 ticks
-   * - cells the links may start, all links together
-     - 4 in ``offer_grant`` (3 in some runs), 2 in ``arbiter_pipeline`` (3 in ``ap_three_cells``)
-     - unbounded
+   * - Playout delay
+     - 0, and 1 step in the playout delay runs
+     - Up to 2^21 - 1 ticks
+   * - Cells the links may start, all links together
+     - 4 in ``offer_grant`` (5 in the fourth-key runs, 3 in some others), 2
+       in ``arbiter_pipeline`` (3 in ``ap_three_cells``)
+     - Unbounded
+   * - Grant loop, select to select
+     - 9 cycles (8 in ``ap_loop8``)
+     - 9 cycles
 
-Three slots are the fewest that give a slice a bound (two offers and one more
-cell). Two sources and two slices let a source's head and second meet a third
-cell in one slice, and let twins and distinct links meet at the top. We hold
-fabric time at zero and move every stored timestamp back one step when it
-advances. This folds the eight time-shifted copies of each state into one,
+Three slots are the fewest that let the top grant the exact bound as a third
+offer, with three grants outstanding at one slice. A fourth slot in one slice
+lets a key hide behind those three grants, which is the case the stand-in is
+for. Two sources let a source's head and second meet its third cell and
+another source's head in one slice. Two slices let twins and distinct links
+meet at the top.
+
+We hold fabric time at zero and move every stored timestamp back one step when
+it advances. This folds the eight time-shifted copies of each state into one,
 and every compare between an old key and a new one still crosses the wrap.
 Fabric time never advances while a stored key is 3 steps old, so the
 half-range compare stays exact. In the cycle model it never advances in two
 consecutive cycles, because one step is 2^21 ticks and fabric time moves at
-most 2^10 ticks a cycle.
+most 2^10 ticks a cycle. The top and each slice count grants modulo 4 and only
+their difference is read, so the models keep the counts relative to the
+slice's own, which folds the four rotations of each state into one.
 
 Checks
 ------
 
 .. list-table::
    :header-rows: 1
+   :widths: 15 25 14 46
 
-   * - check
-     - models
-     - what fails it
-   * - slot ownership
-     - both
-     - a slot that is queued but not reachable from its source's head, reachable twice, in the wrong source's queue, or freed while free
-   * - data
-     - both
-     - a grant applied to a slot that holds another key than the one granted
-   * - order
-     - both
-     - a played key that does not strictly follow the previous one, remembered for half the range (2^23 ticks)
-   * - no cell lost late
-     - both
-     - a play of key P while a slice holds a key below P that the top has seen, that has no grant in flight and is not overdue
-   * - no unexpected grant
-     - both
-     - a grant that names no source head, or a third grant outstanding to one slice
-   * - progress
-     - both
-     - in ``offer_grant``, a state from which the slices can no longer drain (Rumur liveness); in ``arbiter_pipeline``, more than 6 cycles without a grant while a cell is queued and the output has room
-   * - one return word per cycle
+   * - Check
+     - Message
+     - Models
+     - What fails it
+   * - Slot ownership
+     - every slot free, being written or queued once
+     - Both
+     - A slot that is queued but not reachable from its source's head, or
+       reachable twice or from the wrong source
+   * - Data
+     - granted slot holds another cell
+     - Both
+     - A grant for a slot that holds another key than the one granted
+   * - Order
+     - played keys out of order
+     - Both
+     - A played key that does not strictly follow the previous one,
+       remembered for half the range (2^23 ticks)
+   * - No cell lost
+     - announced key passed over
+     - Both
+     - A play of key P while a slice holds a key below P that the top has
+       seen, that has no grant in flight and is not overdue
+   * - Unexpected message
+     - grant names no head, fourth grant outstanding
+     - Both
+     - A grant that names no head, or a fourth grant outstanding at one
+       slice, counted without the modulo
+   * - Drop counting
+     - drop counted as the wrong kind
      - ``arbiter_pipeline``
-     - two return words in one cycle (review R3)
+     - A drop of the key the top holds as last played that counts as late,
+       or a drop that counts as a duplicate of a key that was not the last
+       played
+   * - Deadlock
+     - deadlock (reported by Rumur)
+     - Both
+     - A state that no step of the design or the environment changes while
+       a cell is left
+   * - Slow progress
+     - cells wait without a grant
+     - ``arbiter_pipeline``
+     - More than 8 cycles without a grant while a cell is queued, the output
+       has room and the arbiter is enabled
+   * - One return word
+     - one return word at a time
+     - ``arbiter_pipeline``
+     - Two return words at the return OR in one cycle
 
-"Seen" means that the cell joined its queue early enough for the slice's
-offer at the top to cover it. The check also covers the twin of a played key,
-which must be dropped before anything above it plays, so duplicates are
-counted as duplicates (review R4).
+"Seen" means that the cell joined its queue early enough to be in the
+registers the top reads. In the cycle model a cell that joins at the end of
+cycle j is seen by the select in j+6. The check covers the twin of a played
+key as well, which must be dropped before anything above it plays, so
+duplicates count as duplicates (review row R4). In the cycle model a twin may
+count either way in the one cycle in which the top forgets the played key,
+because its flags are a cycle old.
+
+Every run ends in a state that nothing changes. The links start a bounded
+number of cells, every applied grant frees one, a grant that names no head is
+an error, and fabric time stops once a stored key is 3 steps old. So a state
+that no step changes while a cell is left is exactly a state from which the
+slices can no longer drain. Rumur reports such a state as a deadlock. In
+``og_count_every_grant`` the slice ignores bad grants, so the top may send
+them round and round, and that run also proves with Rumur's liveness check
+that every state can still drain.
 
 Results
 -------
 
 Every run below is one line of ``make model``. A run that must fail passes
-only if the named check fails, and every check fails in at least one run. The
-figures come from one run of ``make -f model/model.mk model`` from the
-repository root, with 4 threads on the shared build machine. The whole run
-took 13 minutes, most of it in the C compiler and in the two largest runs.
+only if the named check fails, and every check in the table above fails in at
+least one run. The models also assert their own bookkeeping (a slot freed or
+taken twice, a cell joining its queue out of key order), and no run fails
+those. The figures come from one run of ``make model`` from the repository
+root, with 2 threads on the shared build machine, one model at a time. The
+checkers took 573 s together and the whole target 26 minutes, most of it in
+the C compiler. The search is multithreaded, so a failing run can find a
+different counterexample each time.
 
 .. list-table::
    :header-rows: 1
+   :widths: 24 34 24 10 8
 
-   * - run
-     - switches
-     - result
-     - states
-     - time (s)
+   * - Run
+     - Switches
+     - Result
+     - States
+     - Time (s)
    * - ``offer_grant``
      - none
      - pass
-     - 3769978
-     - 169
-   * - ``og_plan_standin``
-     - STANDIN_FROM_BOUND=0 DELIVERIES=3
+     - 2,757,868
+     - 103
+   * - ``og_fourth_key``
+     - SLOTS=4 OTHER_SLOTS=1 DELIVERIES=5 SWEEP=0
      - pass
-     - 173880
-     - 7
-   * - ``og_plan_overdue``
-     - SECOND_OVERDUE_NEEDS_HEAD=0
-     - fails: grant names no head
-     - 147182
-     - 1
-   * - ``og_plan_count``
-     - SECOND_OVERDUE_NEEDS_HEAD=0 BAD_GRANT_FATAL=0 COUNT_EVERY_GRANT=0 DELIVERIES=3
-     - fails: liveness property "slices drain" violated
-     - 205720
-     - 8
-   * - ``og_count_every_grant``
-     - SECOND_OVERDUE_NEEDS_HEAD=0 BAD_GRANT_FATAL=0 DELIVERIES=3
-     - pass
-     - 217637
-     - 8
-   * - ``og_playout_delay``
-     - PLAYOUT_DELAY=1 DELIVERIES=3
-     - pass
-     - 163990
-     - 7
+     - 819,357
+     - 34
    * - ``og_no_standin``
-     - STANDIN_FROM_BOUND=2
+     - SLOTS=4 OTHER_SLOTS=1 DELIVERIES=5 SWEEP=0 STANDIN_RULE=2
      - fails: announced key passed over
-     - 288678
-     - 2
+     - 318,993
+     - 10
+   * - ``og_plan_standin``
+     - SLOTS=4 OTHER_SLOTS=1 DELIVERIES=5 SWEEP=0 STANDIN_RULE=0
+     - pass
+     - 709,013
+     - 28
+   * - ``og_last_granted_standin``
+     - SLOTS=4 OTHER_SLOTS=1 DELIVERIES=5 SWEEP=0 STANDIN_RULE=3
+     - pass
+     - 770,226
+     - 33
+   * - ``og_bound_misses_third``
+     - BOUND_HAS_THIRD=0
+     - fails: announced key passed over
+     - 881,598
+     - 21
+   * - ``og_four_grants``
+     - GRANT_LIMIT=4 SLICES=1 SLOTS=4
+     - fails: fourth grant outstanding
+     - 6,014
+     - 0
    * - ``og_regrant``
      - EXCLUDE_OUTSTANDING=0
      - fails: granted slot holds another cell
-     - 1426
+     - 2,201
      - 0
-   * - ``og_three_grants``
-     - GRANT_LIMIT=3
-     - fails: third grant outstanding
-     - 52108
-     - 1
    * - ``og_no_top_age``
      - TOP_AGE_DROP=0
      - fails: played keys out of order
-     - 1128
+     - 2,081
      - 0
+   * - ``og_plan_overdue``
+     - SECOND_OVERDUE_NEEDS_HEAD=0
+     - fails: grant names no head
+     - 52,218
+     - 1
+   * - ``og_plan_count``
+     - SECOND_OVERDUE_NEEDS_HEAD=0 BAD_GRANT_FATAL=0 COUNT_EVERY_GRANT=0 DELIVERIES=3
+     - fails: deadlock
+     - 123,476
+     - 3
+   * - ``og_count_every_grant``
+     - SECOND_OVERDUE_NEEDS_HEAD=0 BAD_GRANT_FATAL=0 DELIVERIES=3 DRAIN_PROOF=1
+     - pass
+     - 155,499
+     - 12
+   * - ``og_playout_delay``
+     - PLAYOUT_DELAY=1 DELIVERIES=3
+     - pass
+     - 136,272
+     - 4
    * - ``arbiter_pipeline``
      - none
      - pass
-     - 315062
-     - 7
+     - 818,510
+     - 70
    * - ``ap_three_cells``
-     - DELIVERIES=3 WAIT_LIMIT=0 ARBITER_DISABLE=0
+     - DELIVERIES=3 WAIT_LIMIT=0 OUTPUT_STALL=0 SWEEP=0
      - pass
-     - 9139791
-     - 169
+     - 1,993,925
+     - 127
+   * - ``ap_wait_short``
+     - WAIT_LIMIT=7
+     - fails: cells wait without a grant
+     - 193,448
+     - 14
+   * - ``ap_loop8``
+     - TOURNAMENT_STAGES=2 WAIT_LIMIT=7
+     - pass
+     - 445,862
+     - 37
    * - ``ap_playout_delay``
      - PLAYOUT_DELAY=1 WAIT_LIMIT=0
      - pass
-     - 149430
-     - 3
-   * - ``ap_loop5``
-     - TOURNAMENT_STAGES=2 WAIT_LIMIT=5
-     - pass
-     - 160342
-     - 3
-   * - ``ap_loop7``
-     - TOURNAMENT_STAGES=4 WAIT_LIMIT=7
-     - pass
-     - 564572
-     - 13
-   * - ``ap_wait_short``
-     - WAIT_LIMIT=5
-     - fails: cells wait without a grant
-     - 165781
+     - 325,992
+     - 26
+   * - ``ap_in_flight_ignored``
+     - TRACK_IN_FLIGHT=0
+     - fails: drop counted as the wrong kind
+     - 41,558
      - 2
+   * - ``ap_regrant``
+     - EXCLUDE_OUTSTANDING=0
+     - fails: granted slot holds another cell
+     - 30,817
+     - 1
    * - ``ap_no_forward``
      - JOIN_FORWARD=0
-     - fails: every slot free, being written, queued once or being read
-     - 27207
-     - 1
+     - fails: every slot free, being written or queued once
+     - 97,054
+     - 5
    * - ``ap_no_top_age``
      - TOP_AGE_DROP=0
      - fails: played keys out of order
-     - 19425
-     - 0
+     - 47,225
+     - 2
    * - ``ap_plan_overdue``
      - SECOND_OVERDUE_NEEDS_HEAD=0
      - fails: grant names no head
-     - 181376
-     - 3
-   * - ``ap_back_to_back_plays``
-     - ONE_PLAY_PER_TWO_CYCLES=0
+     - 424,129
+     - 28
+   * - ``ap_return_stage``
+     - EXTRA_RETURN_STAGE=1
      - fails: one return word at a time
-     - 36318
-     - 1
-   * - ``ap_plan_standin``
-     - STANDIN_FROM_BOUND=0
-     - pass
-     - 307536
-     - 7
+     - 204,455
+     - 12
 
-At the planned loop, a cell that joins its queue at the end of cycle j is in
-the top offer register for the select in cycle j+5. The wait limit of 6 is
-the lowest that passes (``ap_wait_short`` fails at 5). Its trace has a cell
-granted in cycle g, still queued until its pop in g+2, while a cell on the
-other slice joins at the end of g+2 and is granted in g+7, which makes 6 cycles in a row
-without a grant. The loops of 5 and 7 cycles pass with limits of 5 and 7.
+In ``ap_three_cells`` the output never fills and the sweep is off, to keep it
+within the time limit. We confirmed with a temporary assertion that this run
+reaches a play in the cycle after a predicted twin drop. That path needs both
+twins visible before the first of them plays, which takes the enable bit, so
+the two-cell run does not reach it with a third cell to play.
 
 Findings
 --------
 
+In the traces below a key is written (timestamp, source), with timestamps in
+model steps of 2^21 ticks and fabric time held at 0, so 7 is one step old.
+
+Fourth key behind three grants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without a stand-in (``og_no_standin``) a key that joins a slice behind three
+outstanding grants is passed over. Slice 0 holds three cells of sources 0 and
+1, and the top plays all three, the last as the exact bound B, so three grants
+are outstanding. Fabric time advances, source 0's next cell D = (0, 0) joins
+slice 0 and E = (0, 1) joins slice 1. Slice 0 still shows its three granted
+keys, so D is hidden, and the top plays E while D is below it. With the
+design's rule the blind slice stands in with its bound B, and E waits until
+slice 0's offer shows D. The plan's stand-in, the last granted key, and the
+first text's rule are safe in the same runs (``og_plan_standin`` and
+``og_last_granted_standin``). Their fault was throughput, which the models do
+not measure (review rows S1 and U1).
+
+The testbench has no directed case for this. The order run's blind-slice case
+has three keys on link 0, its interleaved case has six keys in slice 0 alone,
+and the latency run's five keys on one link meet no other traffic. The
+workload run's random traffic reaches it, since the gaps after four
+consecutive keys in one slice are this stand-in at work (review row U2), and
+every play there is checked in key order. A directed case would send four keys
+on link 0 and a later one on link 1, all due when granting starts, and check
+the five plays in key order.
+
+Three keys of one source and the bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bound taken from heads and seconds alone misses a source's third cell
+(``og_bound_misses_third``). Slice 0 holds two cells of source 0 and the top
+plays both. While both grants are outstanding, source 0's third cell
+D = (0, 0) joins slice 0 and C = (0, 1) joins slice 1. Slice 0 holds one
+source only, so a bound from heads and seconds does not exist there, and the
+top plays C ahead of D. With the exact bound D is granted third. The order run
+covers this with three keys of source 1 on link 0 (T, T + 1, T + 2) and one of
+source 2 on link 1 (T + 3), on both planes and all due when granting starts,
+and checks the plays in that order.
+
+Fourth grant outstanding
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With a limit of 4 and offer_count still modulo 4 (``og_four_grants``), one
+slice holds two cells of source 0 and the top plays both. Fabric time
+advances, source 0's next cell joins and is granted as the exact bound, and
+then (7, 1) of source 1 joins. It sorts below the granted bound, so the slice
+shows two granted offers and (7, 1) as its bound, and the top grants it as a
+fourth grant. Its count of outstanding grants then reads 0, and it would grant
+the first offer again. With the limit of 3 the slice is blind and (7, 1)
+stands in. The offer table's assertion that no grant is sent with three
+outstanding holds in every testbench run, and the latency run keeps three
+grants outstanding at every slice with five keys of one source.
+
+Granted twice
+~~~~~~~~~~~~~
+
+A top that keeps using the offers of outstanding grants (``og_regrant`` and
+``ap_regrant``) grants a lone cell again while its first grant is in flight,
+and the second grant finds the slot free. The offer table's assertion that no
+outstanding slot is granted again holds in every testbench run.
+
+Grant in flight at the select
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A select that ignores the grant it sent in the previous cycle
+(``ap_in_flight_ignored``) grants one key twice. One cell joins slice 0 and is
+played in cycle t, on flags registered a cycle earlier, just before the key
+became 2^22 ticks old. In t+1 the compare registers still hold that key, now
+flagged as old, and the select drops it as late although it is the key just
+played. The arbiter's rules above prevent this. The testbench compares the
+duplicate and late counters with its reference model at the end of every run.
+
 Top forgets the last played key before old keys are dropped
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The specification drops a key at the top when it is at or below the last
-played key or carries the slice's overdue mark, and forgets the last played
-key once the top's fabric time is 2^22 ticks past it. The slice accepts a
-cell up to 2^22 ticks old by its own fabric time, which lags the top's by a
-cycle, and the sweep marks it overdue only when it reaches the cell's slot,
-up to 128 cycles later. In between, a cell older than the forgotten key
-reaches the top unmarked and is played after it (runs ``og_no_top_age`` and
-``ap_no_top_age``). We fixed it in both models by a third drop rule: the top
-drops, as late, any key whose timestamp is 2^22 ticks or more behind the
-top's fabric time. Any key at or below a forgotten key is then at least as
-old and is dropped. The compare is a 24-bit subtraction on the candidate,
-which can be made a cycle before the last compare-and-select. The
-specification needs this rule.
+Without the top's age drop (``og_no_top_age`` and ``ap_no_top_age``), one
+slice plays X while the other holds X's twin or a key Y below X. Fabric time
+advances until the top forgets X, and the other key, which the sweep has not
+yet marked, is played after X out of order. The slice accepts a cell up to
+2^22 ticks old by its own fabric time, which lags the top's, and the sweep
+marks it only when it reaches the cell's slot, up to 128 cycles later. The top
+therefore drops as late any key whose timestamp is 2^22 ticks or more behind
+its own fabric time. Any key at or below a forgotten key is at least as old
+and is dropped.
 
-The bench case, with playout delay 0 and fabric time advancing 2^10 ticks
-every cycle, in cycles of the block's ports:
+The top_age run covers this. With the playout delay at 0 and fabric time
+advancing 2^10 ticks a cycle, X plays on one link just before the top forgets
+it, and Y, below X, is started on another link so that its slice accepts it
+just under 2^22 ticks old. Y must be dropped as late and LATE_COUNT must rise
+by one. The sweep visits Y's slot once in 128 cycles, so the run moves the
+start through 16 phases of the sweep on each plane, and it repeats the case
+with X's twin in place of Y on the other plane.
 
-#. Cycle 0, where fabric_time = T + 2^22 - 24 x 2^10: link 0 starts cell X
-   with timestamp T and source 1.
-#. X reaches the top's select about cycle 16, when the top's fabric time is
-   about 9 x 2^10 ticks short of T + 2^22, and is played.
-#. Cycle 25, where fabric_time = T + 2^22 + 2^10: link 1 starts cell Y with
-   timestamp T and source 0. Slice 1 accepts it, because its own fabric time
-   is two cycles behind the port and 2^10 ticks short of T + 2^22. In the
-   same cycle the top's fabric time reaches T + 2^22 and the top forgets X.
-#. Y reaches the top's select about cycle 41. Expected: Y is dropped,
-   LATE_COUNT rises by one and mapper_header shows only X. With the
-   specification's rule Y is played after X, out of order, unless the sweep
-   happened to mark it in the 15 cycles before, so the bench should repeat
-   the case with Y in 8 different slots (start 0 to 7 other cells on link 1
-   first, well before X).
+Pop and join of one source in one cycle (review row R2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The same case with Y replaced by X's twin on link 4 plays X twice.
-
-Pop and join of one source in one cycle (review R2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Without the forward (run ``ap_no_forward``), the shortest failure has source 0
-of slice 1 holding one cell A. A's play grant is applied in the cycle in which
-the next cell B of source 0 joins, so the head becomes empty while the tail
-names B. B is never offered, freed or credited. With the forward, B becomes
-the head. ``ap_three_cells`` covers the second case of R2 as well, where a
-queue of two cells pops while a third joins.
-
-The bench case: on link 1, source 5, start A with timestamp T and then B with
-timestamp T + 1 at the earliest cycle the link allows (cycle 9 after A's
-sop). Set the playout delay so that A becomes due when B's last beat has just
-been written, and repeat with A's due cycle moved over 16 consecutive cycles
-around B's last beat (fabric time advancing 1 tick per cycle makes this a
-sweep of the playout delay from D to D + 15). Expected in every run: A and B
-both reach mapper_header in order, and link_credit returns both slots. Repeat
-with a third cell C behind B (A and B queued, C joining), which is the
-second queue depth of R2.
+Without the forward (``ap_no_forward``), one source of a slice holds one cell
+A. A's grant pops it in the cycle in which the next cell B of source 1 joins,
+so the head becomes empty while the tail names B. B is never offered, freed or
+credited. The queues run sweeps the playout delay from 18 to 54 cycles with
+ten cells of source 5 on one link, and then makes the head due just as the
+last cell's final beat is written, at queue depths 1 and 2, with the delay
+swept over 16 cycles. Every cell must be played.
 
 Overdue second ahead of its head
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the plan's rule, where a second's own mark makes it overdue (runs
-``og_plan_overdue`` and ``ap_plan_overdue``), the sweep marks source 1's
-second S in slice 1 while its older head H is still unmarked. S then
-compares below H and is offered first, and the top's drop grant names a slot
-that is not a head. In the cycle model this needs the arbiter held off while
-the mark travels to the top (CONTROL.enable clear for 4 cycles), because
-otherwise the new top age rule drops H first. With the specification's rule,
-where a second counts as overdue only with its head, no run sends a bad
-grant.
-
-The bench case: clear CONTROL.enable. On link 1, send H and S of one source
-with timestamps T and T + 1, and the same two cells on link 5. Let fabric
-time advance 2^10 ticks a cycle until both are more than 2^22 ticks old, with
-the two crossing 2^22 in the same cycle so that the sweep may meet either one
-first. Wait 200 cycles and set CONTROL.enable. Expected: all four cells are
-dropped as late, BAD_GRANT_COUNT[1] and BAD_GRANT_COUNT[5] stay 0, and both
-links get all credits back. Repeat with the crossing moved by 1 to 8 cycles
-to vary the sweep's position.
+With the plan's rule, where a second's own mark makes it overdue
+(``og_plan_overdue`` and ``ap_plan_overdue``), the sweep marks source 1's
+second S while its older head H is still unmarked. S then sorts below H and is
+offered first, and the top's drop grant names a slot that is not a head. In
+the cycle model this needs the arbiter held off while the mark travels to the
+top (CONTROL.enable clear for 5 cycles), because otherwise the top's age drop
+removes H first. The stall and top_age runs send H and S of one source on
+links 1 and 5 so that both cross 2^22 ticks in one cycle while the arbiter is
+held off, at 9 different crossings, and expect both dropped as late.
+BAD_GRANT_COUNT is compared with the reference model at the end of every run.
 
 Ignored grant not counted
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the plan's offer_count of applied grants only, the bad grant above is
-never counted, and the top's count of grants sent stays ahead of the slice's
-for good. ``og_plan_count`` then finds a state from which the slices never
-drain. Slice 0 holds H and the marked S of source 1 and one cell of source 0.
-The top drops S (ignored), drops the source 0 cell (applied), and drops S
-again, which the slice ignores again. With two grants counted as outstanding
-for good, slice 0 gets no grant again and H and S stay in it. In the cycle model with two cells the top happens to recover, with
-the offset left in place. We did not run the cycle model larger for this
-case because it runs past 5 minutes at three cells. With every grant counted
-(``og_count_every_grant``) the ignored grant costs one loop and the cell is
-granted again. The bench case is the one above. With the fault in place,
-BAD_GRANT_COUNT rises and the link stops returning credits.
+With the plan's offer_count of applied grants only (``og_plan_count``), slice
+0 holds H and the marked S of source 1 and one cell of source 0. The top drops
+S (ignored), the source 0 cell (applied), S again (ignored) and H (applied).
+The two ignored grants are never counted, so the top counts two grants
+outstanding for good, one of them on S's slot, and S stays in the slice with
+no candidate. With every grant counted (``og_count_every_grant``) the ignored
+grant costs a loop and the cell is granted again. The testbench cases are
+those of the overdue second.
 
-Last granted key as stand-in
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Unequal return latency (review row R3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the plan's stand-in, the last granted key, both models pass every check
-(``og_plan_standin`` and ``ap_plan_standin``). The last granted key is below
-every key the slice still holds, so it never lets a key play too early. Its
-fault is throughput, because a blind slice then stops every play in every
-slice for a loop. The models do not measure throughput. The bench's
-cycles_per_cell figure covers it.
+With one more return register on slice 0 alone (``ap_return_stage``), a play
+to slice 0 and one to slice 1 two cycles later put return words on the OR in
+the same cycle. An assertion in the top checks in every testbench run that no
+two return buses are nonzero in one cycle.
 
-Without any stand-in (``og_no_standin``) the model finds review R1's case,
-with the timestamps crossing the wrap. Slice 1 holds (7, 0), (7, 1) and
-(0, 0) as (timestamp, source), and slice 0 holds (0, 1). The top plays both
-offers of slice 1, and while they are outstanding it plays (0, 1) from slice
-0 ahead of the hidden (0, 0). The cycle model needs four cells for this and was not
-run with this switch.
+Grant loop
+~~~~~~~~~~
+
+The wait limit of 8 cycles is the lowest that passes (``ap_wait_short`` fails
+at 7). A cell granted in cycle g stays queued until its pop at the end of g+3,
+and a cell that joins at the end of g+3 is first granted in g+9, which makes 8
+cycles in a row without a grant. A loop one cycle shorter passes with a limit
+of 7 (``ap_loop8``). The latency run measures the same loop at the ports. Five
+keys of one source on one link let the first three play from the two offers
+and the bound, and the fourth is first seen in the offer that counts the first
+grant. FIGURE grant_to_offer_cycles, the distance between the first beats of
+the first and fourth played cells less one, reads 8 against the limit of 9.
 
 Decisions
 ---------
 
-Where the specification is silent we chose as follows, and the RTL should do
-the same or tell us.
+Where the specification is silent we chose as the RTL does:
 
-* The arbiter finds the lowest grantable candidate and the lowest candidate
-  of all. It drops the first if it is droppable, even when a stand-in is
-  lower, and plays it only when it is also the lowest of all.
-* When an ungranted offer and the bound have the same key (the weak bound
-  equals offer 1), the offer wins and the slice stays grantable. The other
-  choice would halve the rate at which one source drains.
-* With two grants outstanding, an ungranted offer that is the slice's lowest
-  stands in and is not granted.
-* The bound is offer 1's key when both offers come from one source, and the
-  third leaf otherwise. It is valid when a third leaf exists or that source's
-  second is not its tail.
-* A new cell takes the lowest free slot, and a slot freed in a cycle can be
-  taken no earlier than the next.
+* Drops go ahead of plays. The arbiter drops any grantable candidate that is
+  droppable, the predicted slice first and otherwise the lowest numbered
+  slice, and plays the lowest candidate of all only when nothing is
+  droppable. The specification speaks of the lowest grantable key.
+* The compare stage and the select treat the grant in flight as described
+  under `Arbiter pipeline`_.
+* With three grants outstanding, an ungranted offer that is the slice's
+  lowest stands in and is not granted.
+* The head check is made in the cycle after the grant input register, against
+  the heads as they will stand after the pop in flight.
+
+Where the environment is concerned we allow more than the design does:
+
+* A popped slot is free at the end of the pop, and a new cell can take it
+  from the next cycle, a cycle earlier than the slice's free map allows.
+* A new cell takes the lowest free slot, and it may join any cycle after its
+  start, where a link needs nine.
 * The slice's check that a key follows its source's tail looks at cells
-  queued or being written, not at a popped cell whose reads are in progress.
+  queued or being written.
 * The sweep may mark any cell at any cycle once it is 2^22 ticks old, which
   covers every position of the real sweep.
 * A link may carry a cell on one plane only, and its twin may come any time
@@ -432,23 +617,38 @@ What the models leave out
 
 The models check the protocol, not the datapath. They leave out framing
 errors, bad sources, overflow, credits, resets, the SRAMs and their write
-buffers, the return OR, the output buffer's depth (a full buffer is an input
+buffers (so the write buffers under three plays per loop are left to the
+testbench's assertion), the output buffer's depth (a full buffer is an input
 that may hold off any play), the mapper port and the registers. Data is
 checked by key, so the payload is not modelled. Counters are not modelled,
-though the lost cell check implies that a duplicate is never counted as late.
+though the cycle model checks at every drop whether it counts as duplicate or
+late.
+
+A source stamps at most one cell per step of 2^21 ticks, and fabric time stops
+while a stored key is 3 steps old, so no source ever holds three cells that
+are all 2^22 ticks old. The rule that a third is overdue only with its second
+and head is in both models but never matters in them. Long stalls, where keys
+age past half the range, are left to the stall run.
 
 The playout delay is 0 in the main runs, so every key is due on arrival.
 ``og_playout_delay`` and ``ap_playout_delay`` use one step (2^21 ticks, one
 tick above the register's largest value). The first lets the links start 3
-cells, and the second runs without the wait limit, because cells that are
-not yet due wait as long as fabric time stands still.
+cells, and the second runs without the wait limit, because cells that are not
+yet due wait as long as fabric time stands still.
 
-The sizes are small. ``offer_grant`` lets the links start 4 cells, which is
-enough for review R1's case of three keys on one link and one on another.
-``arbiter_pipeline`` with every check lets the links start 2 cells, because
-it runs past 5 minutes at 3 cells. With 3 cells (``ap_three_cells``) we check
-ownership, data, order and the lost cell check, without the wait limit and
-without the enable bit. Neither model measures throughput.
+The sizes are small. The main ``offer_grant`` run reaches the exact bound as a
+third grant and three grants outstanding, but with 3 slots no key can hide
+behind them, so the stand-in there only ever stands for keys the slice already
+shows. The fourth-key runs give slice 0 a fourth slot and let the links start
+5 cells, and they leave the sweep out to stay within the time limit. The cycle
+model with every check lets the links start 2 cells, which never gives a slice
+a bound. ``ap_three_cells`` reaches the exact bound and three grants
+outstanding, without the wait limit, the sweep or a full output buffer. No
+cycle model run has a key hidden behind three grants. With every environment
+event the cycle model ran past 10 minutes already at 3 cells. A top that acts
+on the bound while offer_bound_exact is low is no longer modelled, since the
+slice now always sends an exact bound. Neither model measures throughput, so
+the gap after four consecutive keys in one slice is not checked here.
 
 Running the models
 ------------------
@@ -460,4 +660,5 @@ fails, when a run that must fail does not fail on its named check, or when a
 run takes more than 5 minutes. A run's switches are constants at the top of
 its model, and ``model.mk`` writes a copy of the model with those lines
 changed, so a failing variant is rerun with ``make build/model/NAME.result``
-and its trace is in ``build/model/NAME.log``.
+and its trace is in ``build/model/NAME.log``. The checkers run with 2 threads
+(``MODEL_THREADS``) and report a deadlock wherever no rule changes the state.

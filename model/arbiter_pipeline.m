@@ -3,38 +3,48 @@
 const
   SLICES : 2;
   SOURCES : 2;
+
+  -- slots of slice 0 and of every other slice
   SLOTS : 3;
+  OTHER_SLOTS : 3;
+
   TIME_RANGE : 8;
   HALF_RANGE : 4;
   OVERDUE_AGE : 2;
   PLAYOUT_DELAY : 0;
   DELIVERIES : 2;
-  WAIT_LIMIT : 6;
+  WAIT_LIMIT : 8;
   ARBITER_DISABLE : 1;
+  OUTPUT_STALL : 1;
+  SWEEP : 1;
 
-  -- registers from the slice's queue heads to its offer register
+  -- registers from the slice's queue registers to its offer register
   TOURNAMENT_STAGES : 3;
 
-  -- rule switches, the first values are the rules of the specification
-  STANDIN_FROM_BOUND : 1;
+  -- rule switches, the first values are the design's rules
+  GRANT_LIMIT : 3;
+  BOUND_HAS_THIRD : 1;
+  STANDIN_RULE : 1;
   EXCLUDE_OUTSTANDING : 1;
-  GRANT_LIMIT : 2;
   SECOND_OVERDUE_NEEDS_HEAD : 1;
   COUNT_EVERY_GRANT : 1;
   TOP_AGE_DROP : 1;
   JOIN_FORWARD : 1;
-  ONE_PLAY_PER_TWO_CYCLES : 1;
+  EXTRA_RETURN_STAGE : 0;
+  TRACK_IN_FLIGHT : 1;
   BAD_GRANT_FATAL : 1;
 
 type
   slice_t : 0..SLICES-1;
   source_t : 0..SOURCES-1;
   slot_t : 0..SLOTS-1;
+  depth_t : 0..SLOTS;
   time_t : 0..TIME_RANGE-1;
   count_t : 0..3;
   pick_t : 0..1;
+  grant_index_t : 0..2;
   stage_t : 0..TOURNAMENT_STAGES-1;
-  unseen_t : 0..TOURNAMENT_STAGES+1;
+  unseen_t : 0..TOURNAMENT_STAGES+2;
 
   key_t : record
     ts : time_t;
@@ -42,7 +52,7 @@ type
     overdue : boolean;
   end;
 
-  slot_state_t : enum { FREE, WRITING, QUEUED, READING };
+  slot_state_t : enum { FREE, WRITING, QUEUED };
 
   cell_t : record
     state : slot_state_t;
@@ -68,7 +78,9 @@ type
 
   bound_t : record
     valid : boolean;
+    exact : boolean;
     key : key_t;
+    slot : slot_t;
   end;
 
   view_t : record
@@ -85,6 +97,13 @@ type
     key : key_t;
   end;
 
+  checked_t : record
+    valid : boolean;
+    good : boolean;
+    slot : slot_t;
+    play : boolean;
+  end;
+
   held_key_t : record
     valid : boolean;
     ts : time_t;
@@ -97,6 +116,26 @@ type
     kind : candidate_kind_t;
     key : key_t;
     slot : slot_t;
+  end;
+
+  -- compare stage register of one slice, with the flags of its key
+  compare_t : record
+    valid : boolean;
+    grantable : boolean;
+    key : key_t;
+    slot : slot_t;
+    same_slot : boolean;
+    at_last : boolean;
+    below_last : boolean;
+    due : boolean;
+    aged : boolean;
+  end;
+
+  select_t : record
+    grant : grant_t;
+    duplicate : boolean;
+    twin_valid : boolean;
+    twin : slice_t;
   end;
 
   event_kind_t : enum { QUIET, DELIVER, JOIN, TICK, MARK, STALL, DISABLED };
@@ -117,21 +156,26 @@ var
   cell : array [slice_t] of array [slot_t] of cell_t;
   queue : array [slice_t] of array [source_t] of queue_t;
   next_slot : array [slice_t] of array [slot_t] of slot_t;
-  received : array [slice_t] of count_t;
   grant_in : array [slice_t] of grant_t;
+  checked : array [slice_t] of checked_t;
   tournament_stage : array [slice_t] of array [stage_t] of view_t;
   return_word : array [slice_t] of array [0..2] of boolean;
 
   -- top
   offer_in : array [slice_t] of view_t;
   sent : array [slice_t] of count_t;
-  recent : array [slice_t] of array [pick_t] of grant_t;
+  recent : array [slice_t] of array [grant_index_t] of grant_t;
+  compare : array [slice_t] of compare_t;
+  predict : array [slice_t] of boolean;
+  predict_seen : array [slice_t] of boolean;
   grant_out : grant_t;
   last_played : held_key_t;
 
   -- ghost
+  ahead : array [slice_t] of 0..3;
   order_last : held_key_t;
   waiting : 0..WAIT_LIMIT;
+  finished : boolean;
 
 -- key order
 
@@ -143,7 +187,7 @@ begin
   return (TIME_RANGE - ts) % TIME_RANGE;
 end;
 
-function slice_age(ts : time_t) : 0..TIME_RANGE;
+function slice_age(ts : time_t) : time_t;
 begin
   if slice_behind then
     return (TIME_RANGE + TIME_RANGE - 1 - ts) % TIME_RANGE;
@@ -179,32 +223,72 @@ begin
   return plain_less(a.ts, a.source, b.ts, b.source);
 end;
 
+function key_same(a : key_t; b : key_t) : boolean;
+begin
+  return a.ts = b.ts & a.source = b.source & a.overdue = b.overdue;
+end;
+
+function below_held(key : key_t; held : held_key_t) : boolean;
+begin
+  return held.valid & plain_less(key.ts, key.source, held.ts, held.source);
+end;
+
+function at_held(key : key_t; held : held_key_t) : boolean;
+begin
+  return held.valid & key.ts = held.ts & key.source = held.source;
+end;
+
 -- slice tournament
 
-function leaf(i : slice_t; s : source_t; position : pick_t) : offer_t;
+function slots_of(i : slice_t) : depth_t;
+begin
+  if i = 0 then
+    return SLOTS;
+  end;
+  return OTHER_SLOTS;
+end;
+
+-- A cell counts as overdue only while every cell ahead of it in its queue is
+-- marked too, so a mark never lets it pass an older cell of its source.
+function queued_cell(i : slice_t; s : source_t; k : slot_t; overdue_ahead : boolean) : offer_t;
 var result : offer_t;
-    k : slot_t;
+begin
+  result.valid := true;
+  result.key.ts := cell[i][k].ts;
+  result.key.source := s;
+  result.key.overdue := cell[i][k].mark;
+  if SECOND_OVERDUE_NEEDS_HEAD = 1 then
+    result.key.overdue := cell[i][k].mark & overdue_ahead;
+  end;
+  result.slot := k;
+  return result;
+end;
+
+function leaf(i : slice_t; s : source_t; position : 0..2) : offer_t;
+var result : offer_t;
+    head : slot_t;
+    second : slot_t;
 begin
   undefine result;
   result.valid := false;
-  if position = 0 & queue[i][s].head_valid then
-    k := queue[i][s].head;
-    result.valid := true;
-    result.key.overdue := cell[i][k].mark;
-  elsif position = 1 & queue[i][s].second_valid then
-    k := queue[i][s].second;
-    result.valid := true;
-    result.key.overdue := cell[i][k].mark;
-    if SECOND_OVERDUE_NEEDS_HEAD = 1 then
-      result.key.overdue := cell[i][k].mark & cell[i][queue[i][s].head].mark;
-    end;
+  if !queue[i][s].head_valid then
+    return result;
   end;
-  if result.valid then
-    result.key.ts := cell[i][k].ts;
-    result.key.source := s;
-    result.slot := k;
+  head := queue[i][s].head;
+  if position = 0 then
+    return queued_cell(i, s, head, true);
   end;
-  return result;
+  if !queue[i][s].second_valid then
+    return result;
+  end;
+  second := queue[i][s].second;
+  if position = 1 then
+    return queued_cell(i, s, second, cell[i][head].mark);
+  end;
+  if second = queue[i][s].tail then
+    return result;
+  end;
+  return queued_cell(i, s, next_slot[i][second], cell[i][head].mark & cell[i][second].mark);
 end;
 
 function leaf_less(a : offer_t; b : offer_t) : boolean;
@@ -218,13 +302,12 @@ begin
   return key_less(a.key, b.key);
 end;
 
-function tournament(i : slice_t) : view_t;
+function tournament(i : slice_t; count : count_t) : view_t;
 var result : view_t;
     first : offer_t;
     second : offer_t;
     third : offer_t;
     candidate : offer_t;
-    s : source_t;
 begin
   undefine result;
   undefine first;
@@ -234,7 +317,7 @@ begin
   second.valid := false;
   third.valid := false;
 
-  -- top three leaves
+  -- three lowest of every head and second
   for q : source_t do
     for position : pick_t do
       candidate := leaf(i, q, position);
@@ -254,35 +337,44 @@ begin
   result.offer[0] := first;
   result.offer[1] := second;
 
-  -- bound
+  -- the bound is the third lowest key, exact in every case
   result.bound.valid := false;
+  result.bound.exact := false;
   if second.valid then
-    if first.key.source = second.key.source then
-      s := first.key.source;
-      if third.valid | queue[i][s].second != queue[i][s].tail then
-        result.bound.valid := true;
-        result.bound.key := second.key;
+    if first.key.source = second.key.source & BOUND_HAS_THIRD = 1 then
+      candidate := leaf(i, first.key.source, 2);
+      if leaf_less(candidate, third) then
+        third := candidate;
       end;
-    elsif third.valid then
+    end;
+    if third.valid then
       result.bound.valid := true;
+      result.bound.exact := true;
       result.bound.key := third.key;
+      result.bound.slot := third.slot;
     end;
   end;
 
-  result.count := received[i];
+  result.count := count;
   return result;
 end;
 
 -- top offer table
 
-function outstanding(i : slice_t) : 0..3;
+function outstanding(i : slice_t) : count_t;
 begin
   return (sent[i] + 4 - offer_in[i].count) % 4;
 end;
 
-function is_outstanding(i : slice_t; k : slot_t) : boolean;
+function taken(i : slice_t; k : slot_t; extra_valid : boolean; extra_slot : slot_t) : boolean;
 begin
-  for p : pick_t do
+  if EXCLUDE_OUTSTANDING = 0 then
+    return false;
+  end;
+  if extra_valid & extra_slot = k then
+    return true;
+  end;
+  for p : grant_index_t do
     if p < outstanding(i) then
       if recent[i][p].slot = k then
         return true;
@@ -292,131 +384,272 @@ begin
   return false;
 end;
 
-function slice_candidate(i : slice_t) : candidate_t;
+-- The candidate of slice i, or with extra_valid the one it will have once the
+-- grant of extra_slot with key extra_key is sent. The arbiter asks for the
+-- second to step a slice whose drop it has predicted for the current cycle.
+function slice_candidate(i : slice_t; extra_valid : boolean; extra_slot : slot_t; extra_key : key_t) : candidate_t;
 var result : candidate_t;
     best : offer_t;
-    blind : boolean;
+    bound : bound_t;
+    bound_taken : boolean;
+    granted : 0..4;
+    last_key : key_t;
 begin
   undefine result;
   undefine best;
+  undefine last_key;
   best.valid := false;
+  granted := outstanding(i);
+  if granted > 0 then
+    last_key := recent[i][0].key;
+  end;
+  if extra_valid then
+    granted := granted + 1;
+    last_key := extra_key;
+  end;
   for p : pick_t do
-    if offer_in[i].offer[p].valid & (EXCLUDE_OUTSTANDING = 0 | !is_outstanding(i, offer_in[i].offer[p].slot)) then
+    if offer_in[i].offer[p].valid & !taken(i, offer_in[i].offer[p].slot, extra_valid, extra_slot) then
       if !best.valid | key_less(offer_in[i].offer[p].key, best.key) then
         best := offer_in[i].offer[p];
       end;
     end;
   end;
-
   result.kind := NONE;
-  if STANDIN_FROM_BOUND = 1 then
-    blind := false;
-    if offer_in[i].bound.valid then
-      if !best.valid | key_less(offer_in[i].bound.key, best.key) then
-        blind := true;
-        result.key := offer_in[i].bound.key;
-      end;
-    end;
-    if best.valid & !blind & outstanding(i) >= GRANT_LIMIT then
-      blind := true;
-      result.key := best.key;
-    end;
-    if blind then
-      result.kind := STANDIN;
-    elsif best.valid then
+
+  -- plan's rule, offers only with the last granted key standing in
+  if STANDIN_RULE = 0 then
+    if best.valid & granted < GRANT_LIMIT then
       result.kind := GRANTABLE;
       result.key := best.key;
       result.slot := best.slot;
-    end;
-  else
-    if best.valid & outstanding(i) < GRANT_LIMIT then
-      result.kind := GRANTABLE;
-      result.key := best.key;
-      result.slot := best.slot;
-    elsif outstanding(i) > 0 & STANDIN_FROM_BOUND = 0 then
+    elsif granted > 0 then
       result.kind := STANDIN;
-      result.key := recent[i][0].key;
+      result.key := last_key;
     end;
-  end;
-  return result;
-end;
-
--- merge arbiter
-
-function arbitrate(stalled : boolean) : grant_t;
-var result : grant_t;
-    candidate : candidate_t;
-    lowest : candidate_t;
-    lowest_grantable : candidate_t;
-    grantable_slice : slice_t;
-    droppable : boolean;
-begin
-  undefine result;
-  undefine lowest;
-  undefine lowest_grantable;
-  result.valid := false;
-  lowest.kind := NONE;
-  lowest_grantable.kind := NONE;
-  grantable_slice := 0;
-
-  for i : slice_t do
-    candidate := slice_candidate(i);
-    if candidate.kind != NONE then
-      if lowest.kind = NONE | key_less(candidate.key, lowest.key) then
-        lowest := candidate;
-      end;
-    end;
-    if candidate.kind = GRANTABLE then
-      if lowest_grantable.kind = NONE | key_less(candidate.key, lowest_grantable.key) then
-        lowest_grantable := candidate;
-        grantable_slice := i;
-      end;
-    end;
-  end;
-
-  if lowest_grantable.kind = NONE then
     return result;
   end;
 
-  droppable := lowest_grantable.key.overdue;
-  if TOP_AGE_DROP = 1 & age(lowest_grantable.key.ts) >= OVERDUE_AGE then
-    droppable := true;
+  -- lowest ungranted offer
+  bound := offer_in[i].bound;
+  bound_taken := false;
+  if bound.valid then
+    bound_taken := taken(i, bound.slot, extra_valid, extra_slot);
   end;
-  if last_played.valid then
-    if !plain_less(last_played.ts, last_played.source, lowest_grantable.key.ts, lowest_grantable.key.source) then
-      droppable := true;
+  if best.valid then
+    result.kind := STANDIN;
+    result.key := best.key;
+    result.slot := best.slot;
+    if granted < GRANT_LIMIT then
+      result.kind := GRANTABLE;
     end;
+
+  -- then the bound, granted or not
+  elsif bound.valid & !(STANDIN_RULE = 3 & bound_taken) then
+    result.kind := STANDIN;
+    result.key := bound.key;
+    result.slot := bound.slot;
+    if bound.exact & !bound_taken & granted < GRANT_LIMIT then
+      result.kind := GRANTABLE;
+    end;
+
+  -- The first text of the change let the last granted key stand in when
+  -- nothing is visible. It is kept to show what it costs.
+  elsif STANDIN_RULE = 3 & granted > 0 then
+    result.kind := STANDIN;
+    result.key := last_key;
   end;
 
-  if droppable then
-    result.valid := true;
-    result.play := false;
-  elsif lowest.kind = GRANTABLE
-      & age(lowest_grantable.key.ts) >= PLAYOUT_DELAY
-      & (ONE_PLAY_PER_TWO_CYCLES = 0 | !(grant_out.valid & grant_out.play))
-      & !stalled then
-    result.valid := true;
-    result.play := true;
-  end;
-  if result.valid then
-    result.slice := grantable_slice;
-    result.slot := lowest_grantable.slot;
-    result.key := lowest_grantable.key;
-  else
+  if STANDIN_RULE = 2 & result.kind = STANDIN then
     undefine result;
-    result.valid := false;
+    result.kind := NONE;
   end;
   return result;
 end;
 
--- checks at a play
+-- compare stage
 
-function in_flight(i : slice_t; k : slot_t) : boolean;
+function compare_next(i : slice_t) : compare_t;
+var result : compare_t;
+    now : candidate_t;
+    next : candidate_t;
+    now_slot : slot_t;
+    no_key : key_t;
+begin
+  undefine result;
+  no_key.ts := 0;
+  no_key.source := 0;
+  no_key.overdue := false;
+  now := slice_candidate(i, false, 0, no_key);
+  next := now;
+  if predict[i] & now.kind = GRANTABLE then
+    next := slice_candidate(i, true, now.slot, now.key);
+  end;
+
+  -- Slot of the candidate before the step, 0 when there is none as in the
+  -- offer register. The select uses it to confirm a predicted drop.
+  now_slot := 0;
+  if now.kind != NONE & !isundefined(now.slot) then
+    now_slot := now.slot;
+  end;
+  result.same_slot := compare[i].grantable & now_slot = compare[i].slot;
+
+  result.valid := next.kind != NONE;
+  result.grantable := next.kind = GRANTABLE;
+  if result.valid then
+    result.key := next.key;
+    if result.grantable then
+      result.slot := next.slot;
+    end;
+    result.at_last := at_held(next.key, last_played);
+    result.below_last := below_held(next.key, last_played);
+    result.due := age(next.key.ts) >= PLAYOUT_DELAY;
+    result.aged := TOP_AGE_DROP = 1 & age(next.key.ts) >= OVERDUE_AGE;
+  end;
+  return result;
+end;
+
+-- last compare-and-select
+
+-- Candidate s sorts ahead of candidate t, ties to the lower slice
+function sorts_ahead(s : slice_t; t : slice_t) : boolean;
+begin
+  if s < t then
+    return !key_less(compare[t].key, compare[s].key);
+  end;
+  return key_less(compare[s].key, compare[t].key);
+end;
+
+function arbitrate(enable : boolean; room : boolean) : select_t;
+var result : select_t;
+    in_flight : boolean;
+    in_flight_play : boolean;
+    flight : slice_t;
+    slot_kept : boolean;
+    verified : boolean;
+    fresh : boolean;
+    anything_predicted : boolean;
+    exclude : array [slice_t] of boolean;
+    drop_type : array [slice_t] of boolean;
+    duplicate : array [slice_t] of boolean;
+    dropping : boolean;
+    drop_slice : slice_t;
+    lowest : boolean;
+    playing : boolean;
+    play_slice : slice_t;
+begin
+  undefine result;
+  result.grant.valid := false;
+  result.twin_valid := false;
+  result.duplicate := false;
+
+  -- the grant sent in the previous cycle is not yet in the compare registers
+  in_flight := grant_out.valid & TRACK_IN_FLIGHT = 1;
+  in_flight_play := in_flight & grant_out.play;
+  flight := 0;
+  slot_kept := false;
+  if in_flight then
+    flight := grant_out.slice;
+    slot_kept := compare[flight].same_slot;
+  end;
+  anything_predicted := exists t : slice_t do predict_seen[t] end;
+  verified := in_flight & !in_flight_play & slot_kept & predict_seen[flight]
+    & forall t : slice_t do t = flight | !predict_seen[t] end;
+  if in_flight then
+    fresh := verified;
+  else
+    fresh := !anything_predicted;
+  end;
+  for s : slice_t do
+    exclude[s] := (in_flight & s = flight & !verified) | (predict_seen[s] & !fresh);
+  end;
+
+  -- drop flags, against the play in flight when there is one
+  for s : slice_t do
+    duplicate[s] := false;
+    drop_type[s] := false;
+    if compare[s].valid then
+      if in_flight_play then
+        duplicate[s] := s != flight & key_same(compare[s].key, compare[flight].key);
+        drop_type[s] := s != flight & sorts_ahead(s, flight) & !duplicate[s];
+      else
+        duplicate[s] := compare[s].at_last;
+        drop_type[s] := compare[s].below_last;
+      end;
+      duplicate[s] := duplicate[s] & !compare[s].key.overdue;
+      drop_type[s] := drop_type[s] | duplicate[s] | compare[s].key.overdue | compare[s].aged;
+    end;
+  end;
+
+  -- drops first, the predicted slice ahead of the lowest numbered
+  dropping := false;
+  drop_slice := 0;
+  if enable & !(in_flight_play & !slot_kept) then
+    for s : slice_t do
+      if compare[s].grantable & drop_type[s] & !exclude[s] then
+        if !dropping | predict[s] then
+          drop_slice := s;
+        end;
+        dropping := true;
+      end;
+    end;
+  end;
+  if dropping then
+    result.grant.valid := true;
+    result.grant.play := false;
+    result.grant.slice := drop_slice;
+    result.grant.slot := compare[drop_slice].slot;
+    result.grant.key := compare[drop_slice].key;
+    result.duplicate := duplicate[drop_slice];
+    return result;
+  end;
+
+  -- then a play of the lowest candidate of all
+  playing := false;
+  play_slice := 0;
+  if enable & room & fresh & !(grant_out.valid & grant_out.play) then
+    for s : slice_t do
+      lowest := compare[s].valid;
+      for t : slice_t do
+        if t != s & compare[t].valid then
+          lowest := lowest & sorts_ahead(s, t);
+        end;
+      end;
+      if lowest & compare[s].grantable & !drop_type[s] & compare[s].due then
+        playing := true;
+        play_slice := s;
+      end;
+    end;
+  end;
+  if playing then
+    result.grant.valid := true;
+    result.grant.play := true;
+    result.grant.slice := play_slice;
+    result.grant.slot := compare[play_slice].slot;
+    result.grant.key := compare[play_slice].key;
+
+    -- predict the drop of its twin in the next cycle
+    for t : slice_t do
+      if t != play_slice & compare[t].valid & key_same(compare[t].key, compare[play_slice].key)
+          & compare[t].grantable & !exclude[t] & !result.twin_valid then
+        result.twin_valid := true;
+        result.twin := t;
+      end;
+    end;
+  end;
+  return result;
+end;
+
+-- checks at a grant
+
+function in_flight_to(i : slice_t; k : slot_t) : boolean;
 begin
   if grant_out.valid & grant_out.slice = i & grant_out.slot = k then
     return true;
   end;
-  return grant_in[i].valid & grant_in[i].slot = k;
+  if grant_in[i].valid & grant_in[i].slot = k then
+    return true;
+  end;
+  return checked[i].valid & checked[i].good & checked[i].slot = k;
 end;
 
 procedure check_play(key : key_t);
@@ -424,13 +657,10 @@ begin
   if order_last.valid then
     assert plain_less(order_last.ts, order_last.source, key.ts, key.source) "played keys out of order";
   end;
-  order_last.valid := true;
-  order_last.ts := key.ts;
-  order_last.source := key.source;
 
   for j : slice_t do
     for k : slot_t do
-      if cell[j][k].state = QUEUED & cell[j][k].unseen = 0 & !in_flight(j, k)
+      if cell[j][k].state = QUEUED & cell[j][k].unseen = 0 & !in_flight_to(j, k)
           & !cell[j][k].mark & age(cell[j][k].ts) < OVERDUE_AGE then
         assert !plain_less(cell[j][k].ts, cell[j][k].source, key.ts, key.source) "announced key passed over";
       end;
@@ -438,11 +668,23 @@ begin
   end;
 end;
 
+-- A twin of the key the top still holds as last played must count as a
+-- duplicate. In the cycle in which the top forgets that key, its twin may
+-- count as either.
+procedure check_drop(key : key_t; duplicate : boolean);
+begin
+  if duplicate then
+    assert !key.overdue & at_held(key, order_last) "drop counted as the wrong kind";
+  else
+    assert key.overdue | !at_held(key, last_played) "drop counted as the wrong kind";
+  end;
+end;
+
 -- slot bookkeeping
 
 procedure free_slot(i : slice_t; k : slot_t);
 begin
-  assert cell[i][k].state = QUEUED | cell[i][k].state = READING "slot freed twice";
+  assert cell[i][k].state = QUEUED "slot freed twice";
   undefine cell[i][k];
   cell[i][k].state := FREE;
   undefine next_slot[i][k];
@@ -450,7 +692,7 @@ end;
 
 procedure tidy_recent(i : slice_t);
 begin
-  for p : pick_t do
+  for p : grant_index_t do
     if p >= outstanding(i) then
       undefine recent[i][p];
     end;
@@ -464,7 +706,18 @@ begin
   result.offer[0].valid := false;
   result.offer[1].valid := false;
   result.bound.valid := false;
+  result.bound.exact := false;
   result.count := 0;
+  return result;
+end;
+
+function empty_compare() : compare_t;
+var result : compare_t;
+begin
+  undefine result;
+  result.valid := false;
+  result.grantable := false;
+  result.same_slot := false;
   return result;
 end;
 
@@ -480,17 +733,22 @@ begin
   end;
 end;
 
+function young(ts : time_t) : boolean;
+begin
+  return age(ts) < HALF_RANGE - 1;
+end;
+
 function view_young(view : view_t) : boolean;
 begin
   for p : pick_t do
     if view.offer[p].valid then
-      if age(view.offer[p].key.ts) >= HALF_RANGE - 1 then
+      if !young(view.offer[p].key.ts) then
         return false;
       end;
     end;
   end;
   if view.bound.valid then
-    if age(view.bound.key.ts) >= HALF_RANGE - 1 then
+    if !young(view.bound.key.ts) then
       return false;
     end;
   end;
@@ -502,7 +760,7 @@ begin
   for i : slice_t do
     for k : slot_t do
       if cell[i][k].state != FREE then
-        if age(cell[i][k].ts) >= HALF_RANGE - 1 then
+        if !young(cell[i][k].ts) then
           return false;
         end;
       end;
@@ -515,6 +773,11 @@ begin
     if !view_young(offer_in[i]) then
       return false;
     end;
+    if compare[i].valid then
+      if !young(compare[i].key.ts) then
+        return false;
+      end;
+    end;
   end;
   return true;
 end;
@@ -522,36 +785,41 @@ end;
 -- one core cycle
 
 procedure clock(event : event_t);
-var decision : grant_t;
+var choice : select_t;
+    compare_new : array [slice_t] of compare_t;
     snapshot : array [slice_t] of view_t;
-    grant : grant_t;
-    queue_now : queue_t;
-    queue_next : queue_t;
     popping : boolean;
+    popped : slot_t;
+    popped_source : source_t;
     joining : boolean;
     joiner : slot_t;
+    counted : boolean;
+    match : boolean;
     k : slot_t;
-    s : source_t;
+    granted_source : source_t;
+    queue_now : queue_t;
+    queue_next : queue_t;
 begin
-  -- arbiter reads the offer registers
-  decision := arbitrate(event.kind = STALL);
-  if event.kind = DISABLED then
-    undefine decision;
-    decision.valid := false;
-  end;
-  if decision.valid then
-    assert outstanding(decision.slice) < 2 "third grant outstanding";
-    if decision.play then
-      check_play(decision.key);
+  -- last compare-and-select reads the compare registers
+  choice := arbitrate(event.kind != DISABLED, event.kind != STALL);
+  if choice.grant.valid then
+    assert ahead[choice.grant.slice] < 3 "fourth grant outstanding";
+    if choice.grant.play then
+      check_play(choice.grant.key);
+    else
+      check_drop(choice.grant.key, choice.duplicate);
     end;
   end;
+
+  -- compare stage reads the offer registers and the offer table
   for i : slice_t do
-    snapshot[i] := tournament(i);
+    compare_new[i] := compare_next(i);
+    snapshot[i] := tournament(i, 0);
   end;
 
-  -- Count cycles without a grant while a queued cell waits and the output
-  -- has room. A bounded count rules out deadlock and livelock alike.
-  if decision.valid | !(exists i : slice_t do exists j : slot_t do cell[i][j].state = QUEUED end end) then
+  -- Count cycles without a grant while a queued cell waits, the output has
+  -- room and the arbiter is enabled. A bounded count rules out slow progress.
+  if choice.grant.valid | !(exists i : slice_t do exists j : slot_t do cell[i][j].state = QUEUED end end) then
     waiting := 0;
   elsif event.kind != STALL & event.kind != DISABLED & WAIT_LIMIT > 0 then
     assert waiting < WAIT_LIMIT "cells wait without a grant";
@@ -560,6 +828,7 @@ begin
 
   for i : slice_t do
     -- offer path
+    ahead[i] := ahead[i] - (tournament_stage[i][TOURNAMENT_STAGES-1].count + 4 - offer_in[i].count) % 4;
     offer_in[i] := tournament_stage[i][TOURNAMENT_STAGES-1];
     for stage : stage_t do
       if TOURNAMENT_STAGES-1-stage > 0 then
@@ -568,34 +837,32 @@ begin
     end;
     tournament_stage[i][0] := snapshot[i];
 
-    -- return words and finished reads
+    -- return words
     return_word[i][2] := return_word[i][1];
     return_word[i][1] := return_word[i][0];
     return_word[i][0] := false;
-    for j : slot_t do
-      if cell[i][j].state = READING then
-        free_slot(i, j);
-      end;
-      if cell[i][j].state = QUEUED & cell[i][j].unseen > 0 then
-        cell[i][j].unseen := cell[i][j].unseen - 1;
-      end;
+
+    -- pop of the grant checked in the previous cycle
+    popping := checked[i].valid & checked[i].good;
+    counted := checked[i].valid & (checked[i].good | COUNT_EVERY_GRANT = 1);
+    if popping then
+      popped := checked[i].slot;
+      popped_source := cell[i][popped].source;
     end;
 
-    -- grant from the input register
-    grant := grant_in[i];
-    popping := false;
-    if grant.valid then
-      k := grant.slot;
-      assert cell[i][k].state = QUEUED | cell[i][k].state = READING "granted slot holds another cell";
-      assert cell[i][k].ts = grant.key.ts & cell[i][k].source = grant.key.source "granted slot holds another cell";
-      if cell[i][k].state = QUEUED then
-        s := cell[i][k].source;
-        popping := queue[i][s].head_valid & queue[i][s].head = k;
+    -- head check against the heads as they stand after that pop
+    match := false;
+    if grant_in[i].valid then
+      k := grant_in[i].slot;
+      assert cell[i][k].state = QUEUED "granted slot holds another cell";
+      assert cell[i][k].ts = grant_in[i].key.ts & cell[i][k].source = grant_in[i].key.source "granted slot holds another cell";
+      granted_source := cell[i][k].source;
+      if popping & granted_source = popped_source then
+        match := queue[i][granted_source].second_valid & queue[i][granted_source].second = k;
+      else
+        match := queue[i][granted_source].head_valid & queue[i][granted_source].head = k;
       end;
-      assert popping | BAD_GRANT_FATAL = 0 "grant names no head";
-      if popping | COUNT_EVERY_GRANT = 1 then
-        received[i] := (received[i] + 1) % 4;
-      end;
+      assert match | BAD_GRANT_FATAL = 0 "grant names no head";
     end;
 
     -- join of a written cell
@@ -608,11 +875,11 @@ begin
       end;
     end;
 
-    -- source queue update
+    -- source queue update, with the joining cell forwarded into a popped queue
     for q : source_t do
       queue_now := queue[i][q];
       queue_next := queue_now;
-      if popping & q = s then
+      if popping & q = popped_source then
         if queue_now.second_valid then
           queue_next.head := queue_now.second;
           if queue_now.second != queue_now.tail then
@@ -635,11 +902,11 @@ begin
         if !queue_now.head_valid then
           queue_next.head_valid := true;
           queue_next.head := joiner;
-        elsif !queue_now.second_valid & !(popping & q = s) then
+        elsif !queue_now.second_valid & !(popping & q = popped_source) then
           queue_next.second_valid := true;
           queue_next.second := joiner;
         end;
-        if queue_now.head_valid & !(popping & q = s & !queue_now.second_valid) then
+        if queue_now.head_valid & !(popping & q = popped_source & !queue_now.second_valid) then
           next_slot[i][queue_now.tail] := joiner;
         end;
         queue_next.tail := joiner;
@@ -647,40 +914,69 @@ begin
       queue[i][q] := queue_next;
     end;
 
-    -- popped cell leaves
+    -- A popped slot is free once its reads are issued, at the end of the pop
     if popping then
-      if grant.play then
-        cell[i][k].state := READING;
+      free_slot(i, popped);
+      if checked[i].play then
         return_word[i][0] := true;
-      else
-        free_slot(i, k);
       end;
     end;
     if joining then
       cell[i][joiner].state := QUEUED;
-      cell[i][joiner].unseen := TOURNAMENT_STAGES + 1;
+      cell[i][joiner].unseen := TOURNAMENT_STAGES + 2;
+    end;
+    for j : slot_t do
+      if cell[i][j].state = QUEUED & cell[i][j].unseen > 0 & !(joining & j = joiner) then
+        cell[i][j].unseen := cell[i][j].unseen - 1;
+      end;
     end;
 
-    -- grant wires
+    -- grant registers of the slice
+    undefine checked[i];
+    checked[i].valid := false;
+    if grant_in[i].valid then
+      checked[i].valid := true;
+      checked[i].good := match;
+      checked[i].slot := grant_in[i].slot;
+      checked[i].play := grant_in[i].play;
+    end;
     undefine grant_in[i];
     grant_in[i].valid := false;
     if grant_out.valid & grant_out.slice = i then
       grant_in[i] := grant_out;
     end;
+
+    -- The slice counts modulo 4 and only differences are read, so every
+    -- count is kept relative to the slice's own, which stays at 0.
+    if counted then
+      sent[i] := (sent[i] + 3) % 4;
+      offer_in[i].count := (offer_in[i].count + 3) % 4;
+      for stage : stage_t do
+        tournament_stage[i][stage].count := (tournament_stage[i][stage].count + 3) % 4;
+      end;
+    end;
   end;
 
-  -- top grant register and offer table
-  if decision.valid then
-    if decision.play then
-      last_played.valid := true;
-      last_played.ts := decision.key.ts;
-      last_played.source := decision.key.source;
-    end;
-    recent[decision.slice][1] := recent[decision.slice][0];
-    recent[decision.slice][0] := decision;
-    sent[decision.slice] := (sent[decision.slice] + 1) % 4;
+  -- top registers
+  for i : slice_t do
+    compare[i] := compare_new[i];
+    predict_seen[i] := predict[i];
+    predict[i] := choice.twin_valid & choice.twin = i;
   end;
-  grant_out := decision;
+  if choice.grant.valid then
+    if choice.grant.play then
+      last_played.valid := true;
+      last_played.ts := choice.grant.key.ts;
+      last_played.source := choice.grant.key.source;
+      order_last := last_played;
+    end;
+    recent[choice.grant.slice][2] := recent[choice.grant.slice][1];
+    recent[choice.grant.slice][1] := recent[choice.grant.slice][0];
+    recent[choice.grant.slice][0] := choice.grant;
+    sent[choice.grant.slice] := (sent[choice.grant.slice] + 1) % 4;
+    ahead[choice.grant.slice] := ahead[choice.grant.slice] + 1;
+  end;
+  grant_out := choice.grant;
   for i : slice_t do
     tidy_recent(i);
   end;
@@ -713,10 +1009,13 @@ begin
         step_view_back(tournament_stage[i][stage]);
       end;
       step_view_back(offer_in[i]);
+      if compare[i].valid then
+        step_back(compare[i].key.ts);
+      end;
       if grant_in[i].valid then
         step_back(grant_in[i].key.ts);
       end;
-      for p : pick_t do
+      for p : grant_index_t do
         if p < outstanding(i) then
           step_back(recent[i][p].key.ts);
         end;
@@ -748,6 +1047,7 @@ begin
   undefine queue;
   undefine next_slot;
   undefine grant_in;
+  undefine checked;
   undefine recent;
   undefine grant_out;
   undefine last_played;
@@ -758,6 +1058,7 @@ begin
   last_played.valid := false;
   order_last.valid := false;
   waiting := 0;
+  finished := false;
   for i : slice_t do
     for k : slot_t do
       cell[i][k].state := FREE;
@@ -766,12 +1067,16 @@ begin
       queue[i][s].head_valid := false;
       queue[i][s].second_valid := false;
     end;
-    received[i] := 0;
+    ahead[i] := 0;
     grant_in[i].valid := false;
+    checked[i].valid := false;
     for stage : stage_t do
       tournament_stage[i][stage] := empty_view();
     end;
     offer_in[i] := empty_view();
+    compare[i] := empty_compare();
+    predict[i] := false;
+    predict_seen[i] := false;
     for w : 0..2 do
       return_word[i][w] := false;
     end;
@@ -786,10 +1091,22 @@ begin
   return exists k : slot_t do cell[i][k].state = WRITING end;
 end;
 
+function cells_held(i : slice_t) : depth_t;
+var total : depth_t;
+begin
+  total := 0;
+  for k : slot_t do
+    if cell[i][k].state != FREE then
+      total := total + 1;
+    end;
+  end;
+  return total;
+end;
+
 function follows_tail(i : slice_t; s : source_t; ts : time_t) : boolean;
 begin
   for k : slot_t do
-    if cell[i][k].state != FREE & cell[i][k].state != READING & cell[i][k].source = s then
+    if cell[i][k].state != FREE & cell[i][k].source = s then
       if !time_precedes(cell[i][k].ts, ts) then
         return false;
       end;
@@ -814,7 +1131,7 @@ begin
 end;
 
 rule "output stalls"
-  true
+  OUTPUT_STALL = 1
 ==>
 begin
   clock(event_of(STALL));
@@ -839,7 +1156,7 @@ ruleset i : slice_t; s : source_t; ts : time_t do
     deliveries_left > 0
     & slice_age(ts) < OVERDUE_AGE
     & !writing(i)
-    & (exists k : slot_t do cell[i][k].state = FREE end)
+    & cells_held(i) < slots_of(i)
     & follows_tail(i, s, ts)
   ==>
   var event : event_t;
@@ -871,7 +1188,7 @@ end;
 
 ruleset i : slice_t; k : slot_t do
   rule "sweep marks overdue"
-    cell[i][k].state != FREE & !cell[i][k].mark
+    SWEEP = 1 & cell[i][k].state != FREE & !cell[i][k].mark
     & slice_age(cell[i][k].ts) >= OVERDUE_AGE & slice_age(cell[i][k].ts) < HALF_RANGE
   ==>
   var event : event_t;
@@ -931,13 +1248,20 @@ begin
   return true;
 end;
 
+-- Return words at the OR. EXTRA_RETURN_STAGE gives slice 0 alone one more
+-- register on its way there.
 function return_words() : 0..2*SLICES;
 var total : 0..2*SLICES;
+    first : 0..1;
 begin
   total := 0;
   for i : slice_t do
-    for w : 1..2 do
-      if return_word[i][w] then
+    first := 0;
+    if i = 0 & EXTRA_RETURN_STAGE = 1 then
+      first := 1;
+    end;
+    for w : 0..1 do
+      if return_word[i][first + w] then
         total := total + 1;
       end;
     end;
@@ -945,8 +1269,23 @@ begin
   return total;
 end;
 
-invariant "every slot free, being written, queued once or being read"
+invariant "every slot free, being written or queued once"
   forall i : slice_t do slots_owned_once(i) end;
 
 invariant "one return word at a time"
   return_words() <= 1;
+
+-- progress
+
+-- The checker reports a deadlock where no rule changes the state. This rule
+-- exempts the states where every cell has come and gone and the pipeline is
+-- empty.
+rule "every cell gone"
+  deliveries_left = 0
+  & (forall i : slice_t do forall k : slot_t do cell[i][k].state = FREE end end)
+  & !grant_out.valid
+  & (forall i : slice_t do !grant_in[i].valid & !checked[i].valid end)
+==>
+begin
+  finished := !finished;
+end;

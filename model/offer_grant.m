@@ -3,21 +3,31 @@
 const
   SLICES : 2;
   SOURCES : 2;
+
+  -- slots of slice 0 and of every other slice
   SLOTS : 3;
+  OTHER_SLOTS : 3;
+
   TIME_RANGE : 8;
   HALF_RANGE : 4;
   OVERDUE_AGE : 2;
   PLAYOUT_DELAY : 0;
   DELIVERIES : 4;
+  SWEEP : 1;
 
-  -- rule switches, the first values are the rules of the specification
-  STANDIN_FROM_BOUND : 1;
+  -- rule switches, the first values are the design's rules
+  GRANT_LIMIT : 3;
+  BOUND_HAS_THIRD : 1;
+  STANDIN_RULE : 1;
   EXCLUDE_OUTSTANDING : 1;
-  GRANT_LIMIT : 2;
   SECOND_OVERDUE_NEEDS_HEAD : 1;
   COUNT_EVERY_GRANT : 1;
   TOP_AGE_DROP : 1;
   BAD_GRANT_FATAL : 1;
+
+  -- Rumur's liveness proof of draining, needed only where ignored grants can
+  -- loop, since every other run ends in a state that nothing changes
+  DRAIN_PROOF : 0;
 
 type
   slice_t : 0..SLICES-1;
@@ -27,6 +37,8 @@ type
   time_t : 0..TIME_RANGE-1;
   count_t : 0..3;
   pick_t : 0..1;
+  grant_index_t : 0..2;
+  position_t : 0..2;
 
   key_t : record
     ts : time_t;
@@ -56,18 +68,18 @@ type
 
   bound_t : record
     valid : boolean;
+    exact : boolean;
     key : key_t;
+    slot : slot_t;
   end;
 
   view_t : record
     offer : array [pick_t] of offer_t;
     bound : bound_t;
-    count : count_t;
   end;
 
   grant_t : record
     slot : slot_t;
-    play : boolean;
     key : key_t;
   end;
 
@@ -106,17 +118,21 @@ var
   -- slices
   cell : array [slice_t] of array [slot_t] of cell_t;
   queue : array [slice_t] of array [source_t] of queue_t;
-  received : array [slice_t] of count_t;
-  inbox : array [slice_t] of array [pick_t] of grant_t;
-  inbox_depth : array [slice_t] of 0..2;
+  inbox : array [slice_t] of array [grant_index_t] of grant_t;
+  inbox_depth : array [slice_t] of 0..3;
+
+  -- Grants sent less offer_count, modulo 4. The top and the slice each count
+  -- modulo 4 and only their difference is ever read, so one counter holds
+  -- both and the four rotations of a state are one state.
+  unanswered : array [slice_t] of count_t;
 
   -- top
-  sent : array [slice_t] of count_t;
-  recent : array [slice_t] of array [pick_t] of grant_t;
+  recent : array [slice_t] of array [grant_index_t] of grant_t;
   last_played : held_key_t;
 
   -- ghost
   order_last : held_key_t;
+  finished : boolean;
 
 -- key order
 
@@ -163,6 +179,14 @@ end;
 
 -- slice tournament
 
+function slots_of(i : slice_t) : depth_t;
+begin
+  if i = 0 then
+    return SLOTS;
+  end;
+  return OTHER_SLOTS;
+end;
+
 function cell_key(i : slice_t; k : slot_t; overdue : boolean) : key_t;
 var key : key_t;
 begin
@@ -172,20 +196,24 @@ begin
   return key;
 end;
 
-function leaf(i : slice_t; s : source_t; position : pick_t) : leaf_t;
+-- A cell counts as overdue only while every cell ahead of it in its queue is
+-- marked too, so a mark never lets it pass an older cell of its source.
+function leaf(i : slice_t; s : source_t; position : position_t) : leaf_t;
 var result : leaf_t;
-    head : slot_t;
     k : slot_t;
     overdue : boolean;
 begin
   undefine result;
   result.valid := false;
   if queue[i][s].depth > position then
-    head := queue[i][s].entry[0];
     k := queue[i][s].entry[position];
     overdue := cell[i][k].mark;
-    if position = 1 & SECOND_OVERDUE_NEEDS_HEAD = 1 then
-      overdue := overdue & cell[i][head].mark;
+    if SECOND_OVERDUE_NEEDS_HEAD = 1 then
+      for ahead : position_t do
+        if ahead < position then
+          overdue := overdue & cell[i][queue[i][s].entry[ahead]].mark;
+        end;
+      end;
     end;
     result.valid := true;
     result.key := cell_key(i, k, overdue);
@@ -205,16 +233,6 @@ begin
   return key_less(a.key, b.key);
 end;
 
-function held_count(i : slice_t) : depth_t;
-var total : depth_t;
-begin
-  total := 0;
-  for s : source_t do
-    total := total + queue[i][s].depth;
-  end;
-  return total;
-end;
-
 function tournament(i : slice_t) : view_t;
 var result : view_t;
     first : leaf_t;
@@ -230,7 +248,7 @@ begin
   second.valid := false;
   third.valid := false;
 
-  -- top three leaves
+  -- three lowest of every head and second
   for s : source_t do
     for position : pick_t do
       candidate := leaf(i, s, position);
@@ -248,46 +266,37 @@ begin
   end;
 
   -- offers
-  for p : pick_t do
-    result.offer[p].valid := false;
-  end;
-  if first.valid then
-    result.offer[0].valid := true;
-    result.offer[0].key := first.key;
-    result.offer[0].slot := first.slot;
-  end;
-  if second.valid then
-    result.offer[1].valid := true;
-    result.offer[1].key := second.key;
-    result.offer[1].slot := second.slot;
-  end;
+  result.offer[0] := first;
+  result.offer[1] := second;
 
-  -- bound
+  -- The bound is the third lowest key, exact in every case. When both offers
+  -- are one source's head and second, that source's third cell may be it.
   result.bound.valid := false;
-  if held_count(i) > 2 then
-    result.bound.valid := true;
-    if first.key.source = second.key.source then
-      result.bound.key := second.key;
-    else
+  result.bound.exact := false;
+  result.bound.slot := 0;
+  if second.valid then
+    if first.key.source = second.key.source & BOUND_HAS_THIRD = 1 then
+      candidate := leaf(i, first.key.source, 2);
+      if leaf_less(candidate, third) then
+        third := candidate;
+      end;
+    end;
+    if third.valid then
+      result.bound.valid := true;
+      result.bound.exact := true;
       result.bound.key := third.key;
+      result.bound.slot := third.slot;
     end;
   end;
-
-  result.count := received[i];
   return result;
 end;
 
 -- top offer table
 
-function outstanding(i : slice_t) : 0..3;
-begin
-  return (sent[i] + 4 - received[i]) % 4;
-end;
-
 function is_outstanding(i : slice_t; k : slot_t) : boolean;
 begin
-  for p : pick_t do
-    if p < outstanding(i) then
+  for p : grant_index_t do
+    if p < unanswered[i] then
       if recent[i][p].slot = k then
         return true;
       end;
@@ -302,7 +311,7 @@ function slice_candidate(i : slice_t) : candidate_t;
 var result : candidate_t;
     view : view_t;
     best : leaf_t;
-    blind : boolean;
+    bound_taken : boolean;
 begin
   view := tournament(i);
   undefine result;
@@ -311,42 +320,54 @@ begin
   for p : pick_t do
     if view.offer[p].valid & (EXCLUDE_OUTSTANDING = 0 | !is_outstanding(i, view.offer[p].slot)) then
       if !best.valid | key_less(view.offer[p].key, best.key) then
-        best.valid := true;
-        best.key := view.offer[p].key;
-        best.slot := view.offer[p].slot;
+        best := view.offer[p];
       end;
     end;
   end;
-
   result.kind := NONE;
-  if STANDIN_FROM_BOUND = 1 then
-    blind := false;
-    if view.bound.valid then
-      if !best.valid | key_less(view.bound.key, best.key) then
-        blind := true;
-        result.key := view.bound.key;
-      end;
-    end;
-    if best.valid & !blind & outstanding(i) >= GRANT_LIMIT then
-      blind := true;
-      result.key := best.key;
-    end;
-    if blind then
-      result.kind := STANDIN;
-    elsif best.valid then
+
+  -- plan's rule, offers only with the last granted key standing in
+  if STANDIN_RULE = 0 then
+    if best.valid & unanswered[i] < GRANT_LIMIT then
       result.kind := GRANTABLE;
       result.key := best.key;
       result.slot := best.slot;
-    end;
-  else
-    if best.valid & outstanding(i) < GRANT_LIMIT then
-      result.kind := GRANTABLE;
-      result.key := best.key;
-      result.slot := best.slot;
-    elsif outstanding(i) > 0 & STANDIN_FROM_BOUND = 0 then
+    elsif unanswered[i] > 0 then
       result.kind := STANDIN;
       result.key := recent[i][0].key;
     end;
+    return result;
+  end;
+
+  -- lowest ungranted offer
+  bound_taken := EXCLUDE_OUTSTANDING = 1 & is_outstanding(i, view.bound.slot);
+  if best.valid then
+    result.kind := STANDIN;
+    result.key := best.key;
+    if unanswered[i] < GRANT_LIMIT then
+      result.kind := GRANTABLE;
+      result.slot := best.slot;
+    end;
+
+  -- then the bound, granted or not
+  elsif view.bound.valid & !(STANDIN_RULE = 3 & bound_taken) then
+    result.kind := STANDIN;
+    result.key := view.bound.key;
+    if view.bound.exact & !bound_taken & unanswered[i] < GRANT_LIMIT then
+      result.kind := GRANTABLE;
+      result.slot := view.bound.slot;
+    end;
+
+  -- The first text of the change let the last granted key stand in when
+  -- nothing is visible. It is kept to show what it costs.
+  elsif STANDIN_RULE = 3 & unanswered[i] > 0 then
+    result.kind := STANDIN;
+    result.key := recent[i][0].key;
+  end;
+
+  if STANDIN_RULE = 2 & result.kind = STANDIN then
+    undefine result;
+    result.kind := NONE;
   end;
   return result;
 end;
@@ -416,7 +437,7 @@ end;
 
 function in_flight(i : slice_t; k : slot_t) : boolean;
 begin
-  for p : pick_t do
+  for p : grant_index_t do
     if p < inbox_depth[i] then
       if inbox[i][p].slot = k then
         return true;
@@ -446,8 +467,8 @@ end;
 
 procedure tidy_recent(i : slice_t);
 begin
-  for p : pick_t do
-    if p >= outstanding(i) then
+  for p : grant_index_t do
+    if p >= unanswered[i] then
       undefine recent[i][p];
     end;
   end;
@@ -471,6 +492,7 @@ begin
   deliveries_left := DELIVERIES;
   last_played.valid := false;
   order_last.valid := false;
+  finished := false;
   for i : slice_t do
     for k : slot_t do
       cell[i][k].state := FREE;
@@ -478,9 +500,8 @@ begin
     for s : source_t do
       queue[i][s].depth := 0;
     end;
-    received[i] := 0;
     inbox_depth[i] := 0;
-    sent[i] := 0;
+    unanswered[i] := 0;
   end;
 end;
 
@@ -498,13 +519,25 @@ begin
   return true;
 end;
 
+function cells_held(i : slice_t) : depth_t;
+var total : depth_t;
+begin
+  total := 0;
+  for k : slot_t do
+    if cell[i][k].state != FREE then
+      total := total + 1;
+    end;
+  end;
+  return total;
+end;
+
 ruleset i : slice_t; s : source_t; ts : time_t do
   rule "link delivers"
     deliveries_left > 0
     & age(ts) < OVERDUE_AGE
     & follows_tail(i, s, ts)
     & (forall k : slot_t do cell[i][k].state != WRITING end)
-    & (exists k : slot_t do cell[i][k].state = FREE end)
+    & cells_held(i) < slots_of(i)
   ==>
   var chosen : slot_t;
   begin
@@ -548,7 +581,7 @@ end;
 
 ruleset i : slice_t; k : slot_t do
   rule "sweep marks overdue"
-    cell[i][k].state != FREE & !cell[i][k].mark & age(cell[i][k].ts) >= OVERDUE_AGE
+    SWEEP = 1 & cell[i][k].state != FREE & !cell[i][k].mark & age(cell[i][k].ts) >= OVERDUE_AGE
   ==>
   begin
     cell[i][k].mark := true;
@@ -570,7 +603,7 @@ begin
     return;
   end;
   i := decision.slice;
-  assert outstanding(i) < 2 "third grant outstanding";
+  assert inbox_depth[i] < 3 "fourth grant outstanding";
 
   if decision.kind = PLAY then
     check_play(decision.key);
@@ -579,11 +612,11 @@ begin
     last_played.source := decision.key.source;
   end;
 
+  recent[i][2] := recent[i][1];
   recent[i][1] := recent[i][0];
   recent[i][0].slot := decision.slot;
-  recent[i][0].play := decision.kind = PLAY;
   recent[i][0].key := decision.key;
-  sent[i] := (sent[i] + 1) % 4;
+  unanswered[i] := (unanswered[i] + 1) % 4;
 
   inbox[i][inbox_depth[i]] := recent[i][0];
   inbox_depth[i] := inbox_depth[i] + 1;
@@ -602,17 +635,15 @@ ruleset i : slice_t do
   begin
     grant := inbox[i][0];
     inbox[i][0] := inbox[i][1];
-    undefine inbox[i][1];
+    inbox[i][1] := inbox[i][2];
+    undefine inbox[i][2];
     inbox_depth[i] := inbox_depth[i] - 1;
 
     k := grant.slot;
     assert cell[i][k].state = QUEUED "granted slot holds another cell";
     assert key_equal(cell_key(i, k, false), grant.key) "granted slot holds another cell";
-    is_head := false;
-    if cell[i][k].state = QUEUED then
-      s := cell[i][k].source;
-      is_head := queue[i][s].entry[0] = k;
-    end;
+    s := cell[i][k].source;
+    is_head := queue[i][s].entry[0] = k;
 
     if is_head then
       for position : slot_t do
@@ -623,11 +654,11 @@ ruleset i : slice_t do
       queue[i][s].depth := queue[i][s].depth - 1;
       undefine queue[i][s].entry[queue[i][s].depth];
       clear_cell(i, k);
-      received[i] := (received[i] + 1) % 4;
+      unanswered[i] := (unanswered[i] + 3) % 4;
     else
       assert BAD_GRANT_FATAL = 0 "grant names no head";
       if COUNT_EVERY_GRANT = 1 then
-        received[i] := (received[i] + 1) % 4;
+        unanswered[i] := (unanswered[i] + 3) % 4;
       end;
     end;
     tidy_recent(i);
@@ -648,24 +679,18 @@ begin
         step_back(cell[i][k].ts);
       end;
     end;
-    for p : pick_t do
+    for p : grant_index_t do
       if p < inbox_depth[i] then
         step_back(inbox[i][p].key.ts);
       end;
-      if p < outstanding(i) then
+      if p < unanswered[i] then
         step_back(recent[i][p].key.ts);
       end;
     end;
-    tidy_recent(i);
-  end;
-  if last_played.valid then
-    step_back(last_played.ts);
-  end;
-  if order_last.valid then
-    step_back(order_last.ts);
   end;
 
   if last_played.valid then
+    step_back(last_played.ts);
     if age(last_played.ts) >= OVERDUE_AGE then
       undefine last_played;
       last_played.valid := false;
@@ -673,12 +698,12 @@ begin
   end;
 
   if order_last.valid then
+    step_back(order_last.ts);
     if age(order_last.ts) >= HALF_RANGE then
       undefine order_last;
       order_last.valid := false;
     end;
   end;
-
 end;
 
 -- slot ownership
@@ -717,7 +742,21 @@ invariant "every slot free, being written or queued once"
 
 -- progress
 
-liveness "slices drain"
-  forall i : slice_t do
+function drained() : boolean;
+begin
+  return forall i : slice_t do
     inbox_depth[i] = 0 & forall k : slot_t do cell[i][k].state = FREE end
   end;
+end;
+
+-- The checker reports a deadlock where no rule changes the state. This rule
+-- exempts the states where every cell has come and gone.
+rule "every cell gone"
+  deliveries_left = 0 & drained()
+==>
+begin
+  finished := !finished;
+end;
+
+liveness "slices drain"
+  DRAIN_PROOF = 0 | drained();

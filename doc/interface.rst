@@ -258,9 +258,11 @@ Let F be the top's fabric time, the fabric_time port value of the previous
 cycle, which FABRIC_TIME shows. A key is due when (F - timestamp) mod 2^24 is
 at least PLAYOUT_DELAY. The top holds the last played key L from its play
 until (F - L.timestamp) mod 2^24 reaches 2^22, when it is forgotten (STATUS
-bit 1 falls). A key that equals L is dropped as a duplicate, and a key that
-precedes L, is overdue, or lies 2^22 ticks or more behind F is dropped as
-late. Every other key is played once it
+bit 1 falls). A key that equals L and is not marked overdue is dropped as a
+duplicate, and a key that precedes L, is overdue, or lies 2^22 ticks or more
+behind F is dropped as late. The top compares against L one cycle ahead, so a
+twin granted in the cycle in which L is forgotten still counts as a
+duplicate. Every other key is played once it
 is due, the lowest key first. A cell is
 marked overdue once the slice's fabric time (the fabric_time port value two
 cycles earlier) is 2^22 ticks or more past its timestamp, at the latest 130

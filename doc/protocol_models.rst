@@ -287,7 +287,7 @@ only if the named check fails, and every check in the table above fails in at
 least one run. The models also assert their own bookkeeping (a slot freed or
 taken twice, a cell joining its queue out of key order), and no run fails
 those. The figures come from one run of ``make model`` from the repository
-root, with 2 threads on the shared build machine, one model at a time. The
+root, with 2 threads on the build machine, one model at a time. The
 checkers took 573 s together and the whole target 26 minutes, most of it in
 the C compiler. The search is multithreaded, so a failing run can find a
 different counterexample each time.

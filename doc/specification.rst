@@ -254,27 +254,42 @@ Merge arbiter
 
 The arbiter grants at most one key per cycle. It finds the lowest grantable
 candidate and the lowest candidate including stand-ins, with ties going to the
-lower slice, so the plane A copy of a cell wins over its twin. The last
-compare-and-select takes one cycle and decides in this order:
+lower slice, so the plane A copy of a cell wins over its twin. A compare stage
+orders every pair of candidates and checks each against the last played key,
+the age limit and the due time, and a select stage reads those registered
+flags and decides in this order:
 
 1. While CONTROL.enable is clear, nothing is granted.
-2. If the lowest grantable key is overdue, lies 2^22 ticks or more behind the
-   top's fabric time, or equals or precedes the last played key, it gets a
-   drop grant. The drop counts as a duplicate when the keys are equal and as
-   late otherwise. The age rule covers a key that a slice accepted just under
-   2^22 ticks old and has not yet marked, which could otherwise play after
-   the last played key is forgotten at that age.
+2. A grantable key is droppable when it is overdue, lies 2^22 ticks or more
+   behind the top's fabric time, or equals or precedes the last played key.
+   If any grantable key is droppable, one of them gets a drop grant: the
+   predicted twin of the key played in the previous cycle if it is droppable,
+   else the droppable key of the lowest-numbered slice. Drops therefore need
+   not go in key order, which is safe because a dropped cell is never played.
+   The drop counts as a duplicate when the key equals the last played key and
+   is not overdue, and as late otherwise. The age rule covers a key that a
+   slice accepted just under 2^22 ticks old and has not yet marked, which
+   could otherwise play after the last played key is forgotten at that age.
 3. Otherwise, if the lowest candidate is a stand-in, nothing is played.
-4. Otherwise, if that key is due, the output buffer has room and no play was
-   issued in the previous cycle, it gets a play grant and becomes the last
-   played key.
+4. Otherwise, if the lowest key is due, the output buffer has room, no play
+   was issued in the previous cycle and the flags are current, it gets a play
+   grant and becomes the last played key.
 
 Drops therefore go on while a stand-in holds plays back. The due rule and the
 forgetting of the last played key are given in *Bullace-EGM interface*,
-section Cell order. Stages before the last compare-and-select may be
-pipelined, and they must take account of grants already issued, so that no key
-is granted twice and no drop is counted twice. Each such stage adds a cycle to
-the grant loop as the top sees it.
+section Cell order.
+
+The flags are one cycle old, so the select stage handles the grant still in
+flight. The slice granted in the previous cycle is left out, since its offer
+has not yet moved on. After a play, drops compare against the key just played
+rather than the registered last played key, and the twin of the played key,
+the candidate of another slice with the same timestamp and source, is
+predicted as the next drop. That drop is taken as current once the offer
+table shows that it has already skipped the twin's slot, so a play can follow
+it at once. Otherwise a play waits until the flags are current again. The
+protocol model of the arbiter pipeline shows a key played in one cycle and
+dropped again as late in the next when these rules are left out. Each stage
+before the select adds a cycle to the grant loop as the top sees it.
 
 The top registers fabric_time once, in a register at the bottom edge, and
 passes that register to the arbiter and to every slice.
@@ -893,4 +908,5 @@ Protocol models
 The model checks of the offer and grant protocol and of the slice pipeline,
 what they found, what had to be decided to write them and what they leave
 out are described in *Protocol models*. Each counterexample there is also a
-testbench case.
+testbench case, but for the fourth key held behind three grants, which has no
+directed testbench case yet.

@@ -39,3 +39,42 @@ set scan_chains 4
 # Placement
 set place_density 0.65
 set scan_band 5.4
+
+# Port buffers
+set port_buffer BUFx4_ASAP7_75t_L
+
+# Clock tree
+# Buffers from the LVT set only, so the tree has one flavour and its
+# insertion tracks the registers' corner.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set sram_clock_pin clk
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_buffer_offset 4.0
+
+# Repair after the tree (ps)
+set setup_margin 10
+set hold_margin 10
+
+# Fill
+# Decaps go in before detailed routing, since their M1 shapes would
+# otherwise meet the router's pin wires.
+set filler_cells {}
+foreach flavor {L SL R} {
+  foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${filler}_ASAP7_75t_$flavor
+  }
+}
+
+# Global routing
+set routing_adjustment 0.10
+# Setup slack at SS on global routes below which detailed routing is not started (ps)
+set route_gate_slack -20
+
+# Supply feed points
+# The top's M7 straps cross the slice at these centre lines (um from the
+# slice's west edge, one pitch apart) and meet its M6 straps through vias.
+# They follow the slice grid of the top's power script.
+set feed_pitch 10.8
+set feed_offsets {VSS 2.0 VDD 7.4}

@@ -1,4 +1,4 @@
-# Link slice: synthesis by gatesyn, floorplan and placement by laypnr
+# Link slice: synthesis by gatesyn, layout by laypnr, GDS by KLayout
 
 SLICE_DIR := build/slice
 SLICE_RTL := rtl/common/merger_pkg.sv \
@@ -9,7 +9,8 @@ SLICE_FLOW := $(wildcard flow/common/*.tcl) flow/slice/settings.tcl
 LAYPNR := laypnr -threads 4 -no_splash -exit
 MEASURE = /usr/bin/time -f "$@: %e s, %M kB" -a -o $(SLICE_DIR)/runtime.txt
 
-.PHONY: synth-slice floorplan-slice place-slice picture-slice views-slice check-floorplan check-floorplan-bad
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice final-slice gds-slice views-slice \
+        picture-slice check-floorplan check-floorplan-bad
 
 # Synthesis
 
@@ -44,12 +45,51 @@ doc/images/link_slice_placed.png: $(SLICE_DIR)/placed.def flow/slice/picture.tcl
 	  openroad -no_init -no_splash -exit flow/slice/picture.tcl > $(SLICE_DIR)/picture.log 2>&1
 	convert $(SLICE_DIR)/placed.png -colors 16 $@
 
-# Abstract and timing views, one corner a session
+# Clock tree, routing and the final database
 
-views-slice: $(SLICE_DIR)/link_slice_SS.lib $(SLICE_DIR)/link_slice_FF.lib
+SLICE_STAGE_FLOW := $(SLICE_FLOW) flow/slice/checks.tcl
 
-$(SLICE_DIR)/link_slice_%.lib: $(SLICE_DIR)/placed.def flow/slice/views.tcl
-	RESULTS_DIR=$(SLICE_DIR) CORNER=$* $(LAYPNR) flow/slice/views.tcl > $(SLICE_DIR)/views_$*.log 2>&1
+cts-slice: $(SLICE_DIR)/cts.odb
+
+$(SLICE_DIR)/cts.odb: $(SLICE_DIR)/placed.def flow/slice/cts.tcl $(SLICE_STAGE_FLOW)
+	RESULTS_DIR=$(SLICE_DIR) $(MEASURE) $(LAYPNR) flow/slice/cts.tcl > $(SLICE_DIR)/cts.log 2>&1
+
+route-slice: $(SLICE_DIR)/route.odb
+
+$(SLICE_DIR)/route.odb: $(SLICE_DIR)/cts.odb flow/slice/route.tcl $(SLICE_STAGE_FLOW)
+	RESULTS_DIR=$(SLICE_DIR) $(MEASURE) $(LAYPNR) flow/slice/route.tcl > $(SLICE_DIR)/route.log 2>&1
+	grep -E '^(groute|groute_repaired) ' $(SLICE_DIR)/route.log
+
+# The final step writes the DEF, the netlist, a SPEF a corner, the supply
+# feed points and the clock latency model.
+final-slice: $(SLICE_DIR)/final.def
+
+$(SLICE_DIR)/final.def: $(SLICE_DIR)/route.odb flow/slice/final.tcl $(SLICE_STAGE_FLOW)
+	mkdir -p $(SLICE_DIR)/views
+	RESULTS_DIR=$(SLICE_DIR) $(MEASURE) $(LAYPNR) flow/slice/final.tcl > $(SLICE_DIR)/final.log 2>&1
+	grep -E '^final ' $(SLICE_DIR)/final.log
+
+# GDS, merged by KLayout from the DEF and the kit's cell layouts
+
+PYTHON_EXE ?= python3
+
+gds-slice: $(SLICE_DIR)/final.gds
+
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/slice/stream.py
+	$(MEASURE) $(PYTHON_EXE) flow/slice/stream.py $(SLICE_DIR)/final.def $@ > $(SLICE_DIR)/stream.log 2>&1
+	cat $(SLICE_DIR)/stream.log
+
+# Abstract and timing views of the routed slice, one corner a session
+
+SLICE_VIEWS_DIR := $(SLICE_DIR)/views
+
+views-slice: $(SLICE_VIEWS_DIR)/link_slice_SS.lib $(SLICE_VIEWS_DIR)/link_slice_TT.lib \
+    $(SLICE_VIEWS_DIR)/link_slice_FF.lib
+	cat $(SLICE_VIEWS_DIR)/link_slice_clock.tcl
+
+# The SS session also writes the abstract.
+$(SLICE_VIEWS_DIR)/link_slice_%.lib: $(SLICE_DIR)/final.def flow/slice/views.tcl $(SLICE_STAGE_FLOW)
+	RESULTS_DIR=$(SLICE_DIR) CORNER=$* $(MEASURE) $(LAYPNR) flow/slice/views.tcl > $(SLICE_DIR)/views_$*.log 2>&1
 
 # Floorplan and scan check, and its failure on a bad settings file
 

@@ -119,6 +119,26 @@ otherwise. Area is the outline's.
      - \-
      - \-
      - all runs pass; cycles_per_cell 2.000, grant_to_offer 8, due_to_beat 9
+   * - slice routed, whole sign-off (run B)
+     - link_slice
+     - bb9840a
+     - GDS, signoff run whole: SIGNOFF FAIL on gatesim and record only
+     - +36.5 (sign-off +42.9)
+     - 0
+     - +9.0 at FF (sign-off +8.6)
+     - 0
+     - 0
+     - 18,639 (203.04 x 91.80)
+   * - slice gate-level runs after the assertion fix
+     - link_slice
+     - fef4c53
+     - signoff --only gatesim on the routed slice
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - gatesim 22 of 22 items pass
 
 Records
 -------
@@ -128,3 +148,4 @@ Records
 - *Top trial global route* (congestion in the vertical channel)
 - *Workload throughput* (the testbench's cycles per cell)
 - *Top global route congestion* (the return OR's junctions and the vertical channel)
+- *Slice clock tree, routing and first whole sign-off*

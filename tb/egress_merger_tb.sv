@@ -108,14 +108,45 @@ module egress_merger_tb;
   string test_name;
   int bench_errors;
 
-  // Random numbers: our own generator, so both simulators see one stimulus per seed
-  longint unsigned random_state;
+  // Random numbers: our own generator, so both simulators see one stimulus per seed. It is a
+  // class so that its calls stay calls; the simulator copies a task body into every caller.
+  class random_source;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = 64'h9E37_79B9_7F4A_7C15 ^ (seed * 64'hBF58_476D_1CE4_E5B9);
+      if (state == 0)
+        state = 1;
+    endfunction
+
+    function int unsigned word();
+      state ^= state >> 12;
+      state ^= state << 25;
+      state ^= state >> 27;
+      return 32'((state * 64'h2545F4914F6CDD1D) >> 32);
+    endfunction
+
+    function logic [511:0] payload();
+      logic [511:0] words;
+      for (int w = 0; w < 16; w++)
+        words[32*w +: 32] = word();
+      return words;
+    endfunction
+
+    function logic [63:0] header(longint stamp, int source);
+      logic [63:0] bits;
+      bits[31:0] = word();
+      bits[63:32] = word();
+      bits[23:0] = 24'(stamp);
+      bits[29:24] = 6'(source);
+      return bits;
+    endfunction
+  endclass
+
+  random_source generator;
 
   function int unsigned random_word();
-    random_state ^= random_state >> 12;
-    random_state ^= random_state << 25;
-    random_state ^= random_state >> 27;
-    return 32'((random_state * 64'h2545F4914F6CDD1D) >> 32);
+    return generator.word();
   endfunction
 
   function int random_range(int low, int high);
@@ -232,26 +263,10 @@ module egress_merger_tb;
 
   // Cell construction
 
-  function automatic logic [511:0] random_payload();
-    logic [511:0] payload;
-    for (int w = 0; w < 16; w++)
-      payload[32*w +: 32] = random_word();
-    return payload;
-  endfunction
-
-  function automatic logic [63:0] make_header(longint stamp, int source);
-    logic [63:0] header;
-    header[31:0] = random_word();
-    header[63:32] = random_word();
-    header[23:0] = 24'(stamp);
-    header[29:24] = 6'(source);
-    return header;
-  endfunction
-
   function automatic link_cell_t make_cell(longint stamp, int source);
     link_cell_t entry;
-    entry.header = make_header(stamp, source);
-    entry.payload = random_payload();
+    entry.header = generator.header(stamp, source);
+    entry.payload = generator.payload();
     entry.ready_cycle = cycle;
     entry.length = 9;
     entry.stray = 0;
@@ -861,6 +876,42 @@ module egress_merger_tb;
       push_cell(link + PAIRS, entry, cycle + skew);
   endtask
 
+  // Keys sent on one plane while nothing is granted, then released together. All are due by
+  // then, so they must play exactly in key order.
+  typedef struct {
+    int link;
+    longint stamp;
+    int source;
+  } directed_key_t;
+
+  task automatic release_in_order(directed_key_t keys[$]);
+    longint expected[$];
+    int first;
+    set_enable(0);
+    step(REGISTER_WINDOW);
+    foreach (keys[n]) begin
+      send_key(keys[n].link, keys[n].stamp, keys[n].source, 0);
+      expected.push_back(make_key(keys[n].stamp, keys[n].source));
+    end
+    expected.sort();
+    wait_arrivals();
+    first = plays_so_far();
+    set_enable(1);
+    wait_plays(first + expected.size());
+    foreach (expected[n])
+      if (first + n < plays_so_far() && model.plays[first + n].key != expected[n])
+        fail($sformatf("play %0d of %0d released together is %s, expected %s", n, expected.size(),
+                       key_text(model.plays[first + n].key), key_text(expected[n])));
+  endtask
+
+  function automatic directed_key_t directed(int link, longint stamp, int source);
+    directed_key_t key;
+    key.link = link;
+    key.stamp = stamp;
+    key.source = source;
+    return key;
+  endfunction
+
   // Workload: all links at line rate, then a backlogged window
 
   task automatic test_workload();
@@ -984,9 +1035,14 @@ module egress_merger_tb;
       wait_arrivals(60);
       if (plays_so_far() != first)
         fail("a cell played before it was due");
+      // Fabric time then holds exactly PLAYOUT_DELAY past the stamp, which is already due
       fabric_jump = stamp + 64 - fabric_now;
       step();
       due_cycle = cycle + 1;
+      while (plays_so_far() == first && cycle < due_cycle + 40)
+        step();
+      if (plays_so_far() == first)
+        fail($sformatf("a key exactly PLAYOUT_DELAY old did not play on link %0d", link));
       fabric_step_low = 1;
       fabric_step_high = 1;
       wait_plays(first + 1);
@@ -1012,30 +1068,28 @@ module egress_merger_tb;
     longint start;
     int first;
     real cycles_per_cell;
+    directed_key_t keys[$];
 
     start_block(16);
     fabric_step_low = 1;
     fabric_step_high = 1;
 
     // Slices 1 and 5 hold two keys before the wrap and one after it, slices 0
-    // and 4 one after it, with a higher source than the hidden key on 1 and 5
+    // and 4 one after it, with a higher source than the hidden key on 1 and 5.
+    // Slice 0 alone also holds five keys across the wrap whose sources fall as
+    // their timestamps rise, so source order alone would play them backwards.
     while (fresh_stamp() < TIME_RANGE + 8)
       step();
-    set_enable(0);
-    step(REGISTER_WINDOW);
+    keys.delete();
     for (int plane = 0; plane < 2; plane++) begin
-      send_key(PAIRS * plane + 1, TIME_RANGE - 1, 2 * plane, 0);
-      send_key(PAIRS * plane + 1, TIME_RANGE - 1, 2 * plane + 1, 0);
-      send_key(PAIRS * plane + 1, TIME_RANGE, 2 * plane, 0);
-      send_key(PAIRS * plane, TIME_RANGE, 2 * plane + 1, 0);
+      keys.push_back(directed(PAIRS * plane + 1, TIME_RANGE - 1, 2 * plane));
+      keys.push_back(directed(PAIRS * plane + 1, TIME_RANGE - 1, 2 * plane + 1));
+      keys.push_back(directed(PAIRS * plane + 1, TIME_RANGE, 2 * plane));
+      keys.push_back(directed(PAIRS * plane, TIME_RANGE, 2 * plane + 1));
     end
-    wait_arrivals();
-    first = plays_so_far();
-    set_enable(1);
-    wait_plays(first + 8);
-    for (int n = 0; n < 8; n++)
-      if (model.plays[first + n].key != make_key(TIME_RANGE - 1 + n / 4, n % 4))
-        fail($sformatf("play %0d across the wrap is %s", n, key_text(model.plays[first + n].key)));
+    for (int n = 0; n < 5; n++)
+      keys.push_back(directed(0, TIME_RANGE - 3 + n, 21 - n));
+    release_in_order(keys);
     drain_and_check();
 
     // Three keys on link 0 and a later one on link 1, all due when granting starts
@@ -1053,6 +1107,20 @@ module egress_merger_tb;
     for (int n = 0; n < 4; n++)
       if (model.plays[first + n].time_stamp != stamp + n)
         fail($sformatf("play %0d of the blind-slice case has the wrong key", n));
+    drain_and_check();
+
+    // Two sources interleaved in slice 0 alone, so its third lowest key is the
+    // lower of the two seconds and is granted before the offers catch up
+    keys.delete();
+    stamp = past_stamp();
+    for (int n = 0; n < 6; n++)
+      keys.push_back(directed(0, stamp + n, (n % 2 == 0) ? 4 : 14));
+    release_in_order(keys);
+    keys.delete();
+    stamp = past_stamp();
+    for (int n = 0; n < 6; n++)
+      keys.push_back(directed(0, stamp + n, (n % 2 == 0) ? 14 : 4));
+    release_in_order(keys);
     drain_and_check();
 
     // Bursts of near keys on random pairs, released together
@@ -1138,6 +1206,40 @@ module egress_merger_tb;
           expect_played(stamp + n, 5);
       end
     drain_and_check();
+
+    late_stream_case();
+    drain_and_check();
+  endtask
+
+  // Pop and join of a source that holds one cell, for every source on every link. The cells
+  // precede the last played key, so each is dropped as soon as it is offered, about one cell
+  // time after it joined. Gaps of 0 to 2 cycles between a source's cells sweep that phase, and
+  // the links start a cycle apart so that their drops do not meet in the arbiter.
+  task automatic late_stream_case();
+    localparam int SOURCES_USED = 24;
+    localparam int CELLS = 4;
+    link_cell_t entry;
+    longint stamp;
+    longint ready;
+    int first;
+
+    configure(16, 1);
+    stamp = past_stamp(64);
+    first = plays_so_far();
+    send_key(0, stamp, SOURCES_USED - 1, 0);
+    wait_plays(first + 1);
+
+    for (int link = 0; link < LINKS; link++) begin
+      ready = cycle + 2 + link;
+      for (int n = 0; n < SOURCES_USED * CELLS; n++) begin
+        entry = make_cell(stamp - 60000 + 1000 * link + n, n / CELLS);
+        push_cell(link, entry, ready);
+        ready += 9 + ((n % CELLS == CELLS - 1) ? 3 : n % CELLS);
+      end
+    end
+    wait_arrivals(60);
+    if (plays_so_far() != first + 1)
+      fail("a key that precedes the last played key was played");
   endtask
 
   // Framing errors, bad keys, corrupted copies and overflow
@@ -1168,18 +1270,34 @@ module egress_merger_tb;
     send_key(3, stamp + 1, 2);
     wait_arrivals(100);
 
-    // Bad keys: source out of range, ahead of fabric time, too old, out of order
+    // Bad keys on every link: source out of range, ahead of fabric time, too old
     stamp = past_stamp();
-    send_key(1, stamp, 48, 0);
+    for (int link = 0; link < LINKS; link++) begin
+      send_key(link, stamp, 48 + link, 0);
+      send_key(link, stamp + (1 << 20), 3, 0);
+      send_key(link, stamp - (1 << 22) - (1 << 20), 4, 0);
+    end
     send_key(1, stamp, 63, 0);
-    send_key(1, stamp + (1 << 20), 3, 0);
-    send_key(1, stamp - (1 << 22) - (1 << 20), 4, 0);
     wait_arrivals(100);
+
+    // Out of order behind a queued tail on every link, with the other plane's copy in order
     configure(4000, 1);
     stamp = past_stamp();
-    send_key(0, stamp, 6, 0);
-    send_key(0, stamp - 5, 6, 0);
-    send_key(4, stamp - 5, 6, 0);
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      send_key(pair, stamp, 6 + pair, 0);
+      send_key(pair, stamp - 5, 6 + pair, 0);
+      send_key(pair + PAIRS, stamp - 5, 6 + pair, 0);
+      send_key(pair + PAIRS, stamp - 10, 10 + pair, 0);
+      send_key(pair + PAIRS, stamp - 15, 10 + pair, 0);
+      send_key(pair, stamp - 15, 10 + pair, 0);
+    end
+    wait_arrivals(100);
+
+    // Every source of every link: a key, and once it has joined its queue, one below it
+    stamp = past_stamp(300);
+    for (int n = 0; n < 2 * 24; n++)
+      for (int link = 0; link < LINKS; link++)
+        send_key(link, stamp + 32 * link + n % 24 - 30 * (n / 24), n % 24, 0);
     wait_arrivals(100);
     configure(32, 1);
     wait_arrivals(100);
@@ -1204,20 +1322,77 @@ module egress_merger_tb;
     wait_arrivals(40);
     drain_and_check();
 
-    // Overflow: fill one slice while nothing is granted, then send without credit
+    cut_during_plays_case();
+    drain_and_check();
+
+    // Overflow: fill every slice while nothing is granted, then send without credit. The
+    // first cell of each link has no twin, and the cells sent without credit carry stamps
+    // old enough that a sweep would mark any slot they wrote.
     set_enable(0);
+    fabric_step_low = 1;
+    fabric_step_high = 1;
     stamp = past_stamp();
-    for (int n = 0; n < SLOTS; n++)
-      send_key(2, stamp + n / 24, n % 24, 0);
-    wait_arrivals(250);
-    for (int n = 0; n < 2; n++) begin
-      entry = make_cell(stamp + 10, 20 + n);
-      entry.ignore_credit = 1;
-      push_cell(2, entry, cycle);
-    end
+    for (int link = 0; link < LINKS; link++)
+      send_key(link, stamp - 8 + link, link, 0);
+    for (int n = 0; n < SLOTS - 1; n++)
+      for (int pair = 0; pair < PAIRS; pair++)
+        send_key(pair, stamp + 8 * pair + n / 24, n % 24);
     wait_arrivals(40);
+    for (int link = 0; link < LINKS; link++)
+      for (int n = 0; n < 2; n++) begin
+        entry = make_cell(stamp - OVERDUE_AGE - 4096, 20 + n);
+        entry.ignore_credit = 1;
+        push_cell(link, entry, cycle);
+      end
+    wait_arrivals(200);
     set_enable(1);
     drain_and_check();
+  endtask
+
+  // Cuts while a slice plays at its full rate. Slice k holds 24 due keys below those of slice
+  // k+1, one per source, so the slices play in turn, three cells in each grant loop. Meanwhile
+  // every link sends a cell cut after its header and at once a whole cell, once in 11 cycles,
+  // so that the second header write meets each phase of the header reads.
+  task automatic cut_during_plays_case();
+    localparam int BACKLOG = 24;
+    localparam int CUTS = 48;
+    link_cell_t entry;
+    longint base;
+    longint stamp;
+    longint start;
+    int first;
+
+    // Fabric time first jumps ahead, so every backlog key follows the last played key
+    fabric_step_low = 1024;
+    fabric_step_high = 1024;
+    step(4);
+    fabric_step_low = 1;
+    fabric_step_high = 1;
+    configure(1200, 0);
+    step(REGISTER_WINDOW);
+    base = past_stamp(1300);
+    for (int link = 0; link < LINKS; link++)
+      for (int n = 0; n < BACKLOG; n++)
+        send_key(link, base + BACKLOG * link + n, n, 0);
+    wait_arrivals();
+
+    first = plays_so_far();
+    stamp = past_stamp(16);
+    start = cycle + 2;
+    for (int link = 0; link < LINKS; link++)
+      for (int n = 0; n < CUTS; n++) begin
+        entry = make_cell(stamp + n, 12 + link);
+        entry.length = 1;
+        push_cell(link, entry, start + 11 * n);
+        entry = make_cell(stamp + n, 12 + link);
+        push_cell(link, entry, start + 11 * n);
+      end
+    set_enable(1);
+    wait_plays(first + LINKS * BACKLOG);
+    wait_arrivals();
+    fabric_step_low = 16;
+    fabric_step_high = 16;
+    wait_plays(first + LINKS * (BACKLOG + CUTS));
   endtask
 
   // Core reset alone in mid-traffic, and accesses around it
@@ -1393,6 +1568,83 @@ module egress_merger_tb;
     for (int crossing = 0; crossing < 9; crossing++)
       overdue_second_case(crossing, 200);
     drain_and_check();
+
+    long_hold_case();
+    drain_and_check();
+  endtask
+
+  // Cells held back for more than 2^23 ticks look ahead of fresh keys on their timestamps alone,
+  // so only their overdue marks keep them lowest and let a fresh key follow them in their source.
+  // Every source of every link holds two such cells, and each link has keys of its own on one
+  // plane, so no twin covers for a slice.
+  task automatic long_hold_case();
+    localparam int SOURCES_USED = 24;
+    link_cell_t entry;
+    longint old_stamp;
+    longint held_stamp;
+    longint stamp;
+    longint start;
+    logic [31:0] value;
+    int late_before;
+    int first;
+
+    // Each source plays its first cell and keeps the next two, so its third slot is left
+    // pointing at its second
+    fabric_step_low = 1024;
+    fabric_step_high = 1024;
+    configure(DELAY_LIMIT, 0);
+    held_stamp = fresh_stamp();
+    old_stamp = held_stamp - DELAY_LIMIT - 65536;
+    for (int source = 0; source < SOURCES_USED; source++)
+      for (int link = 0; link < LINKS; link++) begin
+        send_key(link, old_stamp + SOURCES_USED * link + source, source, 0);
+        send_key(link, held_stamp + 64 * link + 2 * source, source, 0);
+        send_key(link, held_stamp + 64 * link + 2 * source + 1, source, 0);
+      end
+    wait_arrivals();
+    first = plays_so_far();
+    set_enable(1);
+    wait_plays(first + LINKS * SOURCES_USED);
+    set_enable(0);
+
+    // Hold until the kept cells are overdue and more than 2^23 ticks old
+    while (fabric_now - held_stamp < HALF_RANGE + 300 * 1024)
+      step();
+
+    // One fresh key per source, the highest source first, so that every source that follows
+    // finds its own tail overdue and the tails of higher sources fresh. The cells are 12
+    // cycles apart, so each has joined its queue before the next header is checked.
+    fabric_step_low = 1;
+    fabric_step_high = 1;
+    step(8);
+    stamp = past_stamp(400);
+    start = cycle + 2;
+    for (int source = SOURCES_USED - 1; source >= 0; source--)
+      for (int link = 0; link < LINKS; link++) begin
+        entry = make_cell(stamp + 32 * link + SOURCES_USED - 1 - source, source);
+        push_cell(link, entry, start + 12 * (SOURCES_USED - 1 - source));
+      end
+    wait_arrivals();
+
+    // The kept cells go in timestamp order, so each source turns fresh while the later ones
+    // are still overdue, and all of them must go before any fresh key is due
+    read_register(LATE_COUNT, value);
+    late_before = int'(value);
+    configure(2200, 1);
+    step(600);
+    read_register(LATE_COUNT, value);
+    if (int'(value) != late_before + 2 * LINKS * SOURCES_USED)
+      fail($sformatf("LATE_COUNT rose by %0d while %0d overdue cells waited ahead of fresh keys",
+                     int'(value) - late_before, 2 * LINKS * SOURCES_USED));
+    if (plays_so_far() != first + LINKS * SOURCES_USED)
+      fail("a fresh key played before it was due");
+
+    fabric_step_low = 16;
+    fabric_step_high = 16;
+    wait_plays(first + 2 * LINKS * SOURCES_USED);
+    for (int source = 0; source < SOURCES_USED; source++)
+      for (int link = 0; link < LINKS; link++)
+        expect_played(stamp + 32 * link + SOURCES_USED - 1 - source, source);
   endtask
 
   // Register access, collisions and limits
@@ -1640,9 +1892,7 @@ module egress_merger_tb;
     test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
-    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (seed * 64'hBF58_476D_1CE4_E5B9);
-    if (random_state == 0)
-      random_state = 1;
+    generator = new(seed);
 
     model = new();
     bench_errors = 0;

@@ -51,8 +51,8 @@ early-top: $(TOP_BUILD)/placed.odb
 
 check-floorplan-all: check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad
 
-CI_STEPS := lock function-top function-slice place-slice equiv-slice early-slice place-top early-top \
-            check-floorplan-all
+CI_STEPS := lock function-top function-slice mutants-slice mutants-top place-slice equiv-slice early-slice \
+            place-top early-top check-floorplan-all
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

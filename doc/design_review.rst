@@ -194,8 +194,14 @@ Findings
      - serious
      - The block drives axil_rst_n_out, low for at least four axil_clk_out
        cycles after the clock starts, and the register master is reset by it.
+       From power-up the divider could stop before that output's register
+       had an edge, which left it and the slave's handshakes at their
+       power-up values while the clock was stopped. The cleared restart delay
+       now also holds axil_rst_n_out low, and the reset gates the handshakes
+       directly.
      - Testbench run axil_reset, a joint reset with the master on
-       axil_rst_n_out
+       axil_rst_n_out, and the four-state reset simulation
+       (``make reset-x``), whose joint release failed before the fix
    * - S4
      - A sender that leaves reset a few cycles after the slice misses the
        first of the 128 credits, which are then lost for good.

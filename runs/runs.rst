@@ -139,6 +139,26 @@ otherwise. Area is the outline's.
      - \-
      - \-
      - gatesim 22 of 22 items pass
+   * - scan shift and four-state reset simulations
+     - both
+     - fef4c53
+     - placed netlists and RTL in the simulator
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 36 of 36 chains shift; no control output unknown in three reset orders
+   * - mutants of both levels with the sharpened bench
+     - both
+     - e95d4aa
+     - signoff --only mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - pass at both levels (slice 439 s, top 1,143 s)
 
 Records
 -------

@@ -17,6 +17,15 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# Repair's view of the link inputs: link_hold_extra earlier than the SDC's
+# minimum; "tighten_link_hold 0" puts the SDC's minimum back. Only repair
+# reads the earlier arrival; reports and sign-off read the SDC.
+proc tighten_link_hold {{extra ""}} {
+  if {$extra eq ""} { set extra $::link_hold_extra }
+  set outside [at_mean_arrival core_clk]
+  set_input_delay {*}$outside -min [expr {-$extra}] [get_ports {link_valid link_sop link_data[*]}]
+}
+
 # Supply pins left open
 proc check_supplies {block} {
   set open {}

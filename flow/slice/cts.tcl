@@ -138,7 +138,9 @@ report_stage tree $::env(RESULTS_DIR)/cts_tree.rpt
 # scan_en, free from here on, gets its buffer tree in repair_design.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+tighten_link_hold
 repair_timing -hold -hold_margin $hold_margin
+tighten_link_hold 0
 detailed_placement
 check_placement -verbose
 global_connect

@@ -23,7 +23,9 @@ report_stage groute $::env(RESULTS_DIR)/groute.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+tighten_link_hold
 repair_timing -hold -hold_margin $hold_margin
+tighten_link_hold 0
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -57,6 +57,14 @@ set sram_clock_buffer_offset 4.0
 set setup_margin 10
 set hold_margin 10
 
+# Extra hold margin on the link inputs (ps)
+# At the top the link ports sit on the column slices' pins, so nothing can
+# be added ahead of them, and a slice's registers see the clock up to 30 ps
+# after the top's mean at FF. Flat timing also reads hold inside a block a
+# few ps worse than the block alone. Repair therefore sees these inputs
+# arrive this much before the specification's minimum.
+set link_hold_extra 40
+
 # Fill
 # Decaps go in before detailed routing, since their M1 shapes would
 # otherwise meet the router's pin wires.

@@ -116,8 +116,10 @@ set_input_delay {*}$core_side -max $share [get_ports core_rst_n]
 set_input_delay {*}$core_side -min 0 [get_ports core_rst_n]
 set_input_delay {*}$register_side -max $register_budget [get_ports axil_rst_n]
 set_input_delay {*}$register_side -min 0 [get_ports axil_rst_n]
-# asynchronous reset into a synchronizer, bounded by one core period in place of a cycle check
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+# asynchronous reset into a synchronizer, bounded in place of a cycle check. The bound ignores the
+# synchronizer's clock latency, but the input delay counts from the registers' mean arrival, which
+# takes about half a core period at SS; two core periods leave one for the budget and the wire.
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n]
 # asynchronous reset into a synchronizer, bounded by one register clock period because its budget alone
 # takes 1,180 ps
 set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports axil_rst_n]

@@ -179,7 +179,8 @@ proc edge_of {box} {
   lassign $box x0 y0 x1 y1
   if {$x0 <= 0} { return left }
   if {$y0 <= 0} { return bottom }
-  if {$y1 == $::notch_y && $x0 >= $::notch_x} { return notch }
+  # Pins on the notch's edge stop up to 0.1 um short of it, clear of the router's obstruction over the notch.
+  if {$y1 <= $::notch_y && $y1 >= $::notch_y - [ord::microns_to_dbu 0.1] && $x0 >= $::notch_x} { return notch }
   return other
 }
 

@@ -96,3 +96,109 @@ proc check_supplies {block} {
     error "[llength $open] supply pins are open: [lrange $open 0 4]"
   }
 }
+
+# Link nets of the column
+# The column slices' west edges lie on the die's edge, so their link pins can be reached only from the
+# ports that sit on them. No repair may put a buffer on those nets.
+proc hold_column_links {block} {
+  for {set k 0} {$k < 6} {incr k} {
+    foreach iterm [[$block findInst u_slice$k] getITerms] {
+      if {[string match link_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        set_dont_touch [get_nets [[$iterm getNet] getName]]
+      }
+    }
+  }
+}
+
+# Slack at every corner, to the log and to a report file
+proc report_stage {stage file} {
+  set report [open $file w]
+  foreach corner $::timing_corners {
+    foreach {side name} {-max setup -min hold} {
+      set line [format "%s %s %s: worst %.1f ps, total %.1f ps" $stage $corner $name \
+        [worst_slack $side -scene $corner] [total_negative_slack $side -scene $corner]]
+      puts $line
+      puts $report $line
+    }
+  }
+  close $report
+}
+
+# Early and late arrival of a clock at one pin, in ps, or {} where it has none
+proc clock_arrival {pin clock corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [list $early $late]
+  }
+  return {}
+}
+
+# Clock arrival across both levels
+# A slice's registers and SRAMs see the arrival at its clk pin plus the latency that its own model gives.
+# Each line gives the early and late arrival, 5% derates included, and the midpoints between them, which
+# are the nominal insertion. The divider's flop is fed early on purpose and is left out of core_clk.
+proc report_insertion {views_dir file} {
+  set model $views_dir/link_slice_clock.tcl
+  if {![file exists $model]} {
+    error "report_insertion: no clock latency model of the slice in $model"
+  }
+  uplevel #0 [list source $model]
+  set report [open $file w]
+  foreach corner $::timing_corners {
+    set lines {}
+    foreach clock {core_clk axil_clk} {
+      set low ""
+      set high ""
+      set middles {}
+      foreach pin [all_registers -clock_pins -clock $clock] {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {[[$inst getMaster] isBlock] || [string match *u_divider.* [$inst getName]]} continue
+        set arrival [clock_arrival $pin $clock $corner]
+        if {![llength $arrival]} continue
+        lassign $arrival early late
+        set low [expr {$low eq "" ? $early : min($low, $early)}]
+        set high [expr {$high eq "" ? $late : max($high, $late)}]
+        lappend middles [expr {($early + $late) / 2}]
+      }
+      if {![llength $middles]} {
+        error "report_insertion: no register of $clock has an arrival at $corner"
+      }
+      set middles [lsort -real $middles]
+      dict set range $clock [list $low $high [lindex $middles 0] [lindex $middles end]]
+      lappend lines [format "%s %s registers %d early %.1f late %.1f, nominal %.1f to %.1f, mean %.1f" \
+        $corner $clock [llength $middles] $low $high [lindex $middles 0] [lindex $middles end] \
+        [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]]
+    }
+    lassign [dict get $range core_clk] all_low all_high middle_low middle_high
+    set inner_mean [expr {($::link_slice_insertion($corner,min) + $::link_slice_insertion($corner,max)) / 2}]
+    set inner_half [expr {($::link_slice_insertion($corner,max) - $::link_slice_insertion($corner,min)) / 2 / 1.05}]
+    for {set k 0} {$k < 8} {incr k} {
+      set arrival [clock_arrival [get_pins u_slice$k/clk] core_clk $corner]
+      if {![llength $arrival]} {
+        error "report_insertion: u_slice$k/clk has no core_clk arrival at $corner"
+      }
+      lassign $arrival early late
+      set inner_low [expr {$early + $::link_slice_insertion($corner,min)}]
+      set inner_high [expr {$late + $::link_slice_insertion($corner,max)}]
+      set pin_middle [expr {($early + $late) / 2}]
+      set nominal_low [expr {$pin_middle + $inner_mean - $inner_half}]
+      set nominal_high [expr {$pin_middle + $inner_mean + $inner_half}]
+      set all_low [expr {min($all_low, $inner_low)}]
+      set all_high [expr {max($all_high, $inner_high)}]
+      set middle_low [expr {min($middle_low, $nominal_low)}]
+      set middle_high [expr {max($middle_high, $nominal_high)}]
+      lappend lines [format "%s u_slice%d clk early %.1f late %.1f, inside %.1f to %.1f, nominal %.1f to %.1f" \
+        $corner $k $early $late $inner_low $inner_high $nominal_low $nominal_high]
+    }
+    lassign [dict get $range axil_clk] axil_low axil_high axil_middle_low axil_middle_high
+    lappend lines [format "%s both levels core_clk early %.1f late %.1f, nominal %.1f to %.1f, spread %.1f" \
+      $corner $all_low $all_high $middle_low $middle_high [expr {$middle_high - $middle_low}]]
+    lappend lines [format "%s axil_clk nominal %.1f to %.1f against core_clk %.1f to %.1f" $corner \
+      $axil_middle_low $axil_middle_high $middle_low $middle_high]
+    foreach line $lines {
+      puts "insertion: $line"
+      puts $report $line
+    }
+  }
+  close $report
+}

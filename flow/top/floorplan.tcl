@@ -71,11 +71,12 @@ place_macro -macro_name u_slice7 -location [microns [list $half_width 0]] -orien
 
 # Return junction
 # Synthesis flattens the chained return OR into two gates a bit, a first one whose output feeds the
-# second, and it picks the slices of each freely. The first gate gets the upper column slices instead,
-# which the OR allows, and stands in the channel above u_slice3, under its bit's return pins. The buses
-# of u_slice0 to u_slice2 then come straight down over the column on M7, and only the first gates' bus
-# runs on to the output stage. Timing pulls the gates east, so each keeps to one of eight strips of the
-# pin span.
+# second, and it picks the slices of each freely. The first gate gets u_slice0 to u_slice3 instead, which
+# the OR allows, and is then split into a chain of OR2 gates, one in each channel of the upper column:
+# u_slice0 with u_slice1 above u_slice1, that with u_slice2 above u_slice2, and that with u_slice3 above
+# u_slice3. Every column slice then carries one return bus on M7 and only the last gates' bus runs on to
+# the output stage. Timing pulls the gates east, so each keeps to one of eight strips of the pin span in
+# its channel.
 set return_low [$slice_master getWidth]
 set return_high 0
 foreach mterm [$slice_master getMTerms] {
@@ -84,14 +85,33 @@ foreach mterm [$slice_master getMTerms] {
   set return_high [expr {max($return_high, [[$mterm getBBox] xMax])}]
 }
 set strip_width [expr {($return_high - $return_low + 7) / 8}]
-set channel_floor [expr {2 * $slice_pitch + $slice_rows * $row_height}]
+set junction_master [$db findMaster OR2x2_ASAP7_75t_L]
+
 set strips {}
-for {set i 0} {$i < 8} {incr i} {
-  set strip [odb::dbRegion_create $block return_junction_$i]
-  set strip_low [expr {$return_low + $i * $strip_width}]
-  odb::dbBox_create $strip $strip_low $channel_floor [expr {min($strip_low + $strip_width, $return_high)}] $notch_y
-  $strip setRegionType INCLUSIVE
-  lappend strips $strip
+foreach k {1 2 3} {
+  set channel_floor [expr {(5 - $k) * $slice_pitch + $slice_rows * $row_height}]
+  set row_of_strips {}
+  for {set i 0} {$i < 8} {incr i} {
+    set strip [odb::dbRegion_create $block return_junction_${k}_$i]
+    set strip_low [expr {$return_low + $i * $strip_width}]
+    odb::dbBox_create $strip $strip_low $channel_floor [expr {min($strip_low + $strip_width, $return_high)}] \
+      [expr {$channel_floor + $channel}]
+    $strip setRegionType INCLUSIVE
+    lappend row_of_strips $strip
+  }
+  dict set strips $k $row_of_strips
+}
+
+proc junction_gate {name inputs output strip x y} {
+  set gate [odb::dbInst_create $::block $::junction_master $name]
+  foreach pin {A B} net $inputs {
+    [$gate findITerm $pin] connect $net
+  }
+  [$gate findITerm Y] connect $output
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  $strip addInst $gate
+  return $gate
 }
 
 set junction_gates 0
@@ -123,6 +143,9 @@ foreach mterm [$slice_master getMTerms] {
   if {[[$first findITerm Y] getNet] ni [lmap load [$second getITerms] { $load getNet }]} {
     error "floorplan: the return OR of $pin is not two chained gates: $gates"
   }
+  if {![string match OR4* [[$first getMaster] getName]]} {
+    error "floorplan: the first gate of the return OR of $pin is [[$first getMaster] getName], not an OR4"
+  }
 
   set upper [lsort -integer [dict keys [dict filter $gate_of script {k load} { expr {[$load getInst] eq $first} }]]]
   set wanted [lrange {0 1 2 3 4 5 6 7} 0 [llength $upper]-1]
@@ -138,10 +161,31 @@ foreach mterm [$slice_master getMTerms] {
     $up_pin connect $down_net
     $down_pin connect $up_net
   }
-  [lindex $strips [expr {([[$mterm getBBox] xMin] - $return_low) / $strip_width}]] addInst $first
+
+  # Chain of OR2 gates in place of the OR4
+  set bus {}
+  for {set k 0} {$k < 4} {incr k} {
+    lappend bus [[[$block findInst u_slice$k] findITerm $pin] getNet]
+  }
+  set output [[$first findITerm Y] getNet]
+  odb::dbInst_destroy $first
+  set strip_index [expr {([[$mterm getBBox] xMin] - $return_low) / $strip_width}]
+  set x [expr {[[$mterm getBBox] xMin] - [$site getWidth] * 4}]
+  set chained [lindex $bus 0]
+  foreach k {1 2 3} {
+    if {$k < 3} {
+      set junction_net [odb::dbNet_create $block return_junction_${k}_$junction_gates]
+    } else {
+      set junction_net $output
+    }
+    set y [expr {(5 - $k) * $slice_pitch + $slice_rows * $row_height + $channel / 2}]
+    junction_gate return_junction_${k}_$junction_gates [list $chained [lindex $bus $k]] $junction_net \
+      [lindex [dict get $strips $k] $strip_index] $x [expr {$y - $y % $row_height}]
+    set chained $junction_net
+  }
   incr junction_gates
 }
-puts "floorplan: $junction_gates return junction gates take u_slice0 to u_slice3"
+puts "floorplan: $junction_gates return bits chained over u_slice0 to u_slice3"
 
 # Vertical channel
 # The vertical channel carries wires only, but for the rows beside u_slice3, which join the output stage.

@@ -21,7 +21,8 @@ proc place_at {port layer x y width height} {
 }
 
 # Column links
-# Each link pin sits on its slice's own west pin, since the slice's west edge is the die's left edge.
+# Each link pin sits on its slice's own west pin, since the slice's west edge is the die's left edge. It
+# takes the slice pin's shape: deeper, it would run into the slice's blockage beside that pin.
 for {set k 0} {$k < 6} {incr k} {
   set inst [$block findInst u_slice$k]
   foreach iterm [$inst getITerms] {
@@ -29,7 +30,7 @@ for {set k 0} {$k < 6} {incr k} {
     set port [port_of $iterm]
     if {$port eq ""} continue
     lassign [iterm_box $iterm] x0 y0 x1 y1
-    place_at $port M4 [expr {$pin_depth / 2}] [expr {($y0 + $y1) / 2}] $pin_depth [expr {$y1 - $y0}]
+    place_at $port M4 [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [expr {$x1 - $x0}] [expr {$y1 - $y0}]
   }
 }
 
@@ -52,7 +53,10 @@ foreach k {6 7} top [list $channel_top [expr {$channel_top - $half_height}]] {
   foreach pair $ordered {
     set layer [expr {$i % 2 ? "M6" : "M4"}]
     set thickness [expr {$layer eq "M6" ? 32 : 24}]
+    # On the layer's own track, since both layers route only on their grid in their own direction
+    lassign [expr {$layer eq "M6" ? {16 64} : {12 48}}] track_offset track_pitch
     set y [expr {$top - int(($i + 0.5) * $step)}]
+    set y [expr {$track_offset + $track_pitch * round(double($y - $track_offset) / $track_pitch)}]
     place_at [lindex $pair 0] $layer [expr {$pin_depth / 2}] $y $pin_depth $thickness
     incr i
   }
@@ -99,8 +103,12 @@ if {[llength $tracks] < [llength $mapper]} {
   error "the notch edge has [llength $tracks] free M7 tracks for [llength $mapper] mapper pins"
 }
 set spread [expr {[llength $tracks] / [llength $mapper]}]
+# Each pin stops 0.1 um short of the edge: the router treats the notch as an obstruction, and a pin that
+# touches it counts as a short and breaks M7's end-of-line spacing.
+set mapper_setback 100
 foreach port $mapper i [lsearch -all $mapper *] {
-  place_at $port M7 [lindex $tracks [expr {$i * $spread}]] [expr {$notch_y - $pin_depth / 2}] 32 $pin_depth
+  place_at $port M7 [lindex $tracks [expr {$i * $spread}]] [expr {$notch_y - $mapper_setback - $pin_depth / 2}] \
+    32 $pin_depth
 }
 
 # Clock

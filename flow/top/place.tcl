@@ -15,8 +15,13 @@ set block [ord::get_db_block]
 # Constraints and macros
 read_constraints constraints/egress_merger.sdc
 check_macros $block
+hold_column_links $block
 
 set_routing_layers -signal M2-M7 -clock M2-M7
+
+# The top's long nets run on M6 and M7, over the slices and along the channels. The platform's average
+# wire is nearer M3, and with it the repairs put two buffers on every return wire in each channel.
+set_wire_rc -signal -layers {M6 M7}
 
 # First placement, for the chain order
 # The top's cells fill a small share of the channel and output stage rows, so a high target density keeps

@@ -33,7 +33,10 @@ if {$m9_offset < $mesh_width} { incr m9_offset $m9_pitch }
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.2
+# The M5 straps keep clear of the slice grid's M7 straps, at 2.0 and 7.4 um in each slice, in the column
+# and in the lower-right quadrant alike, which the 44-row vertical channel sets 1.62 um off the M5 pitch.
+# At an offset of 1.2 um their via stacks met those straps' vias over u_slice6 and u_slice7.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.2
 add_pdn_stripe -grid top -layer M8 -width [microns $mesh_width] \
   -spacing [microns [expr {$m8_pitch / 2 - $mesh_width}]] -pitch [microns $m8_pitch] -offset [microns $m8_offset]
 add_pdn_stripe -grid top -layer M9 -width [microns $mesh_width] \
@@ -41,7 +44,7 @@ add_pdn_stripe -grid top -layer M9 -width [microns $mesh_width] \
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # Above M5 the default via arrays break the kit's cut spacing, so these get a wider cut pitch.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Slices

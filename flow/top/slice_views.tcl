@@ -13,5 +13,5 @@ estimate_parasitics -placement
 
 write_timing_model -library_name link_slice_$corner -cell_name link_slice $views_dir/link_slice_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/link_slice.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/link_slice_blocked.lef
 }

@@ -1,0 +1,34 @@
+# Top final database, netlist and parasitics
+
+set build_dir $::env(BUILD_DIR)
+set views_dir $::env(SLICE_VIEWS)
+set_thread_count $::env(THREADS)
+
+source flow/common/platform.tcl
+source flow/top/checks.tcl
+read_lef $views_dir/link_slice.lef
+read_liberty $views_dir/link_slice_$corner.lib
+read_db $build_dir/route.odb
+set block [ord::get_db_block]
+global_connect
+check_supplies $block
+check_macros $block
+
+# Layout and netlist
+# The netlist leaves out fillers and decaps, which have no signal pins.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [[$inst getMaster] getName]
+  }
+}
+write_verilog -remove_cells [lsort -unique $fillers] $build_dir/final.v
+
+# Parasitics
+# The kit has one set of extraction rules, so every corner gets the same file.
+extract_parasitics -ext_model_file $rcx_rules
+foreach spef_corner {SS TT FF} {
+  write_spef $build_dir/egress_merger_$spef_corner.spef
+}

@@ -1,0 +1,89 @@
+# Top global and detailed routing
+
+set build_dir $::env(BUILD_DIR)
+set views_dir $::env(SLICE_VIEWS)
+set_thread_count $::env(THREADS)
+
+set timing_corners {SS FF}
+source flow/common/platform.tcl
+source flow/top/checks.tcl
+read_lef $views_dir/link_slice.lef
+foreach view_corner $timing_corners {
+  read_liberty -corner $view_corner $views_dir/link_slice_$view_corner.lib
+}
+read_db $build_dir/cts.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints constraints/egress_merger.sdc
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_wire_rc -signal -layers {M6 M7}
+set_wire_rc -clock -layers {M6 M7}
+
+# Clock trunk on the upper layers
+# The trunk, its chains, taps, feeds and pads were balanced with M6 and M7 wires, and the slices' clk pins
+# sit over 300 ps down them: routed lower, they came 15 to 30 ps later.
+set trunk_nets {}
+foreach inst [$block getInsts] {
+  if {[string match clock_* [$inst getName]]} {
+    lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
+  }
+}
+set_net_routing -layers M6-M7 [get_nets $trunk_nets]
+
+# Global route
+# Without -allow_congestion an overflow stops the run here.
+global_route -verbose -congestion_report_file $build_dir/route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage groute $build_dir/route_groute.rpt
+
+# Repair on the global routes
+# No repair_design here: on global routes it buffers every net that crosses a slice for sharper edges,
+# 22,000 buffers on the first try, which the channels could not route. Limits are checked on the
+# extracted layout instead.
+global_route -start_incremental
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage groute_repaired $build_dir/route_repaired.rpt
+report_insertion $views_dir $build_dir/route_insertion.rpt
+
+# Fill
+# Decaps and fillers go in before detailed routing, since their M1 shapes would otherwise meet the
+# router's pin wires. Each threshold flavour has its own implant, so each needs its own fillers.
+set filler_cells {}
+foreach flavor {L SL R} {
+  foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${filler}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_supplies $block
+
+# Tracks for the right-hand slices
+# The vertical channel is 44 rows wide, which is not a whole number of M5 pitches, so the north pins of
+# u_slice6 and u_slice7 lie half a pitch off the column's M5 tracks. A second M5 pattern over their
+# width gives the router tracks through them. It is added after global routing, whose capacity it would
+# otherwise double there.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+set quadrant [[$block findInst u_slice6] getBBox]
+set pin_x [[[[[$block findInst u_slice6] getMaster] findMTerm clk] getBBox] xCenter]
+set pin_x [expr {[$quadrant xMin] + $pin_x}]
+if {($pin_x - $m5_origin) % $m5_step} {
+  set first [expr {$pin_x - (($pin_x - [$quadrant xMin]) / $m5_step) * $m5_step}]
+  $m5_grid addGridPatternX $first [expr {[$quadrant dx] / $m5_step}] $m5_step
+  puts "route: second M5 pattern from [expr {$first / 1000.0}] um over the right-hand slices"
+}
+
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc $build_dir/route_drc.rpt \
+  -verbose 1
+
+# The database is written before extraction, which drops the router's patches.
+write_db $build_dir/route.odb

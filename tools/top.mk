@@ -5,28 +5,47 @@ TOP_THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 
 # Slice views
-# The top uses the placed slice's views once build/slice/placed.odb exists, and a placeholder with the
-# planned size and pin sides before that.
-ifneq ($(wildcard build/slice/placed.odb),)
+# The top uses the routed slice's views once build/slice/views holds them, the placed slice's views where
+# only build/slice/placed.odb exists, as in CI, and a placeholder with the planned size and pin sides
+# before that. The abstract is opened at the slice's pins in every case (flow/top/slice_abstract.py).
+ifneq ($(wildcard build/slice/views/link_slice.lef),)
+SLICE_VIEW_SOURCE := routed
+SLICE_VIEWS ?= $(TOP_BUILD)/slice_views
+else ifneq ($(wildcard build/slice/placed.odb),)
+SLICE_VIEW_SOURCE := placed
 SLICE_VIEWS ?= $(TOP_BUILD)/slice_views
 else
+SLICE_VIEW_SOURCE := placeholder
 SLICE_VIEWS ?= $(TOP_BUILD)/placeholder
 endif
 
 TOP_ENV := FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp BUILD_DIR=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) THREADS=$(TOP_THREADS)
 TOP_FLOW := flow/top/floorplan.tcl flow/top/power.tcl flow/top/pins.tcl flow/common/scan.tcl constraints/egress_merger.sdc
+TOP_MEASURE = /usr/bin/time -f "$@: %e s, %M kB" -a -o $(TOP_BUILD)/runtime.txt
 
-.PHONY: slice-views synth-top floorplan-top place-top groute-top picture-top check-floorplan-top check-floorplan-top-bad
+.PHONY: slice-views synth-top floorplan-top place-top groute-top cts-top route-top final-top gds-top top \
+        picture-top check-floorplan-top check-floorplan-top-bad
 
 $(TOP_BUILD)/placeholder/link_slice.lef: flow/top/placeholder_abstract.tcl rtl/slice/link_slice.sv
 	tclsh flow/top/placeholder_abstract.tcl rtl/slice/link_slice.sv $(TOP_BUILD)/placeholder
 
+ifeq ($(SLICE_VIEW_SOURCE),routed)
+# Copied from the slice's own views, so that sign-off reads the views the top was built with
+$(TOP_BUILD)/slice_views/link_slice.lef: $(SLICE_VIEWS_DIR)/link_slice_SS.lib $(SLICE_VIEWS_DIR)/link_slice_TT.lib \
+    $(SLICE_VIEWS_DIR)/link_slice_FF.lib $(SLICE_DIR)/final.def flow/top/slice_abstract.py
+	mkdir -p $(TOP_BUILD)/slice_views
+	cp $(SLICE_VIEWS_DIR)/link_slice_{SS,TT,FF}.lib $(SLICE_VIEWS_DIR)/link_slice_clock.tcl $(TOP_BUILD)/slice_views/
+	python3 flow/top/slice_abstract.py $(SLICE_VIEWS_DIR)/link_slice.lef $@
+else
 # One session a corner, so that each view gets its own clock-to-output
-$(TOP_BUILD)/slice_views/link_slice.lef: build/slice/placed.odb flow/top/slice_views.tcl constraints/link_slice.sdc
+$(TOP_BUILD)/slice_views/link_slice.lef: build/slice/placed.odb flow/top/slice_views.tcl constraints/link_slice.sdc \
+    flow/top/slice_abstract.py
 	mkdir -p $(TOP_BUILD)/slice_views
 	for corner in SS TT FF; do \
 	  $(TOP_ENV) CORNER=$$corner laypnr -exit flow/top/slice_views.tcl > $(TOP_BUILD)/slice_views/$$corner.log 2>&1 || exit 1; \
 	done
+	python3 flow/top/slice_abstract.py $(TOP_BUILD)/slice_views/link_slice_blocked.lef $@
+endif
 
 slice-views: $(SLICE_VIEWS)/link_slice.lef
 
@@ -55,6 +74,39 @@ $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/placed.odb flow/top/global_route.tcl
 	grep -E '^(tns|wns) ' $(TOP_BUILD)/groute_timing.rpt
 
 groute-top: $(TOP_BUILD)/groute.odb
+
+# Clock tree, routing, final database and GDS
+# These stages use the routed slice: run without its views, they build them first and start again, since
+# the views decide the top's synthesis and placement.
+TOP_STAGE_FLOW := flow/common/platform.tcl flow/common/lef.tcl flow/top/checks.tcl constraints/egress_merger.sdc
+
+ifeq ($(SLICE_VIEW_SOURCE),routed)
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb flow/top/cts.tcl flow/top/scan_order.tcl $(TOP_STAGE_FLOW)
+	$(TOP_ENV) $(TOP_MEASURE) laypnr -exit flow/top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1
+	grep -E '^(cts [SF]|insertion: .. both)' $(TOP_BUILD)/cts.log
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/top/route.tcl $(TOP_STAGE_FLOW)
+	$(TOP_ENV) $(TOP_MEASURE) laypnr -exit flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1
+	grep -E '^groute_repaired|Number of violations' $(TOP_BUILD)/route.log | tail -5
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/route.odb flow/top/final.tcl $(TOP_STAGE_FLOW)
+	$(TOP_ENV) $(TOP_MEASURE) laypnr -exit flow/top/final.tcl > $(TOP_BUILD)/final.log 2>&1
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_DIR)/final.gds flow/top/stream.py
+	$(TOP_MEASURE) $(PYTHON_EXE) flow/top/stream.py $(TOP_BUILD)/final.def $(SLICE_DIR)/final.gds \
+	  $(SLICE_VIEWS)/link_slice.lef $@ > $(TOP_BUILD)/stream.log 2>&1
+	cat $(TOP_BUILD)/stream.log
+
+cts-top: $(TOP_BUILD)/cts.odb
+route-top: $(TOP_BUILD)/route.odb
+final-top: $(TOP_BUILD)/final.def
+gds-top: $(TOP_BUILD)/final.gds
+top: gds-top
+else
+cts-top route-top final-top gds-top top:
+	$(MAKE) views-slice gds-slice
+	$(MAKE) $@
+endif
 
 # Drawn finely enough to show single cells, then scaled down to keep the file small
 doc/images/egress_merger_placed.png: $(TOP_BUILD)/placed.odb flow/top/picture.tcl

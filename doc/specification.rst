@@ -524,49 +524,60 @@ the slice is not met and stays listed as a miss.
 Floorplan
 =========
 
-The derivation below uses the planned cell area of section Size. The flow
-sets the outlines again from the synthesized area with scan flops, by the same
-rules: the slice is 203.040 x 91.800 um (340 rows) at 54.0% utilization, and
-the top's die and channels follow from it (*Top outline*).
+The outlines in this section are those of the built layouts: the slice as
+rebuilt at commit 0be89f0 and the top floorplan of commit 861e556. The
+slice's floorplan takes its size from the synthesized netlist and the top's
+from the slice, so the outlines follow the measured size rather than the
+planned one.
 
 Slice outline
 -------------
 
-A slice has about 4,400 um2 of cells (24,000 cells) and five SRAMs. The four
-``fakeram_256x64`` macros are 16.72 x 42.0 um (702.24 um2 each) and the
-``fakeram7_128x64`` is 16.72 x 21.6 um (361.15 um2), which makes 3,170.11 um2
-of SRAM. At the specification's 54% utilization, counted over cells and
-macros, the slice needs (4,400 + 3,170.11) / 0.54 = 14,018.7 um2.
+The slice's floorplan counts 6,894.5 um2 of standard cells, which are the
+39,140 synthesized cells with every flop at the size of its scan twin, and
+five SRAMs. The four ``fakeram_256x64`` macros are 16.72 x 42.0 um
+(702.24 um2 each) and the ``fakeram7_128x64`` is 16.72 x 21.6 um
+(361.15 um2), which makes 3,170.11 um2 of SRAM. At the specification's 54%
+utilization, counted over cells and macros, the slice needs
+(6,894.5 + 3,170.1) / 0.54 = 18,638 um2.
 
-The height follows from the top's power mesh. The slice's supply pins are its
-M6 straps at 4.32 um pitch (16 rows of 0.27 um). The top's M8 straps are
-placed at 17.28 um (64 rows, four M6 pitches), and the slice pitch must be a
-multiple of that, so that every placement sees the grid at one phase. With a
-channel of 44 rows (11.88 um) above each slice, a pitch of five M8 pitches
-(86.40 um, 320 rows) leaves a slice height of 74.52 um (276 rows), the nearest
-to the first estimate of 78 um. The even row count also starts every slice on a row of
-the same orientation. The width is then 14,018.7 / 74.52 = 188.12 um, rounded
-up to 188.352 um, a multiple of 0.432 um. That grid is the least common
+The height is set for a height-to-width ratio of 0.45 and rounded up to whole
+rows. The square root of 18,638 x 0.45 is 91.58 um, so the slice has 340 rows
+of 0.27 um, or 91.80 um. The width is then 18,638 / 91.80 = 203.03 um, rounded
+up to 203.040 um (470 steps of 0.432 um). That step is the least common
 multiple of the 0.054 um site and the 0.036 um and 0.048 um pitches of M3 and
-M5, so pins land on the same tracks wherever the slice is placed.
+M5, so a slice placed on it keeps its pins on the top's tracks.
 
-The outline is 188.352 x 74.52 um (14,036.0 um2, 53.9% utilization). The
-SRAMs stand R0 along the south edge, each with standard-cell rows beside its
-west pin edge, and the rows above them hold the logic. If the top's grid needs
-a denser mesh, an M8 pitch of 8.64 um keeps the same slice pitch.
+The outline is 203.040 x 91.800 um (18,639.1 um2, 54.0% utilization). Placed,
+the slice is at 55.9%, and routed it holds 7,622.6 um2 of cells and 76.6 um2
+of taps, 58.3% with the SRAMs.
+
+The plan had a slice of 188.352 x 74.52 um for about 24,000 cells
+(4,400 um2), with its height chosen to make the slice pitch five pitches of a
+17.28 um M8 mesh. The slice came out at 39,140 cells (section Measured
+size), with 57% more cell area than planned, so its outline is set from that
+area by the rule above, and the top takes its M8 pitch from the slice pitch
+instead (section Power).
+
+The SRAMs stand R0 along the south edge. The width is cut into five parts of
+40.608 um, and each macro sits at the east end of its part, so that its west
+pin edge faces rows of its own, where hold buffers can go. The header SRAM is
+the westmost, next to the receiver, and the payload SRAMs follow in index
+order. Every macro has a 2 um halo.
 
 Top outline
 -----------
 
 The outline is an L, the bounding box less its upper-right quarter, which is
-blocked on every layer for the egress mapper's frame buffer. The left column
-holds u_slice0 to u_slice5 stacked from the top, each with its west edge on
-the die's left edge. The lower-right quadrant holds the output stage at its
-top, under the notch's horizontal inner edge, then u_slice6 and u_slice7.
-Every slice is R0 with a 44-row channel above its north edge. A vertical
-channel runs the full height between the column and the right-hand part. It is
-11.664 um wide (27 steps of 0.432 um), so the right-hand slices keep the
-column's pin grid.
+left for the egress mapper's frame buffer. The die is the L itself, a
+rectilinear outline of six vertices, so the notch lies outside the die and is
+clear on every layer. The left column holds u_slice0 to u_slice5 stacked from
+the top, each with its west edge on the die's left edge. The lower-right
+quadrant holds the output stage at its top, under the notch's horizontal inner
+edge, then u_slice6 and u_slice7. Every slice is R0 with a 44-row channel
+(11.88 um) above its north edge, so the slice pitch is 91.80 + 11.88 =
+103.68 um (384 rows). A vertical channel of the same 44 rows runs the full
+height between the column and the right-hand part.
 
 .. list-table:: Placement (lower-left corners, um)
    :header-rows: 1
@@ -577,40 +588,57 @@ column's pin grid.
      - y
    * - u_slice0
      - 0
-     - 432.000
+     - 518.400
    * - u_slice1
      - 0
-     - 345.600
+     - 414.720
    * - u_slice2
      - 0
-     - 259.200
+     - 311.040
    * - u_slice3
      - 0
-     - 172.800
+     - 207.360
    * - u_slice4
      - 0
-     - 86.400
+     - 103.680
    * - u_slice5
      - 0
      - 0
    * - Vertical channel
-     - 188.352
-     - 0 (to 518.400)
+     - 203.040 (to 214.920)
+     - 0 (to 622.080)
    * - Output stage
-     - 200.016
-     - 172.800 (to 259.200)
+     - 203.040 (to 429.840)
+     - 207.360 (to 311.040)
    * - u_slice6
-     - 200.016
-     - 86.400
+     - 214.920
+     - 103.680
    * - u_slice7
-     - 200.016
+     - 214.920
      - 0
 
-The bounding box is 388.368 x 518.40 um (2 x 188.352 + 11.664 by six slice
-pitches). The notch spans x from 200.016 to 388.368 and y from 259.20 to
-518.40, so the L covers 152,509 um2. The eight slices fill 60,561 um2 of it
-with cells and SRAMs and the top's own cells about 2,900 um2 more, 41.6% in
-all. The output stage region is 188.352 x 86.40 um.
+The bounding box is 429.84 x 622.08 um, twice the column's 203.04 + 11.88 =
+214.92 um by six slice pitches. The notch spans x from 214.92 to 429.84 um and
+y from 311.04 to 622.08 um, so the L covers 200,546 um2. The eight slice
+outlines take 149,113 um2 of it (74.4%). Their cells and SRAMs at the slice's
+floorplan fill 80,517 um2, and the top's own cells at its floorplan
+(22,614 cells and 4,334 taps) 4,264 um2 more, 42.3% of the L in all. With the
+routed slice's cells the share is 45.5%.
+
+The output stage takes the band between the channel above u_slice6 and the
+notch, from u_slice3's east edge to the die's right edge (226.80 x 103.68 um),
+so it includes the stretch of the vertical channel beside u_slice3. Elsewhere
+the vertical channel has no rows and carries wires only, because buffers
+beside the upper column would pull the long bundles of u_slice0 to u_slice2
+off M7 and into the channel. The horizontal channels have rows, and those
+above u_slice0 to u_slice2 end at the column's east edge.
+
+At 44 rows the vertical channel is 27.5 steps of 0.432 um. u_slice6 and
+u_slice7 therefore sit on whole sites and M3 tracks but half an M5 track
+(0.024 um) off the column's grid, and their M5 north pins fall between the
+top's M5 tracks. The router gets a second M5 track pattern over their width
+after global routing. The plan's vertical channel of 11.664 um (27 steps)
+would have kept them on the column's grid.
 
 Pins and routes
 ---------------
@@ -622,31 +650,52 @@ Pins and routes
    * - Edge
      - Pins
    * - Slice west
-     - link_valid, link_sop, link_data, link_credit (67 pins)
+     - link_valid, link_sop, link_data and link_credit on M4, spread from
+       2.0 to 89.8 um up the edge (67 pins)
    * - Slice north
-     - clk in the middle of the edge and every other port (483 pins)
+     - Every other port on M5 (491 pins). clk sits in the middle of the
+       edge, with grants, offers and returns east of it and the other ports
+       west of it.
    * - Block left
      - Links and credits, link 0 at the top, plane A above plane B. Links 0
-       to 5 sit beside their slices. Links 6 and 7 sit at the left ends of the
-       channels above u_slice4 and u_slice5.
+       to 5 sit on their slices' own west pins. Links 6 and 7 sit at the left
+       end of the channel above u_slice4, link 6 in its upper half, on M4 and
+       M6 in turn.
    * - Notch, horizontal inner edge
-     - Mapper port, above the output stage (324 pins)
+     - Mapper port on M7, above the output stage, from x = 218.94 to
+       383.84 um (323 pins)
    * - Block bottom
-     - core_clk at the foot of the vertical channel. Fabric time, resets,
-       AXI4-Lite and test under u_slice7 and u_slice6.
+     - core_clk on M7 at the foot of the vertical channel (x = 208.98 um).
+       Fabric time, resets, AXI4-Lite and test on M7 under u_slice7, from
+       x = 217.55 to 410.13 um (208 pins).
 
-Links of u_slice6 and u_slice7 run from the left edge through their channels
-and down the vertical channel. Returns, offers and grants of u_slice0 to
-u_slice2 run down the vertical channel, and over lower column slices on M7,
-which the slices leave free. u_slice3 to u_slice5 enter the output stage from
-the west, and u_slice6 and u_slice7 from below, u_slice7 over u_slice6 on M7.
-Fabric time and AXI4-Lite come up from the bottom edge over u_slice7 and
-u_slice6 on M7. From u_slice0's north edge to the output stage the route is
-about 500 to 590 um long, which agrees with the 550 um taken for the
-port budgets.
+A column link port has the slice pin's own shape (0.084 x 0.024 um on M4),
+because a deeper pin would run into the slice's blockage beside that pin. The
+ports of links 6 and 7 are 0.24 um deep and alternate between M4 and M6 to
+fit 134 pins into the channel's 44 rows. Each mapper pin stops 0.1 um short of
+the notch edge, because the router treats the notch as an obstruction and
+counts a pin that touches it as a short and an end-of-line spacing fault. The
+mapper and bottom-edge pins sit on M7 tracks clear of the supply straps.
 
-A channel carries one return bus, because the OR is chained. The counts below
-are raw tracks at the technology's pitches, before power straps.
+Links of u_slice6 and u_slice7 run from the left edge along the channel above
+u_slice4 and down the vertical channel to their slices' west edges. The return
+OR of u_slice0 to u_slice3 is a chain of OR2 gates, one for each bit in each
+channel of the upper column: u_slice0 with u_slice1 in the channel above
+u_slice1, that result with u_slice2 above u_slice2, and with u_slice3 above
+u_slice3. Each gate sits next to its bit's pins, in one of eight strips of the
+return pin span, so each of u_slice0 to u_slice2 carries one return bus over
+it on M7. Only the chain's output runs on, to the last OR, which joins it
+with the buses of u_slice4 to u_slice7. Offers and grants of
+the upper slices are left to the router, down the vertical channel or over
+the lower column slices on M7, which the slices leave free. u_slice6 and
+u_slice7 reach the output stage from below, u_slice7 over u_slice6 on M7, and
+fabric time and AXI4-Lite come up from the bottom edge over u_slice7 and
+u_slice6 on M7. The Manhattan distance from the middle of u_slice0's grant,
+offer and return pins to the middle of the output stage is about 515 um,
+close to the 550 um taken for the port budgets.
+
+The counts below are raw tracks of the kit's track plan, before power straps.
+M2 has six tracks in each 0.27 um row between the rails.
 
 .. list-table:: Channel tracks
    :header-rows: 1
@@ -655,19 +704,22 @@ are raw tracks at the technology's pitches, before power straps.
    * - Channel
      - Tracks
      - One return bus (322 wires)
-   * - Horizontal, 11.88 um (M2 330, M4 247, M6 185)
-     - 762
+   * - Horizontal, 11.88 um (M2 264, M4 247, M6 185)
+     - 696
+     - 46%
+   * - Vertical, 11.88 um (M3 330, M5 248, M7 185)
+     - 763
      - 42%
-   * - Vertical, 11.664 um (M3 324, M5 243, M7 182)
-     - 749
-     - 43%
 
-A column slice's north-edge signals (483) take 63% of the channel above it,
-and 72% where a link bundle for u_slice6 or u_slice7 (67) runs beside them.
-Beside u_slice2 the vertical channel would carry the chained return bus,
-three slices' offers, grants, events and scan wires (133 each) and 27 wires
-common to all slices, 748 in all, so part of the offer and grant bundles run
-over the column slices on M7. Two unchained return buses alone would take 644 of the 749 tracks.
+A column slice's north-edge signals (491) take 71% of the channel above it,
+and 80% where a link bundle of u_slice6 or u_slice7 (67) runs beside them.
+The channel above u_slice4 carries both bundles, 625 wires or 90% of its
+tracks. The chained OR keeps the return buses of u_slice0 to u_slice3 out of
+the vertical channel. Beside u_slice2 that channel then carries at most the
+offers, grants, events, reset and scan wires of u_slice0 to u_slice2 (142
+each) and the 26 wires common to all slices (fabric time, scan_en and
+test_mode), 452 wires on its 763 tracks (59%), besides the clock trunk. Two
+unchained return buses alone would take 644 of them.
 
 
 Clocks
@@ -744,12 +796,27 @@ Clock gates are ICG cells behind a wrapper, with their test enable on scan_en.
 Power
 =====
 
-The slice has M1 and M2 rails on its rows, M5 and M6 straps, and M5 straps
-over the SRAMs' M4 supply pins. Its supply pins are its M6 straps. The top
-has rails in its own rows, straps in the output stage and channels, and an M8
-and M9 mesh over the whole L. The M8 straps lie over the slices' M6 pins
-(section Floorplan) and join them through M7. The chip grid feeds the M9
-straps at stated points, which sign-off takes as the power sources.
+The slice has M1 and M2 rails on its rows, M5 straps of 0.12 um at a 2.7 um
+pitch, M6 straps of 0.576 um at a 5.4 um pitch, and M5 straps over the SRAMs'
+M4 supply pins. Its supply pins are its M6 straps.
+
+The top has rails in its own rows and M5 straps of 0.12 um at a 5.4 um pitch
+in the channels and the output stage. Over every slice it lays M7 straps of
+0.544 um at a 10.8 um pitch, VSS 2.0 um and VDD 7.4 um from the slice's west
+edge, which take the slice's M6 pins through vias. An M8 and M9 mesh of 1.6 um
+straps covers the whole L above them, with VDD and VSS half a pitch apart.
+The M8 pitch is the divisor of the slice pitch nearest 10 um,
+103.68 / 10 = 10.368 um, so all eight slices see the mesh at one phase. Both
+M8 straps of a pitch fall inside every horizontal channel, 1.40 and 6.58 um
+above the slice's north edge, where the channel's M5 straps drop onto them.
+The M9 pitch is 214.92 / 20 = 10.746 um, so the lower-right quadrant repeats
+the column's mesh.
+
+The chip grid meets the M9 straps at bumps on a checkerboard of
+42.984 x 41.472 um (four M9 by four M8 pitches), VDD and VSS alternating, and
+each bump feeds the two straps of its net nearest its centre. The top's
+floorplan writes these 230 points (116 for VDD, 114 for VSS) for sign-off,
+which takes them as the power sources.
 
 .. list-table:: Static IR drop
    :header-rows: 1

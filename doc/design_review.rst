@@ -155,8 +155,9 @@ Findings
      - 12 um is 44.4 rows and a 78 um slice is 288.9 rows, so the six column
        slices see the M6 and M8 straps at five different phases.
      - minor
-     - Channels of 44 rows (11.88 um) and a slice pitch of 86.40 um, five
-       pitches of the top's 17.28 um M8 straps.
+     - Channels of 44 rows (11.88 um) and a slice pitch that is a whole
+       number of the top's M8 strap pitches. As built the slice grew to 340
+       rows, so the pitch is 103.68 um, ten pitches of 10.368 um M8 straps.
      - The project's floorplan check of channel widths and slice pitch, and
        signoff's grid check at the top
    * - R16

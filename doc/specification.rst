@@ -510,14 +510,14 @@ the smallest accepted value and the one nearest 24,000 cells.
      - 46,164
      - 10,810
    * - Top, without the slices
-     - 20,693
-     - 6,749
+     - 21,978
+     - 6,876
 
 The slice row is from the synthesis of commit 7ef6f51, which added each
 source's third key and the exact bound (761 more registers than the 34,822
-cells and 9,112 flops before it). The block then holds about
-8 x 39,100 + 20,700 = 334,000 cells after synthesis, against the 208,000 of
-the requirements. The 24,000-cell target of
+cells and 9,112 flops before it). The top row is from the synthesis of
+commit 866c806. The block then holds about 8 x 39,100 + 22,000 = 335,000
+cells after synthesis, against the 208,000 of the requirements. The 24,000-cell target of
 the slice is not met and stays listed as a miss.
 
 

@@ -449,14 +449,14 @@ first text's rule are safe in the same runs (``og_plan_standin`` and
 ``og_last_granted_standin``). Their fault was throughput, which the models do
 not measure (review rows S1 and U1).
 
-The testbench has no directed case for this. The order run's blind-slice case
-has three keys on link 0, its interleaved case has six keys in slice 0 alone,
-and the latency run's five keys on one link meet no other traffic. The
-workload run's random traffic reaches it, since the gaps after four
-consecutive keys in one slice are this stand-in at work (review row U2), and
-every play there is checked in key order. A directed case would send four keys
-on link 0 and a later one on link 1, all due when granting starts, and check
-the five plays in key order.
+The order run covers it with a directed case. Slice 0 gets four due keys and
+slice 1 a later one, on one plane and on both, with one and with two sources
+in slice 0. The case checks that the five keys play in key order, the first
+three in back-to-back play slots, and on one plane the fourth within the
+9-cycle grant loop. The first beats come at +0, +2, +4, +9 and +11 cycles on
+one plane and at +0, +2, +4, +10 and +12 on both, where the twin slice's
+stand-in holds one cycle. With the stand-in taken out of the RTL the case fails
+on the fourth play, while the workload run still passes.
 
 Three keys of one source and the bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

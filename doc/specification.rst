@@ -975,5 +975,4 @@ Protocol models
 The model checks of the offer and grant protocol and of the slice pipeline,
 what they found, what had to be decided to write them and what they leave
 out are described in *Protocol models*. Each counterexample there is also a
-testbench case, but for the fourth key held behind three grants, which has no
-directed testbench case yet.
+testbench case.

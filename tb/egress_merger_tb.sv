@@ -1109,6 +1109,13 @@ module egress_merger_tb;
         fail($sformatf("play %0d of the blind-slice case has the wrong key", n));
     drain_and_check();
 
+    // Four keys in slice 0 behind its three grants
+    for (int planes = 1; planes <= 2; planes++)
+      for (int sources = 1; sources <= 2; sources++) begin
+        hidden_fourth_case(planes == 2, sources);
+        drain_and_check();
+      end
+
     // Two sources interleaved in slice 0 alone, so its third lowest key is the
     // lower of the two seconds and is granted before the offers catch up
     keys.delete();
@@ -1178,8 +1185,61 @@ module egress_merger_tb;
     drain_and_check();
   endtask
 
-  // Pop and join of one source in one cycle, swept over every phase
+  // Four keys on link 0 and a later one on link 1, all due when granting starts. The fourth
+  // key of slice 0 is hidden behind the three grants that its offers and bound take, so the
+  // key on link 1 must wait until slice 0 shows it. With two sources the second key comes from
+  // the other source and the bound is the first source's second.
+  task automatic hidden_fourth_case(bit both_planes, int sources);
+    longint stamp;
+    longint expected[5];
+    longint beats[5];
+    int first;
+    int waited;
 
+    set_enable(0);
+    step(REGISTER_WINDOW);
+    stamp = past_stamp();
+    for (int n = 0; n < 5; n++) begin
+      expected[n] = make_key(stamp + n, (n == 4) ? 3 : (sources == 2 && n == 1) ? 17 : 6);
+      send_key((n == 4) ? 1 : 0, stamp + n, int'(expected[n] % 64), both_planes);
+    end
+    wait_arrivals();
+    first = plays_so_far();
+    set_enable(1);
+    waited = 0;
+    while (plays_so_far() < first + 5 && waited < 400) begin
+      step();
+      waited++;
+    end
+
+    // A key passed over is dropped as late, so the plays seen are checked before their count
+    for (int n = 0; n < 5 && first + n < plays_so_far(); n++) begin
+      beats[n] = model.plays[first + n].first_beat;
+      if (model.plays[first + n].key != expected[n])
+        fail($sformatf("play %0d of the hidden-fourth case (%0d planes, %0d sources) is %s, expected %s", n,
+                       both_planes ? 2 : 1, sources, key_text(model.plays[first + n].key), key_text(expected[n])));
+    end
+    if (plays_so_far() < first + 5) begin
+      fail($sformatf("the hidden-fourth case (%0d planes, %0d sources) played %0d of its 5 keys",
+                     both_planes ? 2 : 1, sources, plays_so_far() - first));
+      return;
+    end
+    $display("hidden fourth key, %0d planes, %0d sources: first beats at +0 +%0d +%0d +%0d +%0d",
+             both_planes ? 2 : 1, sources, beats[1] - beats[0], beats[2] - beats[0], beats[3] - beats[0],
+             beats[4] - beats[0]);
+
+    // The offers and the exact bound give three consecutive play slots
+    if (beats[1] - beats[0] != 2 || beats[2] - beats[1] != 2)
+      fail($sformatf("the first three keys of slice 0 did not play in consecutive slots (%0d planes, %0d sources)",
+                     both_planes ? 2 : 1, sources));
+
+    // Without twins there is no contention, so the fourth key waits one grant loop at most
+    if (!both_planes && beats[3] - beats[0] - 1 > 9)
+      fail($sformatf("the hidden fourth key played %0d cycles after the first, the grant loop limit is 9",
+                     beats[3] - beats[0] - 1));
+  endtask
+
+  // Pop and join of one source in one cycle, swept over every phase
   task automatic test_queues();
     longint stamp;
     start_block(16);
@@ -1208,6 +1268,17 @@ module egress_merger_tb;
     drain_and_check();
 
     late_stream_case();
+    drain_and_check();
+
+    // Each link then sends as many cells as it has credits while nothing is granted, so a
+    // slot that a pop lost would turn the last of them into an overflow
+    set_enable(0);
+    stamp = past_stamp();
+    for (int n = 0; n < SLOTS; n++)
+      for (int pair = 0; pair < PAIRS; pair++)
+        send_key(pair, stamp + 8 * pair + n / 24, n % 24);
+    wait_arrivals(40);
+    set_enable(1);
     drain_and_check();
   endtask
 
@@ -1293,11 +1364,12 @@ module egress_merger_tb;
     end
     wait_arrivals(100);
 
-    // Every source of every link: a key, and once it has joined its queue, one below it
-    stamp = past_stamp(300);
-    for (int n = 0; n < 2 * 24; n++)
+    // Every source of every link: a key, once it has joined its queue one below it, and then
+    // one just above it, which is still below the tails of all higher sources
+    stamp = past_stamp(600);
+    for (int n = 0; n < 3 * 24; n++)
       for (int link = 0; link < LINKS; link++)
-        send_key(link, stamp + 32 * link + n % 24 - 30 * (n / 24), n % 24, 0);
+        send_key(link, stamp + 64 * link + 2 * (n % 24) + ((n < 24) ? 0 : (n < 48) ? -40 : 1), n % 24, 0);
     wait_arrivals(100);
     configure(32, 1);
     wait_arrivals(100);
@@ -1322,7 +1394,9 @@ module egress_merger_tb;
     wait_arrivals(40);
     drain_and_check();
 
-    cut_during_plays_case();
+    cut_during_plays_case(0);
+    drain_and_check();
+    cut_during_plays_case(1);
     drain_and_check();
 
     // Overflow: fill every slice while nothing is granted, then send without credit. The
@@ -1351,15 +1425,16 @@ module egress_merger_tb;
 
   // Cuts while a slice plays at its full rate. Slice k holds 24 due keys below those of slice
   // k+1, one per source, so the slices play in turn, three cells in each grant loop. Meanwhile
-  // every link sends a cell cut after its header and at once a whole cell, once in 11 cycles,
-  // so that the second header write meets each phase of the header reads.
-  task automatic cut_during_plays_case();
+  // every link sends cut cells, each followed at once by a whole cell. Cut right after the
+  // header, once in 11 cycles, the second header write meets each phase of the header reads.
+  // Cut after some payload, the whole cell writes beat 1 early and may be refused.
+  task automatic cut_during_plays_case(bit early_cuts);
     localparam int BACKLOG = 24;
     localparam int CUTS = 48;
     link_cell_t entry;
     longint base;
     longint stamp;
-    longint start;
+    longint ready;
     int first;
 
     // Fabric time first jumps ahead, so every backlog key follows the last played key
@@ -1378,21 +1453,30 @@ module egress_merger_tb;
 
     first = plays_so_far();
     stamp = past_stamp(16);
-    start = cycle + 2;
-    for (int link = 0; link < LINKS; link++)
+    for (int link = 0; link < LINKS; link++) begin
+      if (early_cuts)
+        model.allow_refusal(link, cycle + 2000);
+      ready = cycle + 2;
       for (int n = 0; n < CUTS; n++) begin
         entry = make_cell(stamp + n, 12 + link);
-        entry.length = 1;
-        push_cell(link, entry, start + 11 * n);
+        entry.length = early_cuts ? 2 + n % 7 : 1;
+        push_cell(link, entry, ready);
+        ready += entry.length + 10;
         entry = make_cell(stamp + n, 12 + link);
-        push_cell(link, entry, start + 11 * n);
+        push_cell(link, entry, ready - 10);
       end
+    end
     set_enable(1);
     wait_plays(first + LINKS * BACKLOG);
     wait_arrivals();
+    for (int link = 0; link < LINKS; link++)
+      model.allow_refusal(link, -1);
     fabric_step_low = 16;
     fabric_step_high = 16;
-    wait_plays(first + LINKS * (BACKLOG + CUTS));
+    if (early_cuts)
+      step(400);
+    else
+      wait_plays(first + LINKS * (BACKLOG + CUTS));
   endtask
 
   // Core reset alone in mid-traffic, and accesses around it
@@ -1673,6 +1757,8 @@ module egress_merger_tb;
     expect_register(PLAYOUT_DELAY, 32'(DELAY_LIMIT));
     write_register(PLAYOUT_DELAY, 32'h0000_0055, OKAY, 4'b0001);
     expect_register(PLAYOUT_DELAY, 32'(DELAY_LIMIT) & 32'hFFFF_FF00 | 32'h55);
+    write_register(PLAYOUT_DELAY, 32'h0000_1234, OKAY, 4'b0010);
+    expect_register(PLAYOUT_DELAY, 32'(DELAY_LIMIT) & 32'hFFFF_0000 | 32'h1255);
     write_register(CONTROL, 32'h0000_0001, OKAY, 4'b1110);
     expect_register(CONTROL, 0, 1);
     write_register(CONTROL, 32'hFFFF_FFFE);

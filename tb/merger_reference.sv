@@ -20,6 +20,7 @@ package merger_reference_pkg;
   localparam int KEY_CHECK_LAG = 2;
   localparam int FROZEN_CYCLES = 200;
   localparam longint STALE_AGE = (64'd1 << 22) - (64'd1 << 20);
+  localparam int REFUSAL_REACH = 24;
 
   typedef enum int {
     COPY_ACCEPTED,
@@ -91,6 +92,8 @@ package merger_reference_pkg;
     cell_copy_t building[LINKS];
     int credits[LINKS];
     longint last_discard[LINKS];
+    longint refusal_until[LINKS];
+    longint last_early_cut[LINKS];
     longint tail_key[LINKS][64];
     longint tail_time[LINKS][64];
     bit tail_valid[LINKS][64];
@@ -152,6 +155,8 @@ package merger_reference_pkg;
         beat_count[i] = 0;
         credits[i] = 0;
         last_discard[i] = -1000;
+        refusal_until[i] = -1;
+        last_early_cut[i] = -1000;
         for (int s = 0; s < 64; s++)
           tail_valid[i][s] = 0;
       end
@@ -336,6 +341,10 @@ package merger_reference_pkg;
     endfunction
 
     function void link_beat(int link, bit sop, logic [63:0] data);
+      bit in_cell_before;
+      int beat_count_before;
+      in_cell_before = in_cell[link];
+      beat_count_before = beat_count[link];
       if (sop) begin
         if (in_cell[link]) begin
           malformed[link]++;
@@ -358,6 +367,14 @@ package merger_reference_pkg;
           building[link].state = COPY_MAYBE_OVERFLOW;
           credits[link]--;
         end
+
+        // A cell that cuts one holding payload writes beat 1 early, and while its slice plays
+        // at full rate that write, or one of a cell close behind, may find its buffer full
+        if (in_cell_before && beat_count_before >= 2)
+          last_early_cut[link] = cycle;
+        if (building[link].state == COPY_ACCEPTED && cycle <= refusal_until[link] &&
+            cycle - last_early_cut[link] <= REFUSAL_REACH)
+          building[link].state = COPY_MAYBE_OVERFLOW;
         return;
       end
 
@@ -374,6 +391,11 @@ package merger_reference_pkg;
         complete_cells[link]++;
         finishing.push_back(building[link]);
       end
+    endfunction
+
+    // Refused writes are allowed on a link until a given cycle
+    function void allow_refusal(int link, longint last_cycle);
+      refusal_until[link] = last_cycle;
     endfunction
 
     // Key checks wait a few cycles so that the fabric time the slice used is known

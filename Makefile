@@ -16,32 +16,44 @@ include tools/top.mk
 include tools/reports.mk
 include model/model.mk
 
-.PHONY: help ci lock function-slice function-top mutants-slice mutants-top early-slice early-top \
-        check-floorplan-top check-floorplan-all
+.PHONY: help ci lock function-slice function-top mutants-slice mutants-top coverage-slice coverage-top \
+        early-slice early-top check-floorplan-top check-floorplan-all signoff signoff-slice signoff-top scan-shift-routed \
+        reset-x-routed
 
 help:
 	@echo "make ci          the checks that run at every landing"
 	@echo "make bench       every testbench run in the simulator"
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make place-slice / place-top   the flow of each level up to placement"
+	@echo "make signoff     both levels to GDS, then the whole sign-off and the own reports"
 
-# Sign-off command, one output folder a call since each run empties its folder
+# Sign-off command, one output folder a call since each run empties its folder. The cores of each
+# call are set for the lanes of make ci, which together fit the machine's 15: six for the top's
+# mutants, the longest step, three for every other check and four for the layout lane's tools.
 SIGNOFF_OUT := build/signoff-ci
+CHECK_JOBS ?= 3
+TOP_MUTANT_JOBS ?= 6
 
 lock:
 	signoff lock
 
 function-slice:
-	signoff run signoff/link_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/slice-function
+	signoff run signoff/link_slice.toml --only lock,design,bench -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/slice-function
 
 function-top:
-	signoff run signoff/egress_merger.toml --only lock,design,bench --out $(SIGNOFF_OUT)/top-function
+	signoff run signoff/egress_merger.toml --only lock,design,bench -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/top-function
 
 mutants-slice:
-	signoff run signoff/link_slice.toml --only mutants --out $(SIGNOFF_OUT)/slice-mutants
+	signoff run signoff/link_slice.toml --only mutants -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/slice-mutants
 
 mutants-top:
-	signoff run signoff/egress_merger.toml --only mutants --out $(SIGNOFF_OUT)/top-mutants
+	signoff run signoff/egress_merger.toml --only mutants -j $(TOP_MUTANT_JOBS) --out $(SIGNOFF_OUT)/top-mutants
+
+coverage-slice:
+	signoff run signoff/link_slice.toml --only coverage -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/slice-coverage
+
+coverage-top:
+	signoff run signoff/egress_merger.toml --only coverage -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/top-coverage
 
 early-slice: $(SLICE_DIR)/placed.def
 	signoff run signoff/link_slice.toml --early $(SLICE_DIR)/placed.def --out $(SIGNOFF_OUT)/slice-early
@@ -49,10 +61,37 @@ early-slice: $(SLICE_DIR)/placed.def
 early-top: $(TOP_BUILD)/placed.odb
 	signoff run signoff/egress_merger.toml --early $(TOP_BUILD)/placed.def --out $(SIGNOFF_OUT)/top-early
 
-check-floorplan-all: check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad
+check-floorplan-all: check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad \
+                     check-floorplan-top-ports-bad
 
-CI_STEPS := lock function-top function-slice mutants-slice mutants-top place-slice equiv-slice early-slice \
-            place-top early-top check-floorplan-all
+# Whole sign-off
+# Both levels are rebuilt to GDS first; the top then starts from the routed slice's views. Every step
+# runs even after a failure, and the target fails if any did.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_STEPS := signoff-slice signoff-top reports-routed scan-shift-routed reset-x-routed
+
+signoff-slice:
+	signoff run signoff/link_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/link_slice
+
+signoff-top:
+	signoff run signoff/egress_merger.toml -j $(SIGNOFF_JOBS) --out build/signoff/egress_merger
+
+scan-shift-routed:
+	$(MAKE) scan-shift SCAN_SLICE_DB=build/slice/final.odb SCAN_TOP_DB=build/top/final.odb
+
+reset-x-routed:
+	$(MAKE) reset-x SCAN_SLICE_DB=build/slice/final.odb SCAN_TOP_DB=build/top/final.odb
+
+signoff: gds-slice views-slice
+	$(MAKE) gds-top
+	scripts/run_steps.sh $(SIGNOFF_STEPS)
+
+# Lanes of make ci, which run side by side; the steps of a lane, joined by commas, run in order.
+# The layout lane keeps its order because the top's flow takes the views of the placed slice.
+CI_STEPS := mutants-top \
+            function-top,coverage-top,coverage-slice \
+            function-slice,mutants-slice \
+            lock,place-slice,equiv-slice,early-slice,place-top,equiv-top,equiv-top-bad,early-top,check-floorplan-all
 
 ci:
-	scripts/run_steps.sh $(CI_STEPS)
+	STEP_LOG_DIR=build/ci-logs scripts/run_steps.sh --lanes $(CI_STEPS)

@@ -26,7 +26,7 @@ report_flat_env = CORNER=$(1) REPORT_THREADS=$(REPORT_THREADS) \
   TOP_SPEF=$(subst CORNER,$(1),$(REPORT_TOP_SPEF)) SLICE_SPEF=$(subst CORNER,$(1),$(REPORT_SLICE_SPEF))
 report_figures = grep -E '^(PASS|FAIL|INFO)' $(1).log > $(1).txt; cat $(1).txt; tail -1 $(1).log
 
-.PHONY: reports report-views report-clocks report-timing report-levels \
+.PHONY: reports reports-routed report-views report-clocks report-timing report-levels \
         reports-bad report-clocks-bad report-timing-bad report-levels-bad
 
 reports: report-clocks report-timing report-levels
@@ -81,6 +81,14 @@ report-levels:
 	  $(call report_figures,$$log); \
 	done; \
 	exit $$status
+
+# Routed levels: final databases, netlists and each corner's extracted parasitics, with the built trees
+reports-routed:
+	$(MAKE) reports REPORTS=build/reports-routed REPORT_CLOCKS=propagated \
+	  REPORT_SLICE_DB=build/slice/final.odb REPORT_SLICE_NETLIST=build/slice/final.v \
+	  REPORT_SLICE_SPEF=build/slice/link_slice_CORNER.spef \
+	  REPORT_TOP_DB=build/top/final.odb REPORT_TOP_NETLIST=build/top/final.v \
+	  REPORT_TOP_SPEF=build/top/egress_merger_CORNER.spef
 
 # Failing cases
 # Each report is run once on a spoiled design and must fail with the figure that the fault touches.

@@ -24,7 +24,7 @@ TOP_FLOW := flow/top/floorplan.tcl flow/top/power.tcl flow/top/pins.tcl flow/com
 TOP_MEASURE = /usr/bin/time -f "$@: %e s, %M kB" -a -o $(TOP_BUILD)/runtime.txt
 
 .PHONY: slice-views synth-top floorplan-top place-top groute-top cts-top route-top final-top gds-top top \
-        picture-top check-floorplan-top check-floorplan-top-bad
+        picture-top check-floorplan-top check-floorplan-top-bad check-floorplan-top-ports-bad
 
 $(TOP_BUILD)/placeholder/link_slice.lef: flow/top/placeholder_abstract.tcl rtl/slice/link_slice.sv
 	tclsh flow/top/placeholder_abstract.tcl rtl/slice/link_slice.sv $(TOP_BUILD)/placeholder
@@ -115,7 +115,13 @@ doc/images/egress_merger_placed.png: $(TOP_BUILD)/placed.odb flow/top/picture.tc
 	  openroad -exit -no_init flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 	magick $(TOP_BUILD)/placed_full.png -resize 800x1200 -colors 64 $@
 
-picture-top: doc/images/egress_merger_placed.png
+doc/images/egress_merger_routed.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
+	mkdir -p doc/images
+	$(TOP_ENV) WIRES=1 DEF_FILE=$(TOP_BUILD)/final.def IMAGE_FILE=$(TOP_BUILD)/routed_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/top/picture.tcl > $(TOP_BUILD)/picture_routed.log 2>&1
+	magick $(TOP_BUILD)/routed_full.png -resize 800x1200 -colors 64 $@
+
+picture-top: doc/images/egress_merger_placed.png doc/images/egress_merger_routed.png
 
 # Floorplan and scan check, and its failure with the divider on a chain
 
@@ -123,6 +129,12 @@ check-floorplan-top: $(TOP_BUILD)/placed.odb
 	CHECK_DEF=$(TOP_BUILD)/placed.def SLICE_VIEWS=$(SLICE_VIEWS) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan_top.tcl > $(TOP_BUILD)/check.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(TOP_BUILD)/check.log; exit $$status
+
+# A top inverter on a column link's net, which the slice port check must fail
+check-floorplan-top-ports-bad: $(TOP_BUILD)/placed.odb
+	! CHECK_DEF=$(TOP_BUILD)/placed.def SLICE_VIEWS=$(SLICE_VIEWS) CHECK_FAULT=tests/cases/link_port_extra_load.tcl \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan_top.tcl > $(TOP_BUILD)/check_ports_bad.log 2>&1
+	grep -E '^FAIL slice_port_nets: .* 1 of them meet more than that pin \{link_data\[0\]\}' $(TOP_BUILD)/check_ports_bad.log
 
 check-floorplan-top-bad: $(TOP_BUILD)/placed.odb
 	! CHECK_DEF=$(TOP_BUILD)/placed.def SLICE_VIEWS=$(SLICE_VIEWS) CHECK_FAULT=tests/cases/divider_on_chain.tcl \

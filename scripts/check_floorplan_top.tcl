@@ -247,14 +247,45 @@ foreach bterm [$block getBTerms] {
 }
 check pin_layers [expr {![llength $outside]}] "[llength $outside] signal ports outside M2 to M7"
 
+# Ports on slice pins
+# A port that meets a slice's pin must meet nothing else, so that the slice's own port buffer or output
+# driver, judged when the slice is signed off, is all that the port sees.
+set shared {}
+set on_slices 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+  set pins [$net getITerms]
+  set slice_pins [lmap pin $pins { expr {[[[$pin getInst] getMaster] isBlock] ? $pin : [continue]} }]
+  if {![llength $slice_pins]} continue
+  incr on_slices
+  if {[llength $pins] != 1 || [llength [$net getBTerms]] != 1} { lappend shared [$bterm getName] }
+}
+check slice_port_nets [expr {$on_slices > 0 && ![llength $shared]}] \
+  "$on_slices ports on slice pins, [llength $shared] of them meet more than that pin [lrange $shared 0 4]"
+
 # Scan chains
 # Each chain is followed from scan_in through SI and QN of its flops to scan_out. The divider's toggle
 # flop must stay off every chain, and no chain may end on a flop that an asynchronous reset port feeds.
+# The reset ports may reach their flops through a port buffer.
+proc data_loads {net} {
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend loads {*}[data_loads [[$inst findITerm Y] getNet]]
+    } elseif {[[$pin getMTerm] getName] eq "D"} {
+      lappend loads [$inst getName]
+    }
+  }
+  return $loads
+}
 set first_stages {}
 foreach port {core_rst_n axil_rst_n} {
-  foreach pin [[[$block findBTerm $port] getNet] getITerms] {
-    if {[[$pin getMTerm] getName] eq "D"} { lappend first_stages [[$pin getInst] getName] }
-  }
+  set found [data_loads [[$block findBTerm $port] getNet]]
+  check reset_first_stage_$port [expr {[llength $found] > 0}] "$port reaches the D pin of [llength $found] flops"
+  lappend first_stages {*}$found
 }
 # Repair puts buffers and inverter pairs on the chain, so a net is followed through them to the next SI
 # pins and ports.

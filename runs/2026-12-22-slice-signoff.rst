@@ -93,3 +93,44 @@ cells and sign-off takes them as black boxes with their LEF pins. Their
 timing views are typical only, so every path through them is an estimate.
 The kit has one set of extraction rules, so the SS, TT and FF parasitics are
 the same file. The deck ran on 42 of the die's 210 windows.
+
+Run C: link hold margin and the recorded sign-off
+-------------------------------------------------
+
+The first top layout missed hold at FF by up to 24.5 ps on 268 link inputs of
+the column slices. Their ports sit on the slice pins at the die's edge, so the
+top cannot add delay, and the slices' registers see the clock 10 to 30 ps after
+the top's mean at FF. Repair in the slice now takes the link inputs as 40 ps
+earlier than the constraints' minimum (``link_hold_extra`` in
+flow/slice/settings.tcl), and the reports and sign-off read the constraints
+unchanged. ``make gds-slice views-slice`` on commit 0be89f0 took about 3
+minutes. The whole sign-off ran with ``--record`` on that layout, with the
+testbench of commit f9fb439 (then in the working tree), in 100 minutes on four
+cores, and passed.
+
+=======================================  =======================  =======================
+Figure                                   run B                    run C
+=======================================  =======================  =======================
+Link input hold at FF (flow, extracted)  about +9 ps              +65.4 ps
+Setup WNS, SS (sign-off)                 +42.9 ps                 +42.7 ps
+Hold WNS, FF (sign-off)                  +8.6 ps                  +8.9 ps
+Cells placed (no fill)                   46,989                   47,285
+Clock skew (sign-off)                    27.0 ps                  27.9 ps
+Insertion at SS, min to max              172.8 to 232.5 ps        171.7 to 232.7 ps
+Insertion at FF, min to max              103.1 to 137.5 ps        103.3 to 138.0 ps
+Static IR drop                           0.37%                    0.37%
+Mutants, all and control                 pass                     93.3% and 85.0%
+Lines and branches covered               not run in B             99.6% and 99.5%
+=======================================  =======================  =======================
+
+Lines from the report::
+
+  PASS  slack        36 of 36 items passed, 2065 s
+  PASS  drc          3 of 3 items passed, 5365 s
+  PASS  gatesim      22 of 22 items passed, 5834 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS link_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The SRAMs have typical timing views and no layout, so paths and power through
+them remain estimates, as sign-off notes. The record check compares later runs
+with runs/signoff.csv, which this run wrote.

@@ -160,6 +160,27 @@ otherwise. Area is the outline's.
      - \-
      - pass at both levels (slice 439 s, top 1,143 s)
 
+   * - slice with link hold margin, whole sign-off recorded (run C)
+     - link_slice
+     - 0be89f0
+     - GDS, views, signoff --record
+     - +42.7 (sign-off)
+     - 0
+     - +8.9 at FF (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS; 18,639
+   * - top placed netlist equivalence
+     - egress_merger
+     - 428ab39
+     - make equiv-top
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - proved in 19 s; AND2 in the OR chain caught
+
 Records
 -------
 

@@ -1,0 +1,18 @@
+name,figure,value
+link_slice,bench_activity_from_ns,842
+link_slice,bench_activity_to_ns,2018
+link_slice,bench_cycles_per_cell,2
+link_slice,bench_due_to_beat_cycles,9
+link_slice,bench_grant_to_offer_cycles,8
+link_slice,cell_area_um2,7622.57
+link_slice,core_area_um2,18639.1
+link_slice,die_area_um2,18639.1
+link_slice,excepted_endpoints,0
+link_slice,exceptions,3
+link_slice,hold_slack_ns,0.008861
+link_slice,period_ns,1.176
+link_slice,power_mw,35.2909
+link_slice,setup_slack_ns,0.042707
+link_slice,synth_cells,39135
+link_slice,timed_endpoints,54683
+link_slice,wire_length_um,402705

@@ -121,9 +121,11 @@ foreach {region source k} {ch0 turn_0 0 ch1 turn_1 1 ch2 down_1_2 2 ch3 down_1_3
 dict set tap output [dict get $spine branch_3]
 
 # Slice feeds
-# u_slice0, the farthest, is fed straight from the trunk a channel lower, which saves a buffer.
+# u_slice0, the farthest, is fed straight from the trunk a channel lower, which saves a buffer. u_slice1
+# shares that source and u_slice3 takes its own channel's branch: on longer chains they came last and
+# set every other sink's target about 8 ps later.
 set feeds {}
-foreach k {0 1 2 3 4 5 6 7} channel {0 1 2 3 4 5 4 5} source {trunk_1 branch_1 branch_2 down_2_3 down_3_4 branch_4 down_3_4 branch_4} {
+foreach k {0 1 2 3 4 5 6 7} channel {0 1 2 3 4 5 4 5} source {trunk_1 trunk_1 branch_2 branch_3 down_3_4 branch_4 down_3_4 branch_4} {
   if {$k < 6} {
     set x [expr {$column_east - 6000}]
   } else {

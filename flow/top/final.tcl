@@ -8,11 +8,25 @@ source flow/common/platform.tcl
 source flow/top/checks.tcl
 read_lef $views_dir/link_slice.lef
 read_liberty $views_dir/link_slice_$corner.lib
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set block [ord::get_db_block]
 global_connect
 check_supplies $block
 check_macros $block
+
+# Net names
+# The floorplan's return junctions share their names with their output nets, which a Verilog module and
+# the parasitics' name map cannot tell apart, so sign-off found those nets without parasitics. The nets
+# take a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances"
 
 # Layout and netlist
 # The netlist leaves out fillers and decaps, which have no signal pins.

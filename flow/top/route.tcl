@@ -30,6 +30,25 @@ foreach inst [$block getInsts] {
 }
 set_net_routing -layers M6-M7 [get_nets $trunk_nets]
 
+# Strap at the left edge
+# The grid's first M5 strap, 0.2 um from the die's left edge, has M4 via pads that short the link pins of
+# u_slice6 and u_slice7. It goes here, after placement: taken out of the grid script, it moved every cell
+# and that placement routed far worse (10,380 markers in the third pass against 2,479).
+set edge_limit [ord::microns_to_dbu 0.5]
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMax] <= $edge_limit} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "route: $removed grid shapes removed at the left edge"
+
 # Global route
 # Without -allow_congestion an overflow stops the run here.
 global_route -verbose -congestion_report_file $build_dir/route_congestion.rpt

@@ -1,0 +1,238 @@
+# Top electrical and hold ECO on the routed database
+
+set build_dir $::env(BUILD_DIR)
+set views_dir $::env(SLICE_VIEWS)
+set_thread_count $::env(THREADS)
+
+set timing_corners {SS FF}
+source flow/common/platform.tcl
+source flow/top/checks.tcl
+read_lef $views_dir/link_slice.lef
+foreach view_corner $timing_corners {
+  read_liberty -corner $view_corner $views_dir/link_slice_$view_corner.lib
+}
+read_db $build_dir/route.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+
+# Both modes
+# Shift is timed beside func. Only shift sees the scan enable's slew, which func holds at 0 by case
+# analysis, and the hold paths into the register domain, which takes core_clk through the mux there.
+set_mode func
+set ::SIGNOFF_MODE func
+read_constraints constraints/egress_merger.sdc
+set_mode shift
+foreach view_corner $timing_corners {
+  set libraries {}
+  foreach flavor $vt_flavors {
+    foreach family {AO INVBUF OA SIMPLE SEQ} {
+      lappend libraries [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_${flavor}_${view_corner}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach sram $sram_masters {
+    lappend libraries $lib_dir/$sram.lib
+  }
+  lappend libraries $views_dir/link_slice_$view_corner.lib
+  define_scene ${view_corner}_shift -mode shift -liberty $libraries
+}
+set ::SIGNOFF_MODE shift
+read_constraints constraints/egress_merger.sdc
+set scenes {SS FF SS_shift FF_shift}
+
+set_routing_layers -signal M2-M7 -clock M2-M7
+set trunk_nets {}
+foreach inst [$block getInsts] {
+  if {[string match clock_* [$inst getName]]} {
+    lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+set_net_routing -layers M6-M7 [get_nets $trunk_nets]
+hold_column_links $block
+
+# Pins over a slew or capacitance limit in any scene
+proc limit_violators {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -violators -scenes $::scenes
+  }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} {
+      dict set pins $pin 1
+    }
+  }
+  dict keys $pins
+}
+
+# Slack in every scene and the limit violators, to the log and to a report file
+proc report_eco {stage file} {
+  set report [open $file w]
+  foreach scene $::scenes {
+    foreach {side name} {-max setup -min hold} {
+      set line [format "%s %s %s: worst %.1f ps, total %.1f ps" $stage $scene $name \
+        [worst_slack $side -scene $scene] [total_negative_slack $side -scene $scene]]
+      puts $line
+      puts $report $line
+    }
+  }
+  set line "$stage limits: [llength [limit_violators]] pins over slew or capacitance"
+  puts $line
+  puts $report $line
+  close $report
+}
+
+# Parasitics of the routed layout
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_eco eco_before $build_dir/eco_before.rpt
+
+# Layout before the edits
+# Fillers come out first, so that new cells find room next to the nets they mend.
+remove_fillers
+set original_cells {}
+foreach inst [$block getInsts] {
+  dict set original_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set original_pins {}
+foreach net [$block getNets] {
+  dict set original_pins [$net getName] [lsort [lmap pin [$net getITerms] { $pin getId }]]
+}
+
+global_route -start_incremental
+
+# Port buffers
+# Every input that meets the top's own logic gets a buffer of its own, kept from later repair, because
+# sign-off wants a buffer at each switching port. The column slices' links reach the slice pins at the
+# die's edge directly and meet the slices' own port buffers there.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "core_clk" || $net eq "NULL"} continue
+  set bare 0
+  foreach pin [$net getITerms] {
+    set master [[$pin getInst] getMaster]
+    if {![$master isBlock] && ![string match BUF* [$master getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    incr port_buffers
+  }
+}
+puts "eco: $port_buffers input ports buffered"
+
+# Limits
+# repair_design is held to the nets that break a limit. Left free on the routed top it also buffered
+# about 4,900 nets into or over the slices for sharper edges, which no limit asks for, and cost func
+# setup 224 ps.
+set limit_nets {}
+foreach name [limit_violators] {
+  set cut [string last / $name]
+  if {$cut < 0} {
+    set net [[$block findBTerm $name] getNet]
+  } else {
+    set net [[[$block findInst [string range $name 0 $cut-1]] findITerm [string range $name $cut+1 end]] getNet]
+  }
+  dict set limit_nets [$net getName] 1
+}
+puts "eco: [dict size $limit_nets] nets over a limit"
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $limit_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+repair_design
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+# Hold in both modes
+# Only ends that miss the margin are mended. On the previous layout, padding the ends that met it
+# narrowly as well took 1,756 buffers, against 48 without.
+repair_timing -hold -hold_margin 5 -hold_missed_only
+
+# Legalize new and resized cells only
+set locked {}
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $original_cells $name]} continue
+  if {[lindex [dict get $original_cells $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set added [expr {[llength [$block getInsts]] - [dict size $original_cells]}]
+puts "eco: $added cells added, $resized resized"
+
+# Wires of every net whose pins changed or moved
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $original_cells $name]
+      || [dict get $original_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    dict set moved $name 1
+  }
+}
+set rewired 0
+foreach net [$block getNets] {
+  set pins [lsort [lmap pin [$net getITerms] { $pin getId }]]
+  set changed [expr {![dict exists $original_pins [$net getName]] || [dict get $original_pins [$net getName]] ne $pins}]
+  foreach pin [$net getITerms] {
+    if {[dict exists $moved [[$pin getInst] getName]]} {
+      set changed 1
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "eco: wires of $rewired nets destroyed"
+
+global_route -end_incremental
+
+# Fill
+# As in the routing stage, fillers go back before detailed routing.
+set filler_cells {}
+foreach flavor {L SL R} {
+  foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${filler}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_macros $block
+check_supplies $block
+
+# Detailed route
+# The stop file ends a route that does not close, with its violations left for the check below.
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc $build_dir/eco_drc.rpt \
+  -droute_stop_file $build_dir/eco.stop \
+  -verbose 1
+
+# Checks after routing
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_eco eco_after $build_dir/eco_after.rpt
+set drc [open $build_dir/eco_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $drc]]
+close $drc
+if {$violations} {
+  write_db $build_dir/eco_failed.odb
+  error "eco: $violations routing violations left, see $build_dir/eco_drc.rpt"
+}
+write_db $build_dir/eco.odb

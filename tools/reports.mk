@@ -45,6 +45,7 @@ endif
 # Clock insertion, skew and the arrival table, one session a corner
 # Both corners run before the verdict, so that the table has both.
 report-clocks: report-views
+	mkdir -p $(REPORTS)
 	status=0; \
 	for corner in $(REPORT_CORNERS); do \
 	  log=$(REPORTS)/clocks_$$corner; \
@@ -58,6 +59,7 @@ report-clocks: report-views
 
 # Flat timing in both modes at both corners, one session each
 report-timing: report-views
+	mkdir -p $(REPORTS)
 	status=0; \
 	for mode in $(REPORT_MODES); do \
 	  for corner in $(REPORT_CORNERS); do \

@@ -23,7 +23,7 @@ TOP_ENV := FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp BUILD_DIR=$(TOP_BUILD) SLICE_VIEWS
 TOP_FLOW := flow/top/floorplan.tcl flow/top/power.tcl flow/top/pins.tcl flow/common/scan.tcl constraints/egress_merger.sdc
 TOP_MEASURE = /usr/bin/time -f "$@: %e s, %M kB" -a -o $(TOP_BUILD)/runtime.txt
 
-.PHONY: slice-views synth-top floorplan-top place-top groute-top cts-top route-top final-top gds-top top \
+.PHONY: slice-views synth-top floorplan-top place-top groute-top cts-top route-top eco-top final-top gds-top top \
         picture-top check-floorplan-top check-floorplan-top-bad check-floorplan-top-ports-bad
 
 $(TOP_BUILD)/placeholder/link_slice.lef: flow/top/placeholder_abstract.tcl rtl/slice/link_slice.sv
@@ -75,7 +75,7 @@ $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/placed.odb flow/top/global_route.tcl
 
 groute-top: $(TOP_BUILD)/groute.odb
 
-# Clock tree, routing, final database and GDS
+# Clock tree, routing, ECO, final database and GDS
 # These stages use the routed slice: run without its views, they build them first and start again, since
 # the views decide the top's synthesis and placement.
 TOP_STAGE_FLOW := flow/common/platform.tcl flow/common/lef.tcl flow/top/checks.tcl constraints/egress_merger.sdc
@@ -89,7 +89,12 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/top/route.tcl $(TOP_STAGE_FLOW
 	$(TOP_ENV) $(TOP_MEASURE) laypnr -exit flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1
 	grep -E '^groute_repaired|Number of violations' $(TOP_BUILD)/route.log | tail -5
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/route.odb flow/top/final.tcl $(TOP_STAGE_FLOW)
+# The ECO stops without eco.odb while the router leaves violations.
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/top/eco.tcl $(TOP_STAGE_FLOW)
+	$(TOP_ENV) $(TOP_MEASURE) laypnr -exit flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1
+	grep -E '^eco(_after|:)' $(TOP_BUILD)/eco.log
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/eco.odb flow/top/final.tcl $(TOP_STAGE_FLOW)
 	$(TOP_ENV) $(TOP_MEASURE) laypnr -exit flow/top/final.tcl > $(TOP_BUILD)/final.log 2>&1
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_DIR)/final.gds flow/top/stream.py
@@ -99,11 +104,12 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_DIR)/final.gds flow/top/s
 
 cts-top: $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/route.odb
+eco-top: $(TOP_BUILD)/eco.odb
 final-top: $(TOP_BUILD)/final.def
 gds-top: $(TOP_BUILD)/final.gds
 top: gds-top
 else
-cts-top route-top final-top gds-top top:
+cts-top route-top eco-top final-top gds-top top:
 	$(MAKE) views-slice gds-slice
 	$(MAKE) $@
 endif

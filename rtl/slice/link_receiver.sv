@@ -293,9 +293,21 @@ module link_receiver
   end
 
 `ifndef SYNTHESIS
+  // Checks start after eight cycles of reset, because a gate-level run of the top starts every register
+  // at random and its reset synchronizer can pass a short release at power-up
+  logic [3:0] reset_cycles = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n !== 1'b0 ? 4'd0 : reset_cycles + {3'd0, reset_cycles != 4'd15};
+    if (reset_cycles >= 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n === 1'b1) begin
       assert (!(finish_good && pending_valid && !join_valid))
         else $error("cell complete while the previous one still waits to join");
       assert (!(finish_good && cell_refused))

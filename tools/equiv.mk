@@ -107,4 +107,5 @@ equiv-top-bad: $(EQUIV_TOP_INPUT)/placed.odb $(EQUIV_TOP_INPUT)/synth.v
 	  > $(EQUIV_TOP_BAD_DIR)/synth_placed.yaml
 	cd $(EQUIV_TOP_BAD_DIR) && job=synth_placed && { $(EQUIV_TOP_MEASURE) eqcheck --config $$job.yaml \
 	  > $$job.log 2>&1; status=$$?; }; grep Verdict $$job.log; test $$status -eq 1
-	grep -E 'suspect: return_junction_2_0 ' $(EQUIV_TOP_BAD_DIR)/synth_placed.log
+	gate=$$(sed -n 's/^return_junction_and: \([^ ]*\) is now .*/\1/p' $(EQUIV_TOP_BAD_DIR)/placed_netlist.log); \
+	  test -n "$$gate" && grep -E "suspect: $$gate " $(EQUIV_TOP_BAD_DIR)/synth_placed.log

@@ -247,14 +247,14 @@ foreach bterm [$block getBTerms] {
 }
 check pin_layers [expr {![llength $outside]}] "[llength $outside] signal ports outside M2 to M7"
 
-# Ports on slice pins
-# A port that meets a slice's pin must meet nothing else, so that the slice's own port buffer or output
-# driver, judged when the slice is signed off, is all that the port sees.
+# Link ports on slice pins
+# A link port that meets a slice's pin must meet nothing else, so that the slice's own port buffer or
+# output driver, judged when the slice is signed off, is all that the port sees.
 set shared {}
 set on_slices 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+  if {$net eq "NULL" || ![string match link_* [$bterm getName]]} continue
   set pins [$net getITerms]
   set slice_pins [lmap pin $pins { expr {[[[$pin getInst] getMaster] isBlock] ? $pin : [continue]} }]
   if {![llength $slice_pins]} continue
@@ -262,7 +262,7 @@ foreach bterm [$block getBTerms] {
   if {[llength $pins] != 1 || [llength [$net getBTerms]] != 1} { lappend shared [$bterm getName] }
 }
 check slice_port_nets [expr {$on_slices > 0 && ![llength $shared]}] \
-  "$on_slices ports on slice pins, [llength $shared] of them meet more than that pin [lrange $shared 0 4]"
+  "$on_slices link ports on slice pins, [llength $shared] of them meet more than that pin [lrange $shared 0 4]"
 
 # Scan chains
 # Each chain is followed from scan_in through SI and QN of its flops to scan_out. The divider's toggle

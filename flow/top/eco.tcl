@@ -99,6 +99,22 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# Forwarded clock
+# axil_clk_out leaves the clock mux, which also drives the register clock's tree, so the port gets a
+# buffer of its own and the tree keeps its latency.
+set clock_port [$block findBTerm axil_clk_out]
+set mux_net [$clock_port getNet]
+set clock_port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] port_buffer_axil_clk_out]
+set clock_port_net [odb::dbNet_create $block port_net_axil_clk_out]
+$clock_port_net setSigType CLOCK
+$clock_port connect $clock_port_net
+[$clock_port_buffer findITerm A] connect $mux_net
+[$clock_port_buffer findITerm Y] connect $clock_port_net
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+$clock_port_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2 * 270}]
+$clock_port_buffer setPlacementStatus PLACED
+set_dont_touch [get_cells port_buffer_axil_clk_out]
+
 # Port buffers
 # Every input that meets the top's own logic gets a buffer of its own, kept from later repair, because
 # sign-off wants a buffer at each switching port. The column slices' links reach the slice pins at the
@@ -151,9 +167,34 @@ foreach net $held_nets {
 }
 
 # Hold in both modes
-# Only ends that miss the margin are mended. On the previous layout, padding the ends that met it
-# narrowly as well took 1,756 buffers, against 48 without.
+# Only ends that miss are mended. Padding the ends that met the margin narrowly as well took 1,756
+# buffers on an earlier layout, against 48 without.
 repair_timing -hold -hold_margin 5 -hold_missed_only
+
+# Shift hold into the counters
+# In shift the register domain's clock leaves the mux about 140 ps ahead of the gated counters at FF,
+# and sign-off read those paths 21 ps worse than this session's extraction. The counters' data nets
+# alone are mended again to a 25 ps margin, with every other net held.
+set counter_nets {}
+foreach inst [$block getInsts] {
+  if {![string match {u_register_file.g_counter*count*} [$inst getName]]} continue
+  set data [$inst findITerm D]
+  if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+    dict set counter_nets [[$data getNet] getName] 1
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $counter_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+repair_timing -hold -hold_margin 25 -hold_missed_only
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+puts "eco: [dict size $counter_nets] counter data nets open to the second hold repair"
 
 # Legalize new and resized cells only
 set locked {}

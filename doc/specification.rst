@@ -19,6 +19,9 @@ counters sit behind an AXI4-Lite slave at half the core clock.
 What is seen at the ports and registers, and the outcome wherever two requests
 meet, is given in *Bullace-EGM interface*.
 
+The RTL is frozen at commit 13ca6bf. A later change to it needs a reason from
+a report, a review or a failing test, named in its commit.
+
 .. list-table:: Names
    :header-rows: 1
    :widths: 30 70

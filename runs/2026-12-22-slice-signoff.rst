@@ -40,7 +40,7 @@ Setup WNS, SS          -131.6       +29.1        +35.2         +36.5     +42.9
 Setup TNS, SS          -28,444      0            0             0         0
 Hold WNS, FF           -31.1        +9.9         +10.0         +9.0      +8.6
 Hold WNS, SS           -28.4        +25.1        +29.1         +27.6     +27.3
-Hold WNS, shift, FF    not timed    not timed    not timed     not timed +8.6
+Hold WNS, shift, FF    not timed    not timed    not timed     \-        +8.6
 =====================  ===========  ===========  ============  ========  ==========
 
 =======================================  =======================  =======================
@@ -48,7 +48,7 @@ Figure                                   run A                    run B
 =======================================  =======================  =======================
 Hold WNS, shift mode, SS                 -19.8 ps (1 endpoint)    +27.3 ps
 Inputs that drive logic unbuffered       3                        0
-Global route overflow                    1 edge (adjustment 0.15) 0 (adjustment 0.10)
+Global route overflow                    1 edge, adjustment 0.15  0, adjustment 0.10
 Router and DRC violations                0 and 0                  0 and 0
 Cells (no fill, taps or SRAMs)           46,757                   46,989
 Hold buffers                             4,270 (4.6% of area)     4,064 (4.4% of area)

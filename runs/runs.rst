@@ -181,6 +181,57 @@ otherwise. Area is the outline's.
      - \-
      - proved in 19 s; AND2 in the OR chain caught
 
+   * - top routed, edge strap in the grid script (run 4)
+     - egress_merger
+     - 861e556
+     - detailed route
+     - +6 (global route)
+     - 0
+     - \-
+     - 0
+     - 37 router markers
+     - extraction refused the shorts
+   * - top, strap taken out of the grid script (run 5)
+     - egress_merger
+     - working tree of 866c806
+     - detailed route, stopped
+     - -156 (global route)
+     - -1,030
+     - \-
+     - 510 edges in the last pass
+     - 10,380 in the third pass
+     - placement moved every cell
+   * - top, strap removed after placement (run 6)
+     - egress_merger
+     - 8c0f842 without the ECO
+     - GDS, whole sign-off
+     - +35.8 (flat, extracted)
+     - 0
+     - +9.2 at FF (flat)
+     - 0
+     - 0
+     - SIGNOFF FAIL; hold buffers 10.42%
+   * - top, input buffers at placement and at the tree (runs 7, 8)
+     - egress_merger
+     - working tree of 4ebee95
+     - global route, stopped
+     - -106, -119 (global route)
+     - \-
+     - \-
+     - \-
+     - \-
+     - clock skew moved with the placement
+   * - top ECO on run 6
+     - egress_merger
+     - d7b6579 and later
+     - ECO, final, GDS
+     - +41.8 (ECO's extraction)
+     - 0
+     - +8.2 in shift at FF (ECO's extraction)
+     - \-
+     - 0
+     - see the record
+
 Records
 -------
 
@@ -190,3 +241,4 @@ Records
 - *Workload throughput* (the testbench's cycles per cell)
 - *Top global route congestion* (the return OR's junctions and the vertical channel)
 - *Slice clock tree, routing and first whole sign-off*
+- *Top clock tree, routing, ECO and first whole sign-off*

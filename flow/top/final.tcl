@@ -14,6 +14,21 @@ global_connect
 check_supplies $block
 check_macros $block
 
+# Port nets
+# A net that reaches a port takes the port's name, as Verilog writes it. The ECO's buffer on
+# axil_clk_out left the port on a new net and its old net, named after it, on the mux.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name} continue
+  set other [$block findNet $name]
+  if {$other ne "NULL"} {
+    $other rename ${name}_net
+  }
+  $net rename $name
+  puts "final: the net of port $name renamed to it"
+}
+
 # Net names
 # The floorplan's return junctions share their names with their output nets, which a Verilog module and
 # the parasitics' name map cannot tell apart, so sign-off found those nets without parasitics. The nets

@@ -114,3 +114,21 @@ register clock's divider path runs 30 to 95 ps ahead of the core registers
 at 3 ps). Freeing the HB delay cells, which the platform's dont-use list bars,
 gave 5,210 cells of 386 um2 against 7,836 of 674 um2. That change has not
 been run through a full layout.
+
+Final layout
+------------
+
+The ECO was extended to mend every data and scan net that the register
+domain's flops reach, again to a 25 ps margin, after sign-off found two scan
+hops out of that domain 20.5 ps short in shift at FF (383 cells added, 616
+nets rerouted, no router marker). The final stage now also gives every port's
+net the port's name, since the ECO's port buffer left axil_clk_out's old net
+named after the port. On that layout ``--only
+slack,electrical,parasitics,routing,clocks`` passed slack (36 of 36 items) and
+routing, and electrical and parasitics failed only on the two tool rows of
+signoff/pending. ``make reports-routed`` gave setup +35.9 ps at SS and hold
++5.2 ps at FF in func and +5.7 ps in shift, flat, insertion up to 541.3 ps at
+SS, and two misses: hold buffers at 10.76% of the top's cell area and 107.6 ps
+from the earliest register-domain sink to the latest core sink at FF. The
+port buffer on axil_clk_out unloaded the clock mux, which brought the register
+domain about 11 ps earlier. Excerpts are in runs/reports.

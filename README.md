@@ -8,62 +8,80 @@ timestamp order, to the egress mapper as 256-bit beats once its playout delay
 has passed. The second copy of each cell, from the other plane, is dropped.
 Registers and discard counters sit behind AXI4-Lite at half the core clock.
 
-![Placed top level: six slices in the left column, the output stage and two slices in the lower right, the notch blocked](doc/images/egress_merger_placed.png)
+![Routed top level: six slices in the left column, the output stage and two slices in the lower right, the notch outside the die](doc/images/egress_merger_routed.png)
 
-The design is not signed off. The link slice is routed to GDS and has been
-through one whole sign-off run, which passed every check but the gate-level
-runs and the record; the gate-level runs have since passed on the same
-layout, and the record needs a recorded run. The top is placed on the
-planned floorplan; its clock tree and routing are in progress and have not
-been through sign-off. RTL freeze has not been declared.
+The link slice is signed off: its whole sign-off passed (SIGNOFF PASS, run C
+with `--record`, on the layout of commit 0be89f0). The top is routed with the
+slices merged into its GDS, and its whole sign-off has been run once, on the
+layout before its ECO; it is not signed off. What stays open is listed below
+and in signoff/pending. The RTL is frozen at commit 13ca6bf.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, placed setup WNS at SS, func, ideal clocks | 1176 ps, WNS -59 ps or better | slice +84.1 ps, top +113.9 ps | slice placement, 7ef6f51; top placement, 08c7a85 |
-| Placed hold WNS at SS, ideal clocks | 0 | slice -9.2 ps, top -9.15 ps (link inputs) | as above; hold repair follows the clock tree |
 | Output rate over a backlog | 2.0 cycles per cell at most | 2.000 at seeds 1 to 4 | testbench workload run, 7ef6f51 |
-| Grant to next offer | 9 cycles at most | 8 | testbench latency run, 14c88dd |
-| Due key to first beat | 12 cycles at most | 9 | testbench latency run, b297f26 |
-| Slice size | about 24,000 cells | 39,140 cells and 5 SRAMs at SOURCES = 24 (miss) | slice synthesis, 7ef6f51 |
-| Top size | about 16,000 cells | 20,693 cells | top synthesis, 08c7a85 |
-| Slice utilization at the floorplan | 54% | 54.0% (56% placed) | slice placement, 7ef6f51 |
-| SLVT share | 25% of cells at most | slice 9.1%, top 11% | placement runs above |
-| Channels between slices | at most 12 um | 11.88 um (44 rows) | top floorplan, 08c7a85 |
-| Top global route | no overflow | 993 gcell edges over (miss) | trial global route, 7ae27ab |
-| Slice routed setup / hold, sign-off extraction | WNS 0 or better | +42.9 ps at SS / +8.6 ps at FF, both modes | slice sign-off run B, bb9840a |
-| Slice DRC, LVS, IR drop (limit 1%) | clean, 1% | DRC and LVS pass, 0.37% | slice sign-off run B, bb9840a |
-| Slice insertion and skew | 595 ps, 100 ps across both levels | 172.8 to 232.5 ps at SS, 27 ps skew in the slice | slice sign-off run B, bb9840a; the top's share not yet built |
-| Slice hold buffers, SLVT | under 10% of cell area, 25% of cells | 4.4%, 10.6% | slice sign-off run B, bb9840a |
-| Mutants caught | 85% of all, 70% of control | pass at both levels | signoff --only mutants, e95d4aa |
+| Grant to next offer | 9 cycles at most | 8 | slice sign-off run C |
+| Due key to first beat | 12 cycles at most | 9 | slice sign-off run C |
+| Slice size | about 24,000 cells | 39,135 cells and 5 SRAMs at SOURCES = 24 (miss) | slice sign-off run C |
+| Top size | about 16,000 cells | 21,978 cells (miss) | top synthesis, 866c806 |
+| Slice utilization at the floorplan | 54% | 54.0% (57.9% routed) | make reports, slice of 0be89f0 |
+| Slice setup / hold, sign-off | WNS 0 or better | +42.7 ps at SS / +8.9 ps at FF, both modes | slice sign-off run C, 0be89f0 |
+| Slice DRC, LVS, IR drop (limit 1%) | clean, 1% | pass, pass, 0.37% | slice sign-off run C |
+| Slice hold buffers, SLVT | under 10% of cell area, 25% of cells | 4.66%, 10.5% | make reports, slice of 0be89f0 |
+| Top router markers | none | 0 after routing and after the ECO | top run 6 and its ECO, 5eae2e6 |
+| Top setup and hold, sign-off | WNS 0 or better, both modes | all 36 slack items pass at SS, TT and FF | `--only slack,...` on the final layout, 0a73935 |
+| Top slew, capacitance | Liberty and SDC limits | pass | the same run |
+| Top DRC | clean | pass | top whole sign-off, run 6 |
+| Top LVS, grid | pass | pass, pass | top whole sign-off, run 6 |
+| Insertion across both levels, SS | 595 ps at most | 541.3 ps at the latest sink | make reports-routed, final layout |
+| Skew across both levels | 100 ps at most | core_clk 56.8 ps at SS and 68.2 ps at FF; both clocks together 86.6 ps at SS and 107.6 ps at FF (miss) | make reports-routed, final layout |
+| Flat timing, func and shift | WNS 0 or better | setup +35.9 ps at SS, hold +5.2 ps at FF (func) and +5.7 ps (shift) | make reports-routed, final layout |
+| Top hold buffers | under 10% of cell area | 10.76% (miss) | make reports-routed, final layout |
+| Top SLVT share | 25% of cells at most | 9.5% | make reports-routed, final layout |
+| Channels between slices | at most 12 um | 11.88 um (44 rows) | make reports-routed, final layout |
+| Mutants caught | 85% of all, 70% of control | slice 93.3% and 85.0%, top 90% and 90% | slice sign-off run C; top --only mutants, f9fb439 |
+| Line and branch coverage | as the limits set | slice 99.6% and 99.5%, top 99.8% and 99.7% | slice sign-off run C; top --only coverage, f9fb439 |
 | Scan chains | 36 chains, every one shifts | 36 of 36 shift with the database's lengths | make scan-shift on the placed levels, baa4162 |
 | Control outputs after reset, four-state | none unknown | none in three reset orders, RTL and placed netlist | make reset-x, fef4c53 |
-| Top clock tree, routing, GDS, flat timing, top sign-off | see the specification | not yet done | |
 
-Each run has a row in the run table (*Run table*, runs/) and a record where
-it decided something. Open items stand in signoff/pending.
+Runs 4 to 8 of the top and its ECO are described in *Top clock tree,
+routing, ECO and first whole sign-off* (runs/). Each run has a row in the run
+table (*Run table*) and a record where it decided something.
 
 ## Open
 
-- The top's clock tree, routing, GDS with the slices merged, and its whole
-  sign-off. A first detailed route left shorts that stopped extraction.
-- Flat timing across both levels, the insertion and skew report and the clock
-  arrival table of the eight placements need the routed top
-  (`make reports`). The scripts are in; on the routed slice with the placed
-  top they show the AXI4-Lite outputs 243 ps short, which the restart
-  multicycle (commit 8b17c2f) answers, and no path across a slice boundary
-  missing.
-- The slice's sign-off record: a whole run with `--record` is still to be
-  made.
-- Sizes: the slice has 39,140 cells against about 24,000 and the top 21,904
+- The top's whole sign-off has run once, on run 6 before its ECO. DRC, LVS,
+  grid, routing, clocks, bench, coverage and mutants passed there, but the
+  gate-level netlist could not be read (a net and a gate shared a name), so
+  equiv, rtl, structure, crossings, power, ir and gatesim ended in errors, and
+  parasitics, electrical and slack failed. The final stage and the ECO answer
+  those failures (the final layout passes slack and routing, and electrical
+  and parasitics but for the two tool rows), but the whole run has not been
+  repeated on the final layout.
+- levels fails until the slice has a whole run of its own on the frozen RTL:
+  run C predates the slice assertions' change in 13ca6bf, which touches no
+  synthesized logic. record has no row for the top yet.
+- Two pending rows are sign-off limits ('tool:'): the column slices' links
+  and credits sit on the slice pins at the die's edge, so sign-off sees 402
+  ports without a buffer and 402 nets without parasitics. The project's check
+  `slice_port_nets` (scripts/check_floorplan_top.tcl) stands in and shows
+  that each of those ports meets only its slice pin.
+- Hold buffers at the top are 10.76% of its cell area, over the 10% limit,
+  and both clocks together spread 107.6 ps at FF, over 100 ps: the register
+  domain's divider path runs ahead of the core registers at FF because the
+  tree is balanced at SS. Freeing the HB delay cells halved a trial hold
+  repair and is the next step, with a divider feed balanced across corners.
+- The scan shift and four-state reset simulations ran on the placed
+  netlists, not yet on the routed ones (`make scan-shift-routed
+  reset-x-routed`).
+- Sizes: the slice has 39,135 cells against about 24,000 and the top 21,978
   against about 16,000 (*Bullace-EGM specification*, section Size).
-- The floorplan regroups the two gates of each return OR bit; that netlist
-  edit is not equivalence-checked. Junction modules in the RTL would make it
-  unneeded.
-- Coverage in CI and RTL freeze, and `make signoff`.
 - The SRAMs have typical timing views and no layout, so every figure through
   them is an estimate and the GDS holds them as empty cells.
+
+Excerpts of the final reports and sign-off runs, and the clock arrival table
+of the eight placements, are in runs/reports.
 
 ## Running it
 
@@ -72,24 +90,26 @@ The test command, which CI runs at every landing:
     make ci
 
 It runs `signoff lock`, the design and testbench checks of both levels
-(`signoff run ... --only lock,design,bench`), the mutants of both levels
-(`--only mutants`), the slice's flow through placement with its scan chains,
-the equivalence proof of the placed slice against the RTL, `signoff run
---early` on both placed levels, and the floorplan and scan checks of both
-levels together with their failing cases. The mutants take about 7 minutes
-at the slice and up to 19 at the top, so the whole command takes about half
-an hour on 15 cores, over the 20 minutes aimed at. Coverage joins it at RTL
-freeze; it passes at the slice today (`--only coverage`, 6 minutes).
+(`signoff run ... --only lock,design,bench`), the mutants and coverage of
+both levels, the slice's flow through placement with its scan chains, the
+equivalence proofs of the placed slice and the placed top against the RTL,
+`signoff run --early` on both placed levels, and the floorplan and scan checks
+of both levels with their failing cases. The steps run in four lanes side by
+side, each step with its log in build/ci-logs. The whole command took about
+27 minutes on 15 cores with other runs on the machine; the top's mutants are
+the longest step.
 
 Other targets: `make bench` runs every testbench run in the simulator,
 `make model` runs the protocol models (outside CI, about 26 minutes),
 `make place-slice` and `make place-top` run each level's flow to placement,
 `make gds-slice views-slice` takes the slice to GDS and writes its hand-off
-views, `make scan-shift reset-x` run the scan shift and four-state reset
-simulations, `make reports` the clock, flat timing and cell-mix reports, and
-`make picture-slice picture-top` draws the layouts. `make signoff`, which
-would rebuild both levels to GDS and run the whole sign-off, is not written
-yet, because the top is not routed.
+views, `make gds-top` takes the top through its clock tree, routing, ECO and
+final stage to a GDS with the slices merged, `make scan-shift reset-x` run
+the scan shift and four-state reset simulations, `make reports` and
+`make reports-routed` the clock, flat timing and cell-mix reports, and
+`make picture-slice picture-top` draws the layouts. `make signoff` rebuilds
+both levels to GDS from the committed files and runs the whole sign-off of
+each level, the routed reports and the two simulations.
 
 ## Tools
 
@@ -110,7 +130,7 @@ ImageMagick for shrinking the pictures.
 | tb/ | the top-level testbench and its reference model |
 | model/ | the protocol models |
 | constraints/ | SDC of each level, both modes |
-| flow/ | floorplan, power grid, scan and placement scripts of each level |
+| flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO and GDS scripts of each level |
 | tools/ | tool-specific make rules and scripts |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | designs/ | the design descriptions that sign-off reads |

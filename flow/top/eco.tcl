@@ -171,21 +171,47 @@ foreach net $held_nets {
 # buffers on an earlier layout, against 48 without.
 repair_timing -hold -hold_margin 5 -hold_missed_only
 
-# Shift hold into the counters
-# In shift the register domain's clock leaves the mux about 140 ps ahead of the gated counters at FF,
-# and sign-off read those paths 21 ps worse than this session's extraction. The counters' data nets
-# alone are mended again to a 25 ps margin, with every other net held.
-set counter_nets {}
+# Shift hold out of the register domain
+# In shift the register domain's clock leaves the mux about 140 ps ahead of the core registers at FF, and
+# sign-off read those paths up to 21 ps worse than this session's extraction. The data and scan nets of
+# every register that the domain's flops reach are mended again to a 25 ps margin, with every other net
+# held.
+set crossing_nets {}
+set visited {}
+set frontier {}
 foreach inst [$block getInsts] {
-  if {![string match {u_register_file.g_counter*count*} [$inst getName]]} continue
-  set data [$inst findITerm D]
-  if {$data ne "NULL" && [$data getNet] ne "NULL"} {
-    dict set counter_nets [[$data getNet] getName] 1
+  if {[string match {u_axil_slave.*} [$inst getName]] && [$inst findITerm QN] ne "NULL"} {
+    lappend frontier [[$inst findITerm QN] getNet]
   }
+}
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    if {$net eq "NULL" || [dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential]} {
+        if {[[$pin getMTerm] getName] in {D SI} && ![string match {u_axil_slave.*} [$inst getName]]} {
+          dict set crossing_nets [$net getName] 1
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
 }
 set held_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $counter_nets [$net getName]]} {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $crossing_nets [$net getName]]} {
     $net setDoNotTouch 1
     lappend held_nets $net
   }
@@ -194,7 +220,7 @@ repair_timing -hold -hold_margin 25 -hold_missed_only
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-puts "eco: [dict size $counter_nets] counter data nets open to the second hold repair"
+puts "eco: [dict size $crossing_nets] nets out of the register domain open to the second hold repair"
 
 # Legalize new and resized cells only
 set locked {}

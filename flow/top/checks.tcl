@@ -11,6 +11,18 @@ proc read_constraints {file} {
   }
 }
 
+# Hold repair
+# The HB delay cells give a hold buffer's delay in less area than BUFx2, whose chains made the top miss its
+# hold buffer budget (10.76% of cell area). The platform bars every fractional drive, these with them, so they
+# are freed for hold repair alone: on one tree, repair at a 10 ps margin took 386 um2 with them and 674 um2
+# without.
+proc repair_hold {args} {
+  set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+  unset_dont_use $delay_cells
+  repair_timing -hold {*}$args
+  set_dont_use $delay_cells
+}
+
 # Two kinds of object may be listed by check_setup: a port that carries a forwarded clock, which has no
 # output delay, and an endpoint that is reached only from ports cut by a false path in this mode.
 proc check_constrained {cut_ports} {

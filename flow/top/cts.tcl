@@ -340,6 +340,15 @@ proc pad {name count} {
 # name is only padded while it is three quarters of a pad short, since a late arrival costs insertion and
 # an early one only skew. The rest is trimmed by a smaller root or feed buffer, one size a round, which is
 # taken back where it overshoots.
+#
+# The register clock aims 40 ps after the rest. Balanced to the same target here, its registers came 30 ps
+# before the earliest core register at SS in the routed layout and 39 ps before it at FF, since routing and
+# the ECO's port buffer shortened its path through the divider and the clock mux more than the others; both
+# clocks then spread 107.6 ps at FF. Its setup paths into the core had 120 ps to spare at SS.
+set divider_lag 40.0
+proc goal {name} {
+  expr {$name eq "divider" ? $::target + $::divider_lag : $::target}
+}
 set pads {}
 for {set round 1} {$round <= 3} {incr round} {
   settle_parasitics
@@ -372,8 +381,8 @@ for {set round 1} {$round <= 3} {incr round} {
     if {[dict exists $pads $name] && [dict get $pads $name] > 0} {
       set delay [expr {max(10.0, ($mean - [dict get $first $name]) / [dict get $pads $name])}]
     }
-    set count [expr {int(floor(($target - $mean) / $delay + 0.25))}]
-    puts [format "cts: round %d %s %.1f ps against %.1f, %d pads" $round $name $mean $target $count]
+    set count [expr {int(floor(([goal $name] - $mean) / $delay + 0.25))}]
+    puts [format "cts: round %d %s %.1f ps against %.1f, %d pads" $round $name $mean [goal $name] $count]
     if {$count > 0} {
       pad $name $count
       dict incr pads $name $count
@@ -401,7 +410,7 @@ for {set round 1} {$round <= 4} {incr round} {
   set trimmed {}
   dict for {name mean} $means {
     set root [root_of $name]
-    if {$root eq "NULL" || $name in $settled || $target - $mean < 5.0} continue
+    if {$root eq "NULL" || $name in $settled || [goal $name] - $mean < 5.0} continue
     set size [lsearch $sizes [[$root getMaster] getName]]
     if {$size < 0 || $size == [llength $sizes] - 1} continue
     $root swapMaster [$db findMaster [lindex $sizes $size+1]]
@@ -411,11 +420,11 @@ for {set round 1} {$round <= 4} {incr round} {
   settle_parasitics
   set means [mean_arrivals]
   dict for {name size} $trimmed {
-    if {[dict get $means $name] > $target + 5.0} {
+    if {[dict get $means $name] > [goal $name] + 5.0} {
       [root_of $name] swapMaster [$db findMaster $size]
       lappend settled $name
     }
-    puts [format "cts: trim %d %s %.1f ps against %.1f" $round $name [dict get $means $name] $target]
+    puts [format "cts: trim %d %s %.1f ps against %.1f" $round $name [dict get $means $name] [goal $name]]
   }
 }
 settle_parasitics
@@ -450,7 +459,7 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -allow_congestion
 check_placement -verbose

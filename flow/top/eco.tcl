@@ -169,7 +169,7 @@ foreach net $held_nets {
 # Hold in both modes
 # Only ends that miss are mended. Padding the ends that met the margin narrowly as well took 1,756
 # buffers on an earlier layout, against 48 without.
-repair_timing -hold -hold_margin 5 -hold_missed_only
+repair_hold -hold_margin 5 -hold_missed_only
 
 # Shift hold out of the register domain
 # In shift the register domain's clock leaves the mux about 140 ps ahead of the core registers at FF, and
@@ -216,7 +216,7 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-repair_timing -hold -hold_margin 25 -hold_missed_only
+repair_hold -hold_margin 25 -hold_missed_only
 foreach net $held_nets {
   $net setDoNotTouch 0
 }

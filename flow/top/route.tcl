@@ -61,7 +61,7 @@ report_stage groute $build_dir/route_groute.rpt
 # extracted layout instead.
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -168,14 +168,16 @@ foreach net $held_nets {
 
 # Hold in both modes
 # Only ends that miss are mended. Padding the ends that met the margin narrowly as well took 1,756
-# buffers on an earlier layout, against 48 without.
-repair_hold -hold_margin 5 -hold_missed_only
+# buffers on an earlier layout, against 48 without. Sign-off's extraction read the scan enable's hold
+# paths up to 7 ps worse than this session's on top run 9, so the margin is 10 ps.
+repair_hold -hold_margin 10 -hold_missed_only
 
 # Shift hold out of the register domain
 # In shift the register domain's clock leaves the mux about 140 ps ahead of the core registers at FF, and
-# sign-off read those paths up to 21 ps worse than this session's extraction. The data and scan nets of
-# every register that the domain's flops reach are mended again to a 25 ps margin, with every other net
-# held.
+# sign-off read those paths up to 21 ps worse than this session's extraction on run 6 and 37 ps worse on
+# run 9, where the capture clock crosses the trunk's long stages to the lower channels (sign-off's
+# extraction gave those stages 4 to 13 ps more each). The data and scan nets of every register that the
+# domain's flops reach are mended again to a 45 ps margin, with every other net held.
 set crossing_nets {}
 set visited {}
 set frontier {}
@@ -216,11 +218,50 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-repair_hold -hold_margin 25 -hold_missed_only
+repair_hold -hold_margin 45 -hold_missed_only
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
 puts "eco: [dict size $crossing_nets] nets out of the register domain open to the second hold repair"
+
+# Shift hold from the scan enable
+# Sign-off counts the scan enable's input delay from the core registers' mean arrival in its own
+# extraction, which came later than this session's, and read three of its hold paths up to 19 ps worse on
+# run 9 (2.9 ps short). The nets of scan_en's buffer tree, down to the scan flops' SE pins, are mended again
+# to a 30 ps margin, with every other net held.
+set enable_nets {}
+set frontier [list [[$block findBTerm scan_en] getNet]]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    if {$net eq "NULL" || [dict exists $enable_nets [$net getName]]} continue
+    dict set enable_nets [$net getName] 1
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      set master [$inst getMaster]
+      if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $enable_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+repair_hold -hold_margin 30 -hold_missed_only
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+puts "eco: [dict size $enable_nets] nets from the scan enable open to the third hold repair"
 
 # Legalize new and resized cells only
 set locked {}

@@ -39,6 +39,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "the registers are 32-bit words and the AXI4-Lite slave ignores address bits [1:0] (*Bullace-EGM interface*, section Registers)"
+
 # Supply feed points: the chip grid's bumps on the M9 straps, as written to
 # build/top/power_sources.toml by flow/top/power.tcl
 [power]

@@ -44,6 +44,25 @@ what = "unread_input"
 names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
 reason = "the registers are 32-bit words and the AXI4-Lite slave ignores address bits [1:0] (*Bullace-EGM interface*, section Registers)"
 
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_reset.u_core_reset_sync.stage"]
+reason = "asynchronous core reset, asserted at once and released through the two-flop synchronizer on core_clk in the clock and reset unit"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_rst_n"]
+to = ["u_clock_reset.u_axil_reset_sync.stage"]
+reason = "asynchronous register interface reset, asserted at once and released through its two-flop synchronizer on core_clk in the clock and reset unit"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan_in is read in shift only; in func scan_en is held at 0, so every scan flop takes its data input and no register captures scan_in"
+
 # Supply feed points: the chip grid's bumps on the M9 straps, as written to
 # build/top/power_sources.toml by flow/top/power.tcl
 [power]

@@ -232,6 +232,67 @@ otherwise. Area is the outline's.
      - 0
      - see the record
 
+   * - slice sign-off run D
+     - link_slice
+     - 0be89f0 flow, 13ca6bf RTL
+     - whole sign-off with --record
+     - +42.7 (sign-off)
+     - 0
+     - +8.9 at FF (sign-off)
+     - \-
+     - pass
+     - SIGNOFF PASS
+   * - top run 9, ECO a
+     - egress_merger
+     - a80c8ee
+     - tree, route, ECO, final, GDS
+     - +16.5 (flat, extracted)
+     - 0
+     - -3.1 in shift at FF (sign-off)
+     - \-
+     - 0
+     - hold buffers 6.37%
+   * - top run 9, ECO b
+     - egress_merger
+     - working tree of a80c8ee
+     - ECO, final
+     - as ECO a
+     - 0
+     - as ECO a (flow)
+     - \-
+     - 0
+     - via resistance in extraction, no change, not kept
+   * - top run 9, ECO c
+     - egress_merger
+     - working tree of a80c8ee
+     - ECO, final, GDS
+     - +12.6 (flat, extracted)
+     - 0
+     - -2.9 in shift at FF (sign-off)
+     - \-
+     - 0
+     - see the record
+   * - top run 9, ECO d
+     - egress_merger
+     - af1a93e
+     - ECO, final, GDS
+     - +12.8 (flat, extracted)
+     - 0
+     - +8.9 in shift at FF (flat); sign-off slack passes
+     - \-
+     - 0
+     - hold buffers 7.22%
+   * - top whole sign-off on run 9
+     - egress_merger
+     - 40fb969 (layout of af1a93e)
+     - whole sign-off with --record
+     - +9.9 (sign-off)
+     - \-
+     - +5.6 in shift at FF (sign-off)
+     - \-
+     - pass
+     - SIGNOFF FAIL on gatesim; two tool rows open
+
 Records
 -------
 
@@ -242,3 +303,4 @@ Records
 - *Top global route congestion* (the return OR's junctions and the vertical channel)
 - *Slice clock tree, routing and first whole sign-off*
 - *Top clock tree, routing, ECO and first whole sign-off*
+- *Top hold and clock closing, and the whole sign-off of both levels*

@@ -14,6 +14,7 @@ include tools/slice.mk
 include tools/equiv.mk
 include tools/top.mk
 include tools/reports.mk
+include tools/size.mk
 include model/model.mk
 
 .PHONY: help ci lock function-slice function-top mutants-slice mutants-top coverage-slice coverage-top \

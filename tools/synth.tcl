@@ -1,4 +1,4 @@
-# gatesyn tools/synth.tcl LEVEL [-macro_lib FILE].. [-blackbox MODULE].. [-out FOLDER]
+# gatesyn tools/synth.tcl LEVEL [-macro_lib FILE].. [-blackbox MODULE].. [-keep MODULE].. [-out FOLDER]
 
 set level [lindex $argv 0]
 switch -- $level {
@@ -18,10 +18,12 @@ set out build/$level
 
 set macro_libs {}
 set blackboxes {}
+set kept_modules {}
 foreach {option value} [lrange $argv 1 end] {
   switch -- $option {
     -macro_lib { lappend macro_libs $value }
     -blackbox { lappend blackboxes $value }
+    -keep { lappend kept_modules $value }
     -out { set out $value }
     default { error "synth.tcl: unknown option $option" }
   }
@@ -90,6 +92,11 @@ foreach folder $rtl_folders {
 set box_options {}
 foreach module $blackboxes {
   lappend box_options -blackbox $module
+}
+# Kept modules are built where they stand, with the whole design's timing, but nothing crosses their
+# borders. Only the size report keeps any.
+if {[llength $kept_modules] > 0} {
+  set_keep_hierarchy -in_place {*}$kept_modules
 }
 read_rtl -top $top {*}$box_options {*}$sources
 

@@ -62,7 +62,7 @@ minutes. A first version without the port clock buffer and the counter pass
 added 99 cells.
 
 ======================================  ==================  ==================
-Figure (laypnr's extraction)            before the ECO      after the ECO
+Figure (the flow's extraction)          before the ECO      after the ECO
 ======================================  ==================  ==================
 Setup WNS, func, SS                     +42.1 ps            +41.8 ps
 Hold WNS, func, FF                      +10.6 ps            +10.6 ps

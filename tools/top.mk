@@ -34,8 +34,14 @@ ifeq ($(SLICE_VIEW_SOURCE),routed)
 $(TOP_BUILD)/slice_views/link_slice.lef: $(SLICE_VIEWS_DIR)/link_slice_SS.lib $(SLICE_VIEWS_DIR)/link_slice_TT.lib \
     $(SLICE_VIEWS_DIR)/link_slice_FF.lib $(SLICE_DIR)/final.def flow/top/slice_abstract.py
 	mkdir -p $(TOP_BUILD)/slice_views
-	cp $(SLICE_VIEWS_DIR)/link_slice_{SS,TT,FF}.lib $(SLICE_VIEWS_DIR)/link_slice_clock.tcl $(TOP_BUILD)/slice_views/
+	cp $(SLICE_VIEWS_DIR)/link_slice_{SS,TT,FF}.lib $(TOP_BUILD)/slice_views/
 	python3 flow/top/slice_abstract.py $(SLICE_VIEWS_DIR)/link_slice.lef $@
+
+# The clock latency model has a rule of its own, so that a new model redoes the top from its clock tree on
+# and not from synthesis.
+$(TOP_BUILD)/slice_views/link_slice_clock.tcl: $(SLICE_VIEWS_DIR)/link_slice_clock.tcl
+	mkdir -p $(TOP_BUILD)/slice_views
+	cp $< $@
 else
 # One session a corner, so that each view gets its own clock-to-output
 $(TOP_BUILD)/slice_views/link_slice.lef: build/slice/placed.odb flow/top/slice_views.tcl constraints/link_slice.sdc \
@@ -50,7 +56,7 @@ endif
 slice-views: $(SLICE_VIEWS)/link_slice.lef
 
 $(TOP_BUILD)/synth.v: $(SLICE_VIEWS)/link_slice.lef $(wildcard rtl/common/*.sv rtl/top/*.sv) constraints/egress_merger.sdc tools/synth.tcl
-	TMPDIR=/tmp gatesyn tools/synth.tcl top -macro_lib $(SLICE_VIEWS)/link_slice_SS.lib -blackbox link_slice \
+	TMPDIR=/tmp gatesyn tools/synth.tcl top -macro_lib $(SLICE_VIEWS)/link_slice_SS.lib -blackbox link_slice -out $(TOP_BUILD) \
 	  > $(TOP_BUILD)/synth.log 2>&1
 
 synth-top: $(TOP_BUILD)/synth.v
@@ -81,7 +87,8 @@ groute-top: $(TOP_BUILD)/groute.odb
 TOP_STAGE_FLOW := flow/common/platform.tcl flow/common/lef.tcl flow/top/checks.tcl constraints/egress_merger.sdc
 
 ifeq ($(SLICE_VIEW_SOURCE),routed)
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb flow/top/cts.tcl flow/top/scan_order.tcl $(TOP_STAGE_FLOW)
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(SLICE_VIEWS)/link_slice_clock.tcl flow/top/cts.tcl flow/top/scan_order.tcl \
+    $(TOP_STAGE_FLOW)
 	$(TOP_ENV) $(TOP_MEASURE) laypnr -exit flow/top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1
 	grep -E '^(cts [SF]|insertion: .. both)' $(TOP_BUILD)/cts.log
 
@@ -136,11 +143,17 @@ check-floorplan-top: $(TOP_BUILD)/placed.odb
 	  openroad -no_init -no_splash -exit scripts/check_floorplan_top.tcl > $(TOP_BUILD)/check.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(TOP_BUILD)/check.log; exit $$status
 
-# A top inverter on a column link's net, which the slice port check must fail
+# A top inverter on a column link's port net, and a column link without its strip buffer, which the slice
+# port check must each fail
 check-floorplan-top-ports-bad: $(TOP_BUILD)/placed.odb
 	! CHECK_DEF=$(TOP_BUILD)/placed.def SLICE_VIEWS=$(SLICE_VIEWS) CHECK_FAULT=tests/cases/link_port_extra_load.tcl \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan_top.tcl > $(TOP_BUILD)/check_ports_bad.log 2>&1
-	grep -E '^FAIL slice_port_nets: .* 1 of them meet more than that pin \{link_data\[0\]\}' $(TOP_BUILD)/check_ports_bad.log
+	grep -E '^FAIL slice_port_nets: 402 .* 1 without exactly one buffer to their port \{u_slice0/link_data\[0\]\}' \
+	  $(TOP_BUILD)/check_ports_bad.log
+	! CHECK_DEF=$(TOP_BUILD)/placed.def SLICE_VIEWS=$(SLICE_VIEWS) CHECK_FAULT=tests/cases/link_port_unbuffered.tcl \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan_top.tcl > $(TOP_BUILD)/check_ports_bad2.log 2>&1
+	grep -E '^FAIL slice_port_nets: 402 .* 1 without exactly one buffer to their port u_slice1/link_sop' \
+	  $(TOP_BUILD)/check_ports_bad2.log
 
 check-floorplan-top-bad: $(TOP_BUILD)/placed.odb
 	! CHECK_DEF=$(TOP_BUILD)/placed.def SLICE_VIEWS=$(SLICE_VIEWS) CHECK_FAULT=tests/cases/divider_on_chain.tcl \

@@ -30,22 +30,28 @@ set row_height [ord::microns_to_dbu 0.27]
 set channel [expr {44 * $row_height}]
 
 # Outline
-# The die is the bounding box less its upper-right quarter.
+# The die is the bounding box less its upper-right part, whose corner lies at half the height and half the
+# width less the port strip.
 set die [$block getDieArea]
 set die_width [$die dx]
 set die_height [$die dy]
-set notch_x [expr {$die_width / 2}]
 set notch_y [expr {$die_height / 2}]
 set points [[$block getDieAreaPolygon] getPoints]
 set corners {}
+set notch_x 0
 for {set i 0} {$i < [$points size]} {incr i} {
-  lappend corners [list [[$points get $i] getX] [[$points get $i] getY]]
+  set x [[$points get $i] getX]
+  set y [[$points get $i] getY]
+  lappend corners [list $x $y]
+  if {$x != 0 && $x != $die_width} { set notch_x $x }
 }
 set corners [lsort -unique $corners]
 set wanted [lsort -unique [list {0 0} [list $die_width 0] [list $die_width $notch_y] [list $notch_x $notch_y] \
   [list $notch_x $die_height] [list 0 $die_height]]]
-check outline [expr {$corners eq $wanted}] \
-  [format "%.3f x %.3f um, corners %s" [microns $die_width] [microns $die_height] $corners]
+set strip [expr {2 * $notch_x - $die_width}]
+check outline [expr {$corners eq $wanted && $strip >= 0 && $strip <= [ord::microns_to_dbu 4.2]}] \
+  [format "%.3f x %.3f um, port strip %.3f um, corners %s" [microns $die_width] [microns $die_height] \
+    [microns $strip] $corners]
 
 # Nothing in the notch
 proc inside_notch {box} {
@@ -109,9 +115,10 @@ proc edge {k side} {
 # Column
 set column_ok 1
 foreach k {0 1 2 3 4 5} {
-  if {[edge $k xMin] != 0} { set column_ok 0 }
+  if {[edge $k xMin] != $strip} { set column_ok 0 }
 }
-check column_west [expr {$column_ok}] "u_slice0 to u_slice5 with their west edge on the die's left edge"
+check column_west [expr {$column_ok}] \
+  [format "u_slice0 to u_slice5 with their west edge at the port strip's edge, %.3f um in" [microns $strip]]
 set order_ok 1
 foreach k {1 2 3 4 5} {
   if {[edge $k yMin] >= [edge [expr {$k - 1}] yMin]} { set order_ok 0 }
@@ -247,22 +254,37 @@ foreach bterm [$block getBTerms] {
 }
 check pin_layers [expr {![llength $outside]}] "[llength $outside] signal ports outside M2 to M7"
 
-# Link ports on slice pins
-# A link port that meets a slice's pin must meet nothing else, so that the slice's own port buffer or
-# output driver, judged when the slice is signed off, is all that the port sees.
-set shared {}
-set on_slices 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || ![string match link_* [$bterm getName]]} continue
+# Column link ports
+# Each link and credit port of the column slices meets exactly one buffer, and that buffer's other pin meets
+# exactly the slice's pin, so that each port sees one cell of the top and each slice pin one driver or load.
+proc buffer_only {net} {
   set pins [$net getITerms]
-  set slice_pins [lmap pin $pins { expr {[[[$pin getInst] getMaster] isBlock] ? $pin : [continue]} }]
-  if {![llength $slice_pins]} continue
-  incr on_slices
-  if {[llength $pins] != 1 || [llength [$net getBTerms]] != 1} { lappend shared [$bterm getName] }
+  if {[llength $pins] != 1 || [llength [$net getBTerms]] != 1} { return "" }
+  set inst [[lindex $pins 0] getInst]
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} { return "" }
+  return $inst
 }
-check slice_port_nets [expr {$on_slices > 0 && ![llength $shared]}] \
-  "$on_slices link ports on slice pins, [llength $shared] of them meet more than that pin [lrange $shared 0 4]"
+set column_ports 0
+set unbuffered {}
+for {set k 0} {$k < 6} {incr k} {
+  foreach iterm [[$block findInst u_slice$k] getITerms] {
+    if {![string match link_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    incr column_ports
+    set inner [$iterm getNet]
+    set slice_side [lmap pin [$inner getITerms] { expr {$pin eq $iterm ? [continue] : $pin} }]
+    set buffer [expr {[llength $slice_side] == 1 ? [[lindex $slice_side 0] getInst] : ""}]
+    if {$buffer eq "" || [llength [$inner getBTerms]] || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
+      lappend unbuffered "u_slice$k/[[$iterm getMTerm] getName]"
+      continue
+    }
+    set other [[$buffer findITerm [expr {[[lindex $slice_side 0] getMTerm] getName] eq "A" ? "Y" : "A"}]] getNet]
+    if {$other eq "NULL" || [buffer_only $other] ne $buffer} {
+      lappend unbuffered "u_slice$k/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+check slice_port_nets [expr {$column_ports == 402 && ![llength $unbuffered]}] \
+  "$column_ports column link and credit pins, [llength $unbuffered] without exactly one buffer to their port [lrange $unbuffered 0 4]"
 
 # Scan chains
 # Each chain is followed from scan_in through SI and QN of its flops to scan_out. The divider's toggle

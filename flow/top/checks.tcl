@@ -56,12 +56,23 @@ proc check_constrained {cut_ports} {
   puts "check_setup: $exempt endpoints reached only from [join $cut_ports { }]"
 }
 
+# Inner corner of the L outline
+proc notch_corner {block} {
+  set die [$block getDieArea]
+  foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x ni [list [$die xMin] [$die xMax]] && $y ni [list [$die yMin] [$die yMax]]} {
+      return [list $x $y]
+    }
+  }
+  error "the outline has no inner corner"
+}
+
 # Macros
 # Every hardened block is fixed on the site grid, inside the L and clear of the other blocks.
 proc check_macros {block} {
   set die [$block getDieArea]
-  set notch_x [expr {[$die xMin] + [$die dx] / 2}]
-  set notch_y [expr {[$die yMin] + [$die dy] / 2}]
+  lassign [notch_corner $block] notch_x notch_y
   set site [[lindex [$block getRows] 0] getSite]
   set faults {}
   set boxes {}
@@ -110,14 +121,14 @@ proc check_supplies {block} {
 }
 
 # Link nets of the column
-# The column slices' west edges lie on the die's edge, so their link pins can be reached only from the
-# ports that sit on them. No repair may put a buffer on those nets.
+# Each column link and credit port has its one buffer in the port strip, placed at the floorplan. Repair keeps
+# off the buffer and both of its nets.
 proc hold_column_links {block} {
-  for {set k 0} {$k < 6} {incr k} {
-    foreach iterm [[$block findInst u_slice$k] getITerms] {
-      if {[string match link_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-        set_dont_touch [get_nets [[$iterm getNet] getName]]
-      }
+  foreach inst [$block getInsts] {
+    if {![string match port_buffer_link_* [$inst getName]]} continue
+    set_dont_touch [get_cells [$inst getName]]
+    foreach pin {A Y} {
+      set_dont_touch [get_nets [[[$inst findITerm $pin] getNet] getName]]
     }
   }
 }

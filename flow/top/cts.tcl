@@ -124,6 +124,10 @@ dict set tap output [dict get $spine branch_3]
 # u_slice0, the farthest, is fed straight from the trunk a channel lower, which saves a buffer. u_slice1
 # shares that source and u_slice3 takes its own channel's branch: on longer chains they came last and
 # set every other sink's target about 8 ps later.
+# Every clk pin is driven by a stub buffer of one size, three rows above it, so that all eight pins see the
+# clock edge for which the slice's latency model is given. With a pin fed from the end of a long wire or
+# from a pad, four slices came 17 to 25 ps later inside than the others.
+set stub_master [$db findMaster BUFx8_ASAP7_75t_L]
 set feeds {}
 foreach k {0 1 2 3 4 5 6 7} channel {0 1 2 3 4 5 4 5} source {trunk_1 trunk_1 branch_2 branch_3 down_3_4 branch_4 down_3_4 branch_4} {
   if {$k < 6} {
@@ -132,7 +136,18 @@ foreach k {0 1 2 3 4 5 6 7} channel {0 1 2 3 4 5 4 5} source {trunk_1 trunk_1 br
     set x [expr {$quadrant_west + 2000}]
   }
   set feed [clock_buffer clock_feed_slice$k [dict get $spine $source] $x [channel_y $channel]]
-  [lindex $slice_pins $k] connect $feed
+  set pin [lindex $slice_pins $k]
+  set stub [odb::dbInst_create $block $stub_master clock_stub_slice$k]
+  set stub_net [odb::dbNet_create $block clock_stub_slice${k}_clk]
+  $stub_net setSigType CLOCK
+  [$stub findITerm A] connect $feed
+  [$stub findITerm Y] connect $stub_net
+  $pin connect $stub_net
+  set pin_x [[$pin getBBox] xCenter]
+  set stub_y [expr {[[$pin getBBox] yMax] + 3 * 270}]
+  $stub setLocation [expr {$pin_x - [$stub_master getWidth] / 2 - ($pin_x - [$stub_master getWidth] / 2) % 54}] \
+    [expr {$stub_y - $stub_y % 270}]
+  $stub setPlacementStatus PLACED
   dict set feeds u_slice$k $feed
 }
 
@@ -238,8 +253,10 @@ proc settle_parasitics {} {
 uplevel #0 [list source $views_dir/link_slice_clock.tcl]
 set pad_delay 26.0
 
-# Group of a register for the balance: the clock gate nearest above it, or else its region root
+# Group of a register for the balance: the clock gate nearest above it, or else its region root. A register
+# of the register clock, behind a clock gate of its own or not, is left to that clock.
 proc group_of {inst} {
+  set gate ""
   for {set depth 0} {$depth < 40} {incr depth} {
     set pin [$inst findITerm CLK]
     if {$pin eq "NULL"} {
@@ -257,11 +274,11 @@ proc group_of {inst} {
     if {$driver eq ""} {
       return ""
     }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      return gate:[$driver getName]
+    if {[string match ICG* [[$driver getMaster] getName]] && $gate eq ""} {
+      set gate gate:[$driver getName]
     }
     if {[string match clock_region_* [$driver getName]]} {
-      return [string range [$driver getName] 13 end]
+      return [expr {$gate ne "" ? $gate : [string range [$driver getName] 13 end]}]
     }
     if {[$driver getName] eq "u_clock_reset.u_axil_clock_mux.u_mux"} {
       return axil
@@ -306,16 +323,15 @@ proc mean_arrivals {} {
   return $means
 }
 
-# The pad of a region, gate or feed is a chain of buffers. A slice's pads stand beside its clk pin and drive
-# it, so that the trunk keeps its load and the east end of each channel, which has no room left, takes
+# The pad of a region, gate or feed is a chain of buffers. A slice's pads stand beside its stub buffer and
+# drive it, so that the trunk keeps its load and the east end of each channel, which has no room left, takes
 # nothing. Other pads stand ahead of their root buffer or gate.
 proc pad {name count} {
   if {[string match u_slice* $name]} {
-    set pin [[$::block findInst $name] findITerm clk]
-    set feed [$::block findInst clock_feed_slice[string range $name 7 end]]
-    set x [expr {[[$pin getBBox] xCenter] + 4000}]
-    set y [lindex [$feed getLocation] 1]
-    set load "$name/clk"
+    set stub [$::block findInst clock_stub_slice[string range $name 7 end]]
+    lassign [$stub getLocation] x y
+    set x [expr {$x + 6000}]
+    set load "[$stub getName]/A"
   } elseif {[string match gate:* $name]} {
     set gate [$::block findInst [string range $name 5 end]]
     lassign [$gate getLocation] x y

@@ -25,11 +25,14 @@ set slice_master [$db findMaster link_slice]
 set slice_rows [expr {int(ceil(double([$slice_master getHeight]) / $row_height))}]
 set slice_sites [expr {int(ceil(double([$slice_master getWidth]) / $site_width))}]
 
-# Every plain channel is 44 rows, and the vertical channel has the same width.
+# Every plain channel is 44 rows, and the vertical channel has the same width. A strip of 72 sites along the
+# left edge holds the buffers of the column's link ports, so the column stands that far in.
 set channel [expr {44 * $row_height}]
 set slice_pitch [expr {$slice_rows * $row_height + $channel}]
 set half_width [expr {$slice_sites * $site_width + $channel}]
-set die_width [expr {2 * $half_width}]
+set port_strip [expr {72 * $site_width}]
+set notch_x [expr {$port_strip + $half_width}]
+set die_width [expr {$notch_x + $half_width}]
 set die_height [expr {6 * $slice_pitch}]
 set notch_y [expr {3 * $slice_pitch}]
 
@@ -39,7 +42,7 @@ proc microns {values} {
 
 # L outline
 # The upper-right quarter is left out of the die, which keeps it clear on every layer.
-set outline [list 0 0 $die_width 0 $die_width $notch_y $half_width $notch_y $half_width $die_height 0 $die_height]
+set outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 initialize_floorplan -die_area [microns $outline] -core_area [microns $outline] -site [$site getName]
 source $platform_dir/openRoad/make_tracks.tcl
 
@@ -50,12 +53,12 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] == 0 || [$box yMax] == $die_height} {
     odb::dbRow_destroy $row
-  } elseif {[$box yMax] == $notch_y && [$box xMax] > $half_width} {
+  } elseif {[$box yMax] == $notch_y && [$box xMax] > $notch_x} {
     set name [$row getName]
     set orient [$row getOrient]
     odb::dbRow_destroy $row
     odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL \
-      [expr {($half_width - [$box xMin]) / $site_width}] $site_width
+      [expr {($notch_x - [$box xMin]) / $site_width}] $site_width
   }
 }
 
@@ -64,10 +67,10 @@ foreach row [$block getRows] {
 # above u_slice7. Each slice has a channel above its north edge.
 for {set k 0} {$k < 6} {incr k} {
   set y [expr {(5 - $k) * $slice_pitch}]
-  place_macro -macro_name u_slice$k -location [microns [list 0 $y]] -orientation R0 -exact
+  place_macro -macro_name u_slice$k -location [microns [list $port_strip $y]] -orientation R0 -exact
 }
-place_macro -macro_name u_slice6 -location [microns [list $half_width $slice_pitch]] -orientation R0 -exact
-place_macro -macro_name u_slice7 -location [microns [list $half_width 0]] -orientation R0 -exact
+place_macro -macro_name u_slice6 -location [microns [list $notch_x $slice_pitch]] -orientation R0 -exact
+place_macro -macro_name u_slice7 -location [microns [list $notch_x 0]] -orientation R0 -exact
 
 # Return junction
 # Synthesis flattens the chained return OR into two gates a bit, a first one whose output feeds the
@@ -93,8 +96,8 @@ foreach k {1 2 3} {
   set row_of_strips {}
   for {set i 0} {$i < 8} {incr i} {
     set strip [odb::dbRegion_create $block return_junction_${k}_$i]
-    set strip_low [expr {$return_low + $i * $strip_width}]
-    odb::dbBox_create $strip $strip_low $channel_floor [expr {min($strip_low + $strip_width, $return_high)}] \
+    set strip_low [expr {$port_strip + $return_low + $i * $strip_width}]
+    odb::dbBox_create $strip $strip_low $channel_floor [expr {min($strip_low + $strip_width, $port_strip + $return_high)}] \
       [expr {$channel_floor + $channel}]
     $strip setRegionType INCLUSIVE
     lappend row_of_strips $strip
@@ -170,7 +173,7 @@ foreach mterm [$slice_master getMTerms] {
   set output [[$first findITerm Y] getNet]
   odb::dbInst_destroy $first
   set strip_index [expr {([[$mterm getBBox] xMin] - $return_low) / $strip_width}]
-  set x [expr {[[$mterm getBBox] xMin] - [$site getWidth] * 4}]
+  set x [expr {$port_strip + [[$mterm getBBox] xMin] - [$site getWidth] * 4}]
   set chained [lindex $bus 0]
   foreach k {1 2 3} {
     if {$k < 3} {
@@ -191,19 +194,22 @@ puts "floorplan: $junction_gates return bits chained over u_slice0 to u_slice3"
 # The vertical channel carries wires only, but for the rows beside u_slice3, which join the output stage.
 # Buffers beside the upper column would pull the long bundles of u_slice0 to u_slice2 off M7 and into the
 # channel, and the ports under u_slice7 would get buffers that no horizontal wire reaches across the slice.
-# Rows beside a slice go, and the horizontal channels' rows above the notch end at the column.
-set column_width [expr {$slice_sites * $site_width}]
+# Rows beside a slice keep only the port strip, and the horizontal channels' rows above the notch end at the
+# column.
+set column_east [expr {$port_strip + $slice_sites * $site_width}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set band [expr {[$box yMin] / $slice_pitch}]
+  set name [$row getName]
+  set orient [$row getOrient]
   if {$band != 2 && [$box yMax] <= $band * $slice_pitch + $slice_rows * $row_height} {
     odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site 0 [$box yMin] $orient HORIZONTAL \
+      [expr {$port_strip / $site_width}] $site_width
   } elseif {[$box yMin] >= $notch_y} {
-    set name [$row getName]
-    set orient [$row getOrient]
     odb::dbRow_destroy $row
     odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL \
-      [expr {($column_width - [$box xMin]) / $site_width}] $site_width
+      [expr {($column_east - [$box xMin]) / $site_width}] $site_width
   }
 }
 
@@ -213,6 +219,57 @@ tapcell -distance 24 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 source flow/top/power.tcl
 source flow/top/pins.tcl
+
+# Column port buffers
+# Each link and credit port of the column meets one buffer in the strip, in the row of its slice pin, and that
+# buffer alone meets the slice pin. They are fixed here, on free sites between the row's end caps.
+set port_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set buffer_width [$port_buffer_master getWidth]
+set row_orient {}
+set row_end {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] != 0 || [$box xMax] > $port_strip} continue
+  dict set row_orient [$box yMin] [$row getOrient]
+  dict set row_end [$box yMin] [$box xMax]
+}
+set first_free [expr {2 * $site_width}]
+set taken {}
+set column_buffers 0
+for {set k 0} {$k < 6} {incr k} {
+  foreach iterm [[$block findInst u_slice$k] getITerms] {
+    if {![string match link_* [[$iterm getMTerm] getName]]} continue
+    set port [port_of $iterm]
+    if {$port eq ""} continue
+    set outer [$iterm getNet]
+    set name [string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$name]
+    set inner [odb::dbNet_create $block port_net_$name]
+    $iterm disconnect
+    $iterm connect $inner
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $outer
+    } else {
+      [$buffer findITerm A] connect $outer
+      [$buffer findITerm Y] connect $inner
+    }
+    set pin_y [[$iterm getBBox] yCenter]
+    set row_y [expr {$pin_y - $pin_y % $row_height}]
+    if {![dict exists $row_orient $row_y]} {
+      error "floorplan: no strip row beside $port at [microns $pin_y] um"
+    }
+    set x [expr {$first_free + [dict get [dict incr taken $row_y] $row_y] * $buffer_width - $buffer_width}]
+    if {$x + $buffer_width > [dict get $row_end $row_y] - 2 * $site_width} {
+      error "floorplan: the strip row at [microns $row_y] um has no room for the buffer of $port"
+    }
+    $buffer setOrient [dict get $row_orient $row_y]
+    $buffer setLocation $x $row_y
+    $buffer setPlacementStatus FIRM
+    incr column_buffers
+  }
+}
+puts "floorplan: $column_buffers column link and credit ports buffered in the strip"
 
 # Scan flops
 # The divider's toggle flop clocks the register domain, so it keeps its plain flop and stays off the chains.

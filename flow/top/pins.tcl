@@ -21,8 +21,8 @@ proc place_at {port layer x y width height} {
 }
 
 # Column links
-# Each link pin sits on its slice's own west pin, since the slice's west edge is the die's left edge. It
-# takes the slice pin's shape: deeper, it would run into the slice's blockage beside that pin.
+# Each link pin sits on the die's left edge level with its slice's west pin, on the same M4 track, with the
+# port strip between them.
 for {set k 0} {$k < 6} {incr k} {
   set inst [$block findInst u_slice$k]
   foreach iterm [$inst getITerms] {
@@ -30,7 +30,7 @@ for {set k 0} {$k < 6} {incr k} {
     set port [port_of $iterm]
     if {$port eq ""} continue
     lassign [iterm_box $iterm] x0 y0 x1 y1
-    place_at $port M4 [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [expr {$x1 - $x0}] [expr {$y1 - $y0}]
+    place_at $port M4 [expr {$pin_depth / 2}] [expr {($y0 + $y1) / 2}] $pin_depth [expr {$y1 - $y0}]
   }
 }
 
@@ -98,7 +98,7 @@ proc bits_of {pattern} {
 # The mapper pins run along the notch's horizontal inner edge, above the output stage.
 set mapper [concat [bits_of mapper_valid] [bits_of mapper_ready] [bits_of mapper_last] \
   [bits_of {mapper_header*}] [bits_of {mapper_data*}]]
-set tracks [free_m7_tracks $notch_y [expr {$half_width + 4000}] [expr {$die_width - 4000}] [expr {4 * $m7_pitch}]]
+set tracks [free_m7_tracks $notch_y [expr {$notch_x + 4000}] [expr {$die_width - 4000}] [expr {4 * $m7_pitch}]]
 if {[llength $tracks] < [llength $mapper]} {
   error "the notch edge has [llength $tracks] free M7 tracks for [llength $mapper] mapper pins"
 }
@@ -113,7 +113,7 @@ foreach port $mapper i [lsearch -all $mapper *] {
 
 # Clock
 # core_clk enters at the foot of the vertical channel, where the top's tree starts.
-set channel_middle [expr {$half_width - $channel / 2}]
+set channel_middle [expr {$notch_x - $channel / 2}]
 set clock_x [expr {16 + $m7_pitch * (($channel_middle - 16) / $m7_pitch)}]
 place_at core_clk M7 $clock_x [expr {$pin_depth / 2}] 32 $pin_depth
 
@@ -124,7 +124,7 @@ set bottom [concat [bits_of {fabric_time*}] core_rst_n axil_rst_n axil_clk_out a
   [bits_of {axil_aw*}] [bits_of {axil_w*}] [bits_of {axil_b*}] [bits_of {axil_ar*}] \
   axil_rvalid axil_rready [bits_of {axil_rdata*}] [bits_of {axil_rresp*}] \
   scan_en test_mode [bits_of {scan_in*}] [bits_of {scan_out*}]]
-set tracks [free_m7_tracks 0 [expr {$half_width + 2000}] [expr {$die_width - 2000}] [expr {3 * $m7_pitch}]]
+set tracks [free_m7_tracks 0 [expr {$notch_x + 2000}] [expr {$die_width - 2000}] [expr {3 * $m7_pitch}]]
 if {[llength $tracks] < [llength $bottom]} {
   error "the bottom edge has [llength $tracks] free M7 tracks for [llength $bottom] pins"
 }

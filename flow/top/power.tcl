@@ -24,7 +24,7 @@ set mesh_width 1600
 # them. pdngen takes the offset to the first strap's centre line.
 set slice_top [expr {$slice_rows * $row_height}]
 set m8_offset [expr {($slice_top + 600 + $mesh_width / 2) % $m8_pitch}]
-set m9_offset [expr {($half_width / 2) % $m9_pitch}]
+set m9_offset [expr {($port_strip + $half_width / 2) % $m9_pitch}]
 # A first strap closer to the edge than its own width would stick out of the die.
 if {$m8_offset < $mesh_width} { incr m8_offset $m8_pitch }
 if {$m9_offset < $mesh_width} { incr m9_offset $m9_pitch }
@@ -34,9 +34,11 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # The M5 straps keep clear of the slice grid's M7 straps, at 2.0 and 7.4 um in each slice, in the column
-# and in the lower-right quadrant alike, which the 44-row vertical channel sets 1.62 um off the M5 pitch.
-# At an offset of 1.2 um their via stacks met those straps' vias over u_slice6 and u_slice7.
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.2
+# and in the lower-right quadrant alike, which the 44-row vertical channel sets 1.08 um off the M5 pitch.
+# At 1.2 um from the column's edge their via stacks met those straps' vias over u_slice6 and u_slice7. The
+# straps of a pitch stand 1.08 um apart, so that both fall inside the port strip beside the column, whose rows
+# have no other feed. They then lie 1.0 um or more from the slices' straps.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.96 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid top -layer M8 -width [microns $mesh_width] \
   -spacing [microns [expr {$m8_pitch / 2 - $mesh_width}]] -pitch [microns $m8_pitch] -offset [microns $m8_offset]
 add_pdn_stripe -grid top -layer M9 -width [microns $mesh_width] \
@@ -112,7 +114,8 @@ foreach net_name {VDD VSS} parity {0 1} {
       if {($i + $j) % 2 != $parity} continue
       set x [expr {int(($i + 0.5) * $bump_x)}]
       set y [expr {int(($j + 0.5) * $bump_y)}]
-      if {$x > $half_width && $y > $notch_y} continue
+      # A bump centred on the notch's edge would lie half outside the die.
+      if {$x > $notch_x && $y >= $notch_y} continue
       set near {}
       foreach strap $straps {
         lassign $strap center low high

@@ -10,7 +10,7 @@ LAYPNR := laypnr -threads 4 -no_splash -exit
 MEASURE = /usr/bin/time -f "$@: %e s, %M kB" -a -o $(SLICE_DIR)/runtime.txt
 
 .PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice final-slice gds-slice views-slice \
-        picture-slice check-floorplan check-floorplan-bad
+        clock-model-slice picture-slice check-floorplan check-floorplan-bad
 
 # Synthesis
 
@@ -84,12 +84,30 @@ $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/slice/stream.py
 SLICE_VIEWS_DIR := $(SLICE_DIR)/views
 
 views-slice: $(SLICE_VIEWS_DIR)/link_slice_SS.lib $(SLICE_VIEWS_DIR)/link_slice_TT.lib \
-    $(SLICE_VIEWS_DIR)/link_slice_FF.lib
+    $(SLICE_VIEWS_DIR)/link_slice_FF.lib $(SLICE_VIEWS_DIR)/link_slice_clock.tcl
 	cat $(SLICE_VIEWS_DIR)/link_slice_clock.tcl
 
 # The SS session also writes the abstract.
 $(SLICE_VIEWS_DIR)/link_slice_%.lib: $(SLICE_DIR)/final.def flow/slice/views.tcl $(SLICE_STAGE_FLOW)
 	RESULTS_DIR=$(SLICE_DIR) CORNER=$* $(MEASURE) $(LAYPNR) flow/slice/views.tcl > $(SLICE_DIR)/views_$*.log 2>&1
+
+# Clock latency model of the routed slice behind the top's clk pin driver, one corner a session
+# It reads the final stage's netlist and parasitics and leaves the layout as it is.
+SLICE_MODEL_DIR := $(SLICE_DIR)/clock_model
+
+clock-model-slice: $(SLICE_VIEWS_DIR)/link_slice_clock.tcl
+	cat $<
+
+$(SLICE_MODEL_DIR)/link_slice_clock_%.tcl: $(SLICE_DIR)/final.def flow/slice/clock_model.tcl flow/slice/clock_latency.tcl \
+    $(SLICE_FLOW)
+	mkdir -p $(SLICE_MODEL_DIR)
+	RESULTS_DIR=$(SLICE_DIR) CORNER=$* MODEL_FILE=$@ $(MEASURE) $(LAYPNR) flow/slice/clock_model.tcl \
+	  > $(SLICE_MODEL_DIR)/$*.log 2>&1
+	grep -E '^clock_model: $* ' $(SLICE_MODEL_DIR)/$*.log
+
+$(SLICE_VIEWS_DIR)/link_slice_clock.tcl: $(SLICE_MODEL_DIR)/link_slice_clock_SS.tcl $(SLICE_MODEL_DIR)/link_slice_clock_FF.tcl
+	mkdir -p $(SLICE_VIEWS_DIR)
+	cat $^ > $@
 
 # Floorplan and scan check, and its failure on a bad settings file
 

@@ -1,6 +1,7 @@
-# Clock insertion and skew across both levels, and clock arrival at each slice placement
+# Clock insertion and skew across both levels, arrival at each slice placement, and slice latency against its model
 
 source scripts/reports/flat_design.tcl
+source flow/slice/clock_latency.tcl
 if {$clocks ne "propagated" || $mode ne "func"} {
   error "clock_report: needs propagated clocks in func mode, got $clocks clocks in $mode mode"
 }
@@ -21,11 +22,11 @@ set skew_limit 100
 # Arrival of a clock's rising edge at a pin, midway between early and late, so that the 5% derates of
 # both sides cancel. Both clocks rise at time 0, so this is the insertion from the core_clk port.
 proc arrival {pin clock} {
-  with_output_to_variable text { report_arrival -digits 3 $pin }
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+  set times [rising_arrival $pin $clock]
+  if {![llength $times]} {
     return ""
   }
-  expr {($early + $late) / 2.0}
+  expr {([lindex $times 0] + [lindex $times 1]) / 2.0}
 }
 
 # The timer does not always keep a hierarchical pin as a timing point (not on a net without a tree), so
@@ -104,12 +105,13 @@ foreach pin [all_registers -clock_pins] {
     if {![dict exists $insertion_limit $clock]} {
       error "clock_report: $name is clocked by $clock, which has no limit here"
     }
-    set time [arrival $pin $clock]
-    if {$time eq ""} {
+    set times [rising_arrival $pin $clock]
+    if {![llength $times]} {
       lappend unclocked "$name ($clock falls there)"
       continue
     }
-    lappend sinks [list $clock [level_of $name] $kind $time $name]
+    lassign $times early late
+    lappend sinks [list $clock [level_of $name] $kind [expr {($early + $late) / 2.0}] $name $early $late]
   }
 }
 figure clocked_sinks [expr {![llength $unclocked] && [llength $sinks]}] \
@@ -184,7 +186,6 @@ foreach pin [all_registers -data_pins] {
 # The slice's own latency is taken from its clk pin to its registers and SRAM clock pins.
 set rows [open $table_file w]
 puts $rows [join {corner level clk_pin sram_first sram_last register_first register_last inside_first inside_last hold_slack} "\t"]
-set inside {}
 foreach level [concat $slices top] {
   set port ""
   if {$level ne "top"} {
@@ -211,7 +212,6 @@ foreach level [concat $slices top] {
     set low [expr {[lindex $first 3] - $port}]
     set high [expr {[lindex $last 3] - $port}]
     lappend row [format %.1f $low] [format %.1f $high]
-    lappend inside $low $high
   }
   lappend row [expr {[dict exists $hold $level] ? [format %.1f [dict get $hold $level]] : "-"}]
   puts $rows [join $row "\t"]
@@ -219,11 +219,61 @@ foreach level [concat $slices top] {
 close $rows
 
 # Slice latency model
-# The latency inside the slice must agree across the eight placements.
-if {[llength $inside]} {
-  set low [tcl::mathfunc::min {*}$inside]
-  set high [tcl::mathfunc::max {*}$inside]
-  puts [format "INFO slice_latency $corner: %.1f to %.1f ps from the clk pin over all eight placements" $low $high]
+# Each placement is read as the model was made: earliest early and latest late arrival at the slice's
+# registers and SRAM clock pins from the clk pin, on the slice's own extraction and the 5% derates of both
+# levels' constraints, and the clk net's transition at its loads inside the slice.
+# The model is the copy in the top's slice views unless SLICE_CLOCK_MODEL names another.
+set model_file [expr {[info exists ::env(SLICE_CLOCK_MODEL)] ? $::env(SLICE_CLOCK_MODEL) : "build/top/slice_views/link_slice_clock.tcl"}]
+set model_keys {min max transition_min transition_max parasitics}
+if {[file readable $model_file]} {
+  source $model_file
+}
+set missing {}
+foreach key $model_keys {
+  if {![info exists link_slice_insertion($corner,$key)]} {
+    lappend missing $key
+  }
+}
+if {[llength $missing]} {
+  figure slice_model 0 "$model_file gives no [join $missing {, }] at $corner"
+} else {
+  lassign $link_slice_insertion($corner,parasitics) model_size model_spef
+  figure slice_model_parasitics [expr {[file normalize $model_spef] eq [file normalize $slice_spef]
+      && [file size $slice_spef] == $model_size}] \
+    "slices read $slice_spef ([file size $slice_spef] bytes), the model $model_spef ($model_size bytes)"
+
+  set model_low $link_slice_insertion($corner,min)
+  set model_high $link_slice_insertion($corner,max)
+  set model_fastest $link_slice_insertion($corner,transition_min)
+  set model_slowest $link_slice_insertion($corner,transition_max)
+  foreach slice $slices {
+    set pin_arrival [rising_arrival [get_pins $slice/clk]]
+    if {![llength $pin_arrival]} {
+      figure latency_$slice 0 "no core_clk arrival at $slice/clk"
+      continue
+    }
+    set inner {}
+    foreach sink [balanced [pick $sinks clock core_clk level $slice]] {
+      lappend inner [list [lindex $sink 2] [lindex $sink 5] [lindex $sink 6]]
+    }
+    if {[catch {slice_latency $pin_arrival $inner} latency]} {
+      figure latency_$slice 0 $latency
+      continue
+    }
+    figure latency_$slice [expr {[dict get $latency min] >= $model_low && [dict get $latency max] <= $model_high}] \
+      [format "%.1f to %.1f ps from the clk pin (SRAMs %.1f to %.1f), model %.1f to %.1f ps" \
+        [dict get $latency min] [dict get $latency max] [dict get $latency sram_min] [dict get $latency sram_max] \
+        $model_low $model_high]
+
+    set drivers [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins $slice/clk]] \
+        -filter "direction == output && is_hierarchical == 0"] {
+      format "%s (%s)" [get_property [get_cells -of_objects $pin] ref_name] [get_full_name [get_cells -of_objects $pin]]
+    }]
+    lassign [slice_transition $slice] pin_fastest pin_slowest
+    figure clk_transition_$slice [expr {$pin_fastest >= $model_fastest && $pin_slowest <= $model_slowest}] \
+      [format "%.1f to %.1f ps on the clk net inside the slice, model %.1f to %.1f ps, driven by %s" \
+        $pin_fastest $pin_slowest $model_fastest $model_slowest [join $drivers {, }]]
+  }
 }
 
 foreach level [concat $slices top] {

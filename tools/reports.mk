@@ -96,11 +96,20 @@ reports-routed:
 # Each report is run once on a spoiled design and must fail with the figure that the fault touches.
 reports-bad: report-clocks-bad report-timing-bad report-levels-bad
 
+# The latency model is that of the routed slice, so its case always runs on the routed levels.
 report-clocks-bad: report-views
+	mkdir -p $(REPORTS)
 	! $(call report_flat_env,SS) REPORT_MODE=func REPORT_CLOCKS=propagated ARRIVAL_ROWS=$(REPORTS)/clocks_bad.tsv \
 	  REPORT_FAULT=tests/cases/slice_clock_tied.tcl \
 	  $(REPORT_LAYPNR) scripts/reports/clock_report.tcl > $(REPORTS)/clocks_bad.log 2>&1
 	set -o pipefail; grep -E '^FAIL clocked_sinks SS: .* without a rising clock \{u_slice3/' $(REPORTS)/clocks_bad.log | cut -c1-120
+	! CORNER=SS REPORT_THREADS=$(REPORT_THREADS) TOP_NETLIST=build/top/final.v SLICE_NETLIST=build/slice/final.v \
+	  TOP_SPEF=build/top/egress_merger_SS.spef SLICE_SPEF=build/slice/link_slice_SS.spef \
+	  REPORT_MODE=func REPORT_CLOCKS=propagated ARRIVAL_ROWS=$(REPORTS)/clocks_bad_driver.tsv \
+	  REPORT_FAULT=tests/cases/slice_clock_weak_driver.tcl \
+	  $(REPORT_LAYPNR) scripts/reports/clock_report.tcl > $(REPORTS)/clocks_bad_driver.log 2>&1
+	grep -E '^FAIL latency_u_slice3 SS: ' $(REPORTS)/clocks_bad_driver.log
+	grep -E '^FAIL clk_transition_u_slice3 SS: .* driven by BUFx2_ASAP7_75t_L ' $(REPORTS)/clocks_bad_driver.log
 
 report-timing-bad: report-views
 	! $(call report_flat_env,SS) REPORT_MODE=func REPORT_CLOCKS=$(REPORT_CLOCKS) PATHS_REPORT=$(REPORTS)/timing_bad.rpt \
@@ -113,3 +122,73 @@ report-levels-bad:
 	! REPORT_LEVEL=slice REPORT_STAGE=layout REPORT_DB=$(REPORT_SLICE_DB) REPORT_FAULT=tests/cases/slvt_swap.tcl \
 	  $(REPORT_LAYPNR) scripts/reports/level_figures.tcl > $(REPORTS)/levels_bad.log 2>&1
 	grep -E '^FAIL slvt_share slice layout' $(REPORTS)/levels_bad.log
+
+# Flat reports on sign-off's parasitics
+# The final layouts of both levels are timed with the SPEF that sign-off extracted for each, taken from
+# the parasitics folders of its runs (by default the last whole runs). The layout that sign-off read,
+# which it keeps beside them, must equal the level's final DEF but for the writer's line. A missing
+# file or another layout stops the target, and the flow's own SPEF never stands in.
+SIGNOFF_TOP_PARASITICS ?= build/signoff/egress_merger/parasitics
+SIGNOFF_SLICE_PARASITICS ?= build/signoff/link_slice/parasitics
+REPORTS_SIGNOFF ?= build/reports-signoff
+REPORTS_CORRELATION ?= build/corr
+
+report_final_inputs = REPORT_CLOCKS=propagated \
+  REPORT_SLICE_DB=build/slice/final.odb REPORT_SLICE_NETLIST=build/slice/final.v \
+  REPORT_TOP_DB=build/top/final.odb REPORT_TOP_NETLIST=build/top/final.v
+report_signoff_spef = REPORT_TOP_SPEF=$(SIGNOFF_TOP_PARASITICS)/CORNER.spef \
+  REPORT_SLICE_SPEF=$(SIGNOFF_SLICE_PARASITICS)/CORNER.spef
+report_flow_spef = REPORT_TOP_SPEF=build/top/egress_merger_CORNER.spef \
+  REPORT_SLICE_SPEF=build/slice/link_slice_CORNER.spef
+
+.PHONY: reports-signoff report-signoff-spef report-endpoints report-stages reports-correlation
+
+report-signoff-spef:
+	status=0; \
+	for level in "$(SIGNOFF_TOP_PARASITICS) build/top/final.def" "$(SIGNOFF_SLICE_PARASITICS) build/slice/final.def"; do \
+	  set -- $$level; \
+	  for corner in $(REPORT_CORNERS); do \
+	    if [ ! -s $$1/$$corner.spef ]; then \
+	      echo "report-signoff-spef: $$1/$$corner.spef is missing"; status=1; \
+	    fi; \
+	  done; \
+	  if ! cmp -s <(grep -v '^# generated-by' $$2) <(grep -v '^# generated-by' $$1/../layout/final.def); then \
+	    echo "report-signoff-spef: the layout beside $$1 is missing or differs from $$2"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Clock report and flat timing on sign-off's parasitics
+# Both run to the end even when a figure fails, so that every report is written.
+reports-signoff: report-signoff-spef
+	$(MAKE) -k report-clocks report-timing REPORTS=$(REPORTS_SIGNOFF) $(report_final_inputs) $(report_signoff_spef)
+
+# Slack at every end near the worst, in both modes at both corners
+report-endpoints: report-views
+	mkdir -p $(REPORTS)
+	for mode in $(REPORT_MODES); do \
+	  for corner in $(REPORT_CORNERS); do \
+	    log=$(REPORTS)/endpoints_$${mode}_$$corner; \
+	    $(call report_flat_env,$$corner) REPORT_MODE=$$mode REPORT_CLOCKS=$(REPORT_CLOCKS) ENDPOINT_ROWS=$$log.tsv \
+	      $(REPORT_LAYPNR) scripts/reports/endpoint_slacks.tcl > $$log.log 2>&1 || { tail -3 $$log.log; exit 1; }; \
+	    grep '^endpoint_slacks:' $$log.log; \
+	  done; \
+	done
+
+# Wire and cell delay of each clock stage at both corners
+report-stages: report-views
+	mkdir -p $(REPORTS)
+	for corner in $(REPORT_CORNERS); do \
+	  log=$(REPORTS)/stages_$$corner; \
+	  $(call report_flat_env,$$corner) REPORT_MODE=func REPORT_CLOCKS=propagated STAGE_ROWS=$$log.tsv \
+	    $(REPORT_LAYPNR) scripts/reports/clock_stages.tcl > $$log.log 2>&1 || { tail -3 $$log.log; exit 1; }; \
+	  grep '^clock_stages:' $$log.log; \
+	done
+
+# The final layouts' ends and clock stages on the flow's extraction and on sign-off's, and the tables
+# that compare them
+reports-correlation: report-signoff-spef
+	$(MAKE) report-endpoints report-stages REPORTS=$(REPORTS_CORRELATION)/flow $(report_final_inputs) $(report_flow_spef)
+	$(MAKE) report-endpoints report-stages REPORTS=$(REPORTS_CORRELATION)/signoff $(report_final_inputs) $(report_signoff_spef)
+	tclsh scripts/reports/correlation_table.tcl $(REPORTS_CORRELATION)/extraction_correlation.rst \
+	  $(REPORTS_CORRELATION)/flow $(REPORTS_CORRELATION)/signoff

@@ -24,6 +24,7 @@
     "rtl/top/offer_table.sv",
     "rtl/top/output_buffer.sv",
     "rtl/top/register_file.sv",
+    "rtl/top/reset_gate.sv",
     "rtl/top/return_combine.sv"
   ],
   "inc": [],

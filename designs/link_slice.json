@@ -41,6 +41,7 @@
       "rtl/top/offer_table.sv",
       "rtl/top/output_buffer.sv",
       "rtl/top/register_file.sv",
+      "rtl/top/reset_gate.sv",
       "rtl/top/return_combine.sv",
       "tb/merger_reference.sv",
       "tb/egress_merger_tb.sv"

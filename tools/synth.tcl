@@ -75,10 +75,7 @@ set_design_rules -same_polarity
 
 # Clock gates
 # Inferred gates get their test enable on scan_en in layout, with the scan swap.
-# The AXI4-Lite slave's capture registers keep their multiplexers. Behind a gate of
-# the register clock, whose tree is not balanced to that clock's own, they took
-# the port inputs about 200 ps late and needed that much hold padding.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -except {u_axil_slave.*}
+set_clock_gating -cells ICGx1_ASAP7_75t_L
 
 # Layout adds no port buffers.
 set_layout_estimate -no_port_buffers

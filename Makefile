@@ -69,7 +69,7 @@ check-floorplan-all: check-floorplan check-floorplan-bad check-floorplan-top che
 # Both levels are rebuilt to GDS first; the top then starts from the routed slice's views. Every step
 # runs even after a failure, and the target fails if any did.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_STEPS := signoff-slice signoff-top reports-routed scan-shift-routed reset-x-routed
+SIGNOFF_STEPS := signoff-slice signoff-top reports-routed reports-signoff scan-shift-routed reset-x-routed
 
 signoff-slice:
 	signoff run signoff/link_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/link_slice
@@ -90,7 +90,7 @@ signoff: gds-slice views-slice
 # Lanes of make ci, which run side by side; the steps of a lane, joined by commas, run in order.
 # The layout lane keeps its order because the top's flow takes the views of the placed slice.
 CI_STEPS := mutants-top \
-            function-top,coverage-top,coverage-slice \
+            function-top,coverage-top,coverage-slice,reset-bench,reset-bench-bad \
             function-slice,mutants-slice \
             lock,place-slice,equiv-slice,early-slice,place-top,equiv-top,equiv-top-bad,early-top,check-floorplan-all
 

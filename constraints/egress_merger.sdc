@@ -123,5 +123,11 @@ set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports c
 # asynchronous reset into a synchronizer, bounded by one register clock period because its budget alone
 # takes 1,180 ps
 set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports axil_rst_n]
+# axil_rst_n also gates the AXI4-Lite handshakes and axil_rst_n_out through one AND gate each. That path
+# carries the input budget and the output budget of the interface, 1,180 ps each, which alone exceed two core
+# periods, so it is bounded by three: the master then sees the outputs fall within three core cycles of
+# driving the pin low.
+set reset_gated [get_ports {axil_awready axil_wready axil_bvalid axil_arready axil_rvalid axil_rst_n_out}]
+set_max_delay [expr {3 * $core_period}] -ignore_clock_latency -from [get_ports axil_rst_n] -to $reset_gated
 # asynchronous resets keep no hold relation to any clock edge
 set_false_path -hold -from [get_ports {core_rst_n axil_rst_n}]

@@ -6,7 +6,9 @@ The plan was reviewed before design work, against the requirements alone, by
 working concrete cases through it and recomputing its budgets. Rows R1 to R16
 are that review's findings. Rows S1 to S5 are the cases of a second review, of
 the plan as fixed, and their fixes are now in *Bullace-EGM specification* and
-*Bullace-EGM interface*. Each row gives the failing case, its severity, the
+*Bullace-EGM interface*. Rows V1 to V5 are the cases of the review of the
+closure changes (reset gating, port strip and slice latency model), made
+against the requirements and the changed sections alone. Each row gives the failing case, its severity, the
 fix or the reason for none, and what covers it.
 
 
@@ -400,3 +402,69 @@ The review found the granted exact bound always to be its source's head when
 its grant arrives, since grants are applied in order and a later arrival
 below it is already due and late, and found offer_count modulo 4 sufficient
 for three grants outstanding.
+
+
+Closure changes
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - V1
+     - The gate from axil_rst_n to the AXI4-Lite outputs is timed with 1,180
+       ps in and 1,180 ps out against axil_clk_out, which leaves 2,352 -
+       2,360 ps before the gate's own delay under the present two-cycle
+       bound from the pin. It fails on every layout.
+     - serious
+     - The gated ports get a max delay of their own from axil_rst_n, three
+       core periods, with its reason in the constraints. The pin keeps a
+       bound for setup and no false path, and only hold is cut.
+     - Sign-off timing, func and shift
+   * - V2
+     - The top's clock report compares the midpoint of early and late at
+       each slice with the model's earliest early and latest late. Like for
+       like, SS also leaves the model, and four placements come 17 to 25 ps
+       later inside than the other four. A model at one clk transition
+       bounds one side only.
+     - serious
+     - Every slice clk pin is driven by one buffer cell on a short stub. The
+       model gives its least insertion at the fastest and its greatest at the
+       slowest clk transition that the top allows, at SS and FF, and the
+       report compares like for like.
+     - The top's clock report and its failing case
+   * - V3
+     - Gating the AXI4-Lite or mapper ports from core_rst_n drops a read
+       response that the master never saw accepted, or leaves a master that
+       saw arready high waiting, and the mapper's 322 outputs see the pin at
+       different times and take a beat partly zeroed.
+     - serious
+     - Only axil_rst_n gates ports. A core reset alone keeps the synchronous
+       blocking, and the interface states when mapper_valid and link_credit
+       are defined after power-up.
+     - Reset testbench runs power_up and core_pulse
+   * - V4
+     - The raw pin in the slave's flops puts an unsynchronized reset into
+       about 60 of them. A master reset in mid-transfer can load data_q in
+       part, since its enable follows a valid that is falling, and send a torn
+       write into the running core domain.
+     - serious
+     - The gate wrapper sits on the port nets only. Address and data load on
+       every edge until held, so a late valid decides only whether a
+       transfer is taken. A transfer held whole as the pin falls may take
+       effect with no response.
+     - Reset testbench run torn_write, sign-off crossings
+   * - V5
+     - At a four-cycle reset pulse, in the late divider phase, the
+       synchronized reset falls within tens of ps of the pin's rise and
+       leaves a runt high pulse on axil_rst_n_out and the idle readies.
+       Zero-delay simulation cannot show it.
+     - minor
+     - The minimum pulse is six core cycles, and a reset alone at that pulse
+       is tested in both divider phases.
+     - Reset testbench runs axil_pulse and core_pulse

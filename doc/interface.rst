@@ -434,9 +434,21 @@ Resets
 ======
 
 Both reset inputs are asynchronous at the pins and are synchronized inside by
-two flops. Each must be held low for at least four core_clk cycles with
+two flops. Each must be held low for at least six core_clk cycles with
 core_clk running. No port accepts a transfer while the logic behind it is in
 reset.
+
+The AXI4-Lite handshake outputs and axil_rst_n_out also pass through one AND
+gate each with the axil_rst_n pin, so they go low as soon as the pin does,
+without a clock edge and with the register clock stopped. The six-cycle
+minimum keeps the pin low until the synchronized reset has taken over at
+axil_rst_n_out. After a shorter pulse the pin could release the gate first and
+leave a runt pulse on axil_rst_n_out.
+
+After power-up the core ports are defined once core_rst_n has been sampled
+low. With core_rst_n low from power-up, mapper_valid is low from the third
+rising edge of core_clk and link_credit from the fourth, and both are unknown
+before then. The mapper and the link senders must ignore them until then.
 
 .. list-table:: A reset of each domain
    :header-rows: 1
@@ -455,9 +467,13 @@ reset.
      - Clock runs, axil_rst_n_out stays high
    * - axil_rst_n alone
      - AXI4-Lite slave
-     - awready, wready, arready, bvalid and rvalid low, and bresp and rresp
-       OKAY. The reset gates them directly, so they hold without a clock
-       edge. The links, the mapper port and the counters go on working.
+     - awready, wready, arready, bvalid and rvalid low from the pin, without
+       a clock edge. bresp and rresp are OKAY once the synchronized reset
+       has reached the slave. A write in progress as the pin falls is either
+       dropped or takes effect whole with no response, because the slave
+       takes address and data until its synchronized reset arrives, while the
+       readies at the ports are already low. It never lands in part. The
+       links, the mapper port and the counters go on working.
      - Clock runs, axil_rst_n_out low
    * - Both
      - Everything
@@ -496,7 +512,9 @@ reset.
 
    * - Event
      - When
-   * - axil domain in reset, axil_rst_n_out falls
+   * - axil_rst_n_out, awready, wready, arready, bvalid and rvalid fall
+     - At once with axil_rst_n, through their gates
+   * - axil domain in reset
      - At the first rising edge of axil_clk after the output of its
        synchronizer on core_clk falls
    * - Divider held at 0, axil_clk_out stopped low
@@ -511,9 +529,9 @@ reset.
      - After its synchronizer releases, and where the clock was stopped, not
        before the divider has run two axil cycles
    * - axil_rst_n_out rises
-     - At a rising edge of axil_clk_out, once it has been low at four or more
-       rising edges of axil_clk_out, counted from the restart where the clock
-       was stopped
+     - At a rising edge of axil_clk_out, once axil_rst_n is high and
+       axil_rst_n_out has been low at four or more rising edges of
+       axil_clk_out, counted from the restart where the clock was stopped
 
 The integrator must:
 

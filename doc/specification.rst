@@ -20,7 +20,13 @@ What is seen at the ports and registers, and the outcome wherever two requests
 meet, is given in *Bullace-EGM interface*.
 
 The RTL is frozen at commit 13ca6bf. A later change to it needs a reason from
-a report, a review or a failing test, named in its commit.
+a report, a review or a failing test, named in its commit. One such change
+followed. The routed top's gate-level run (sign-off's gatesim, at one random
+start state) and the testbench run power_up of the reset testbench on the
+frozen RTL both saw axil_rst_n_out and the AXI4-Lite handshakes high while
+axil_rst_n was low. These outputs now pass through an AND gate with the
+axil_rst_n pin, and the slave's write address and data load on every edge
+until held.
 
 .. list-table:: Names
    :header-rows: 1
@@ -883,10 +889,11 @@ registers and SRAM clock pins, which stay on the register tree.
      - 100 ps
 
 The slice publishes one clock latency model, the least and greatest insertion
-from its clk pin at SS and FF, that holds in all eight placements. The top
-balances each slice's clk pin to the mean arrival at its own registers less
-the slice's mean latency, at SS about 570 - 220 = 350 ps. Every sink of both
-levels then lies within the 100 ps window.
+from its clk pin at SS and FF, that holds in all eight placements (see
+*Slice clock latency model* below). The top balances each slice's clk pin to
+the mean arrival at its own registers less the model's mean latency, at SS
+about 570 - 183 = 387 ps. Every sink of both levels then lies within the
+100 ps window.
 
 The divider and the axil subtree add about 300 ps to the arrival at the point
 where the divider takes its clock. Next to the root that would put the axil
@@ -920,6 +927,73 @@ Clock gates are ICG cells behind a wrapper, with their test enable on scan_en.
      - Plain channels between slices at most 12 um wide
    * - Routing
      - M2 to M6 in slices, M2 to M7 at the top, M8 and M9 for power
+
+Slice clock latency model
+-------------------------
+
+Every slice's clk pin is driven by a BUFx8_ASAP7_75t_L of its own, placed in
+the channel right above the pin (on M5 at x = 101.52 um on the slice's north
+edge) and joined to it by a stub of at most 2 um. The buffer's input is a net
+of the top's tree, so its slew can be anything that the top's clock buffers see
+at their own inputs. In top run 9 that was 5.0 to 100.8 ps at FF and 8.5 to
+105.9 ps at SS, and the model takes 5 to 105 ps and 8 to 110 ps.
+
+For that drive the model gives the latency from the clk pin to the slice's
+registers and SRAM clock pins. The least insertion is the earliest early
+arrival at the fastest drive (the sharpest input slew and no stub), and the
+greatest is the latest late arrival at the slowest drive (the slowest input
+slew and the 2 um stub). Both carry the 5% derates on cells and nets and use
+the slice's own extraction. The mean is that of the registers' midpoints at
+the middle drive. Latencies count from the pin's arrival, which flat timing
+gives at the output of the pin's driver. The pin itself is no timing point, so
+the model gives the pin's transition where the clk net reaches the slice's
+clock root buffer, 44 um inside the pin. A long wire ahead of the pin, which the
+driver's own slew hides, shows there.
+
+.. list-table:: Clock latency model, routed slice of sign-off run D
+   :header-rows: 1
+   :widths: 16 18 18 18 12 18
+
+   * - Corner
+     - Driver input slew
+     - Transition
+     - Latency
+     - Mean
+     - SRAM clock pins
+   * - SS
+     - 8 to 110 ps
+     - 25.0 to 31.4 ps
+     - 154.5 to 214.6 ps
+     - 183.2 ps
+     - 166.3 to 207.0 ps
+   * - FF
+     - 5 to 105 ps
+     - 17.5 to 22.2 ps
+     - 97.1 to 132.1 ps
+     - 112.1 ps
+     - 101.1 to 127.7 ps
+
+The drive moves the figures little. At FF the fastest drive gives a transition
+of 17.6 to 19.1 ps and 97.1 to 131.0 ps of latency, the slowest 20.7 to 22.2 ps
+and 98.2 to 132.1 ps. The spread inside the slice, 35 ps at FF and 60 ps at SS
+from earliest early to latest late, is that of its own tree with the derates.
+
+``make clock-model-slice`` writes the model from the routed slice's netlist and
+parasitics, one corner a session, without touching its layout. Each session
+links the slice below a top of that one buffer and stub, the way flat timing
+links the block, so that the timer sees the driver and the hierarchical pin as
+in the assembled design. The file, build/slice/views/link_slice_clock.tcl, is
+copied into the top's slice views. It sets link_slice_insertion(CORNER,KEY)
+for the keys min, max, mean, sram_min, sram_max, transition_min and
+transition_max, in ps, and parasitics, the size and path of the SPEF that it
+read.
+
+The top's tree takes the SS mean to balance the slice clk pins. The top's clock
+report (``make reports-routed``) reads each of the eight placements the same
+way and fails a placement whose earliest early or latest late latency lies
+outside min to max, or whose transition lies outside transition_min to
+transition_max. It also fails when the slices were timed on another extraction
+than the model's.
 
 
 Power

@@ -116,11 +116,13 @@ module axil_slave (
     end
   end
 
+  // Address and data load on every edge until they are held, so their enables never see the
+  // handshake, and a transfer that a master reset cuts short is dropped whole
   always_ff @(posedge clk) begin
-    if (awvalid && awready) begin
+    if (!address_held) begin
       write_word <= awaddr[11:2];
     end
-    if (wvalid && wready) begin
+    if (!data_held) begin
       data_q <= wdata;
       strobe_q <= wstrb;
     end

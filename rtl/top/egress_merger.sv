@@ -71,7 +71,6 @@ module egress_merger
   );
 
   assign axil_clk_out = axil_clk;
-  assign axil_rst_n_out = axil_reset_n;
 
   // Fabric time, registered at the bottom edge
   logic [TIME_BITS-1:0] fabric_time_q;
@@ -528,25 +527,30 @@ module egress_merger
   logic [11:2] read_word;
   logic [31:0] read_data;
   logic        read_mapped;
+  logic        awready_slave;
+  logic        wready_slave;
+  logic        bvalid_slave;
+  logic        arready_slave;
+  logic        rvalid_slave;
 
   axil_slave u_axil_slave (
     .clk          (axil_clk),
     .rst_n        (axil_reset_n),
     .core_up      (core_up),
     .awvalid      (axil_awvalid),
-    .awready      (axil_awready),
+    .awready      (awready_slave),
     .awaddr       (axil_awaddr),
     .wvalid       (axil_wvalid),
-    .wready       (axil_wready),
+    .wready       (wready_slave),
     .wdata        (axil_wdata),
     .wstrb        (axil_wstrb),
-    .bvalid       (axil_bvalid),
+    .bvalid       (bvalid_slave),
     .bready       (axil_bready),
     .bresp        (axil_bresp),
     .arvalid      (axil_arvalid),
-    .arready      (axil_arready),
+    .arready      (arready_slave),
     .araddr       (axil_araddr),
-    .rvalid       (axil_rvalid),
+    .rvalid       (rvalid_slave),
     .rready       (axil_rready),
     .rdata        (axil_rdata),
     .rresp        (axil_rresp),
@@ -557,6 +561,16 @@ module egress_merger
     .read_word    (read_word),
     .read_data    (read_data),
     .read_mapped  (read_mapped)
+  );
+
+  // Handshakes and the master's reset drop with the axil_rst_n pin itself. The synchronized reset holds
+  // its power-up state for the first core_clk edges, and the register clock may be stopped.
+  reset_gate #(
+    .WIDTH (6)
+  ) u_axil_reset_gate (
+    .reset_n  (axil_rst_n),
+    .data_in  ({axil_reset_n, awready_slave, wready_slave, bvalid_slave, arready_slave, rvalid_slave}),
+    .data_out ({axil_rst_n_out, axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid})
   );
 
   register_file u_register_file (

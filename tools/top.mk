@@ -19,7 +19,8 @@ SLICE_VIEW_SOURCE := placeholder
 SLICE_VIEWS ?= $(TOP_BUILD)/placeholder
 endif
 
-TOP_ENV := FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp BUILD_DIR=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) THREADS=$(TOP_THREADS)
+TOP_ENV := FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp BUILD_DIR=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) THREADS=$(TOP_THREADS) \
+  REPAIR_HOOKS=tools/repair_hooks.tcl
 TOP_FLOW := flow/top/floorplan.tcl flow/top/power.tcl flow/top/pins.tcl flow/common/scan.tcl constraints/egress_merger.sdc
 TOP_MEASURE = /usr/bin/time -f "$@: %e s, %M kB" -a -o $(TOP_BUILD)/runtime.txt
 
@@ -84,7 +85,8 @@ groute-top: $(TOP_BUILD)/groute.odb
 # Clock tree, routing, ECO, final database and GDS
 # These stages use the routed slice: run without its views, they build them first and start again, since
 # the views decide the top's synthesis and placement.
-TOP_STAGE_FLOW := flow/common/platform.tcl flow/common/lef.tcl flow/top/checks.tcl constraints/egress_merger.sdc
+TOP_STAGE_FLOW := flow/common/platform.tcl flow/common/lef.tcl flow/top/checks.tcl constraints/egress_merger.sdc \
+  tools/repair_hooks.tcl
 
 ifeq ($(SLICE_VIEW_SOURCE),routed)
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(SLICE_VIEWS)/link_slice_clock.tcl flow/top/cts.tcl flow/top/scan_order.tcl \

@@ -11,6 +11,10 @@ proc read_constraints {file} {
   }
 }
 
+# Router hooks
+# The router's own repair options live in the hooks file, which defines repair_failing_setup.
+source $::env(REPAIR_HOOKS)
+
 # Hold repair
 # The HB delay cells give a hold buffer's delay in less area than BUFx2, whose chains made the top miss its
 # hold buffer budget (10.76% of cell area). The platform bars every fractional drive, these with them, so they

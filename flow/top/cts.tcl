@@ -474,7 +474,7 @@ detailed_placement
 global_route -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 10
+repair_failing_setup 10
 repair_hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -allow_congestion

@@ -174,9 +174,9 @@ repair_hold -hold_margin 10 -hold_missed_only
 
 # Shift hold out of the register domain
 # In shift the register domain's clock leaves the mux about 140 ps ahead of the core registers at FF, and
-# sign-off read those paths up to 21 ps worse than this session's extraction on run 6 and 37 ps worse on
+# sign-off read those paths up to 21 ps worse than this session's extraction on run 6 and 40.5 ps worse on
 # run 9, where the capture clock crosses the trunk's long stages to the lower channels (sign-off's
-# extraction gave those stages 4 to 13 ps more each). The data and scan nets of every register that the
+# extraction gave those stages 4 to 13 ps more each, run record Extraction correlation). The data and scan nets of every register that the
 # domain's flops reach are mended again to a 45 ps margin, with every other net held.
 set crossing_nets {}
 set visited {}
@@ -226,9 +226,9 @@ puts "eco: [dict size $crossing_nets] nets out of the register domain open to th
 
 # Shift hold from the scan enable
 # Sign-off counts the scan enable's input delay from the core registers' mean arrival in its own
-# extraction, which came later than this session's, and read three of its hold paths up to 19 ps worse on
-# run 9 (2.9 ps short). The nets of scan_en's buffer tree, down to the scan flops' SE pins, are mended again
-# to a 30 ps margin, with every other net held.
+# extraction, which came later than this session's, and read its hold paths up to 18.8 ps worse on run 9
+# (run record Extraction correlation). The nets of scan_en's buffer tree, down to the scan flops' SE pins,
+# are mended again to a 25 ps margin, with every other net held.
 set enable_nets {}
 set frontier [list [[$block findBTerm scan_en] getNet]]
 while {[llength $frontier]} {
@@ -257,7 +257,7 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-repair_hold -hold_margin 30 -hold_missed_only
+repair_hold -hold_margin 25 -hold_missed_only
 foreach net $held_nets {
   $net setDoNotTouch 0
 }

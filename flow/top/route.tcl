@@ -60,7 +60,7 @@ report_stage groute $build_dir/route_groute.rpt
 # 22,000 buffers on the first try, which the channels could not route. Limits are checked on the
 # extracted layout instead.
 global_route -start_incremental
-repair_timing -setup -setup_margin 10
+repair_failing_setup 10
 repair_hold -hold_margin 10
 detailed_placement
 global_route -end_incremental

@@ -4,7 +4,7 @@ BENCH_OUT ?= build/bench
 BENCH_SEED ?= 1
 BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 1.176
-BENCH_RUNS ?= workload latency order queues errors core_reset axil_reset stall registers random top_age
+BENCH_RUNS ?= workload latency order queues errors core_reset axil_reset stall registers random top_age full_hold
 
 # Cell models the clock wrappers instantiate, read from the kit at run time
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell

@@ -17,7 +17,7 @@ include tools/reports.mk
 include tools/size.mk
 include model/model.mk
 
-.PHONY: help ci lock function-slice function-top mutants-slice mutants-top coverage-slice coverage-top \
+.PHONY: formal-queues help ci lock function-slice function-top mutants-slice mutants-top coverage-slice coverage-top \
         early-slice early-top check-floorplan-top check-floorplan-all signoff signoff-slice signoff-top scan-shift-routed \
         reset-x-routed
 
@@ -90,9 +90,26 @@ signoff: gds-slice views-slice
 # Lanes of make ci, which run side by side; the steps of a lane, joined by commas, run in order.
 # The layout lane keeps its order because the top's flow takes the views of the placed slice.
 CI_STEPS := mutants-top \
-            function-top,coverage-top,coverage-slice,reset-bench,reset-bench-bad \
+            function-top,coverage-top,coverage-slice,reset-bench,reset-bench-bad,formal-queues \
             function-slice,mutants-slice \
             lock,place-slice,equiv-slice,early-slice,place-top,equiv-top,equiv-top-bad,early-top,check-floorplan-all
 
 ci:
 	STEP_LOG_DIR=build/ci-logs scripts/run_steps.sh --lanes $(CI_STEPS)
+
+# Queue order of the source queues, proved by induction from reset, and its failing case
+FORMAL_OUT ?= build/formal
+
+formal-queues:
+	mkdir -p $(FORMAL_OUT)
+	for proof in queue_invariant queue_invariant_bad; do \
+	  printf '%s\n' '[options]' 'mode prove' 'depth 3' '' '[engines]' 'smtbmc yices' '' '[script]' \
+	    "read_slang -D SYNTHESIS merger_pkg.sv source_queues.sv $$proof.sv --top queue_invariant" \
+	    'prep -top queue_invariant' 'setundef -init -zero' '' '[files]' \
+	    $(CURDIR)/rtl/common/merger_pkg.sv $(CURDIR)/rtl/slice/source_queues.sv $(CURDIR)/tests/formal/$$proof.sv \
+	    > $(FORMAL_OUT)/$$proof.sby; \
+	done
+	cd $(FORMAL_OUT) && sby -f queue_invariant.sby > queue_invariant.out 2>&1
+	tail -1 $(FORMAL_OUT)/queue_invariant.out
+	cd $(FORMAL_OUT) && ! sby -f queue_invariant_bad.sby > queue_invariant_bad.out 2>&1
+	grep -E 'DONE \(FAIL' $(FORMAL_OUT)/queue_invariant_bad.out

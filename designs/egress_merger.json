@@ -67,7 +67,8 @@
       "+test=stall +seed=1",
       "+test=registers +seed=1",
       "+test=random +seed=2",
-      "+test=top_age +seed=1"
+      "+test=top_age +seed=1",
+      "+test=full_hold +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

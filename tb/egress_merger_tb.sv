@@ -1421,6 +1421,9 @@ module egress_merger_tb;
     wait_arrivals(200);
     set_enable(1);
     drain_and_check();
+
+    cut_burst_case();
+    drain_and_check();
   endtask
 
   // Cuts while a slice plays at its full rate. Slice k holds 24 due keys below those of slice
@@ -1477,6 +1480,66 @@ module egress_merger_tb;
       step(400);
     else
       wait_plays(first + LINKS * (BACKLOG + CUTS));
+  endtask
+
+  // Three header writes in three cycles while the slice plays at its full rate. Each link holds
+  // a backlog of due keys in its lowest slots, below those of the next link, so the slices play
+  // in turn and free their slots in slot order. During its slice's turn a link sends bursts of
+  // two one-beat cuts and a cell with a bad source, each followed by a good cell above every
+  // backlog key. The burst's slot is the lowest free one, so the good cell behind it takes the
+  // slot that the burst's discard has just freed. A burst every 25 cycles puts its second header
+  // write on each phase of the header reads, and a write buffer that kept a burst's header
+  // would write it over the good cell that took its slot.
+  task automatic cut_burst_case();
+    localparam int BACKLOG = 96;
+    localparam int BURSTS = 12;
+    localparam int PERIOD = 25;
+    link_cell_t entry;
+    longint base;
+    longint stamp;
+    longint ready;
+    bit started[LINKS];
+    int first;
+    int waited;
+
+    fabric_step_low = 1;
+    fabric_step_high = 1;
+    configure(16, 0);
+    step(REGISTER_WINDOW);
+    base = past_stamp(BACKLOG * LINKS + 64);
+    for (int link = 0; link < LINKS; link++)
+      for (int n = 0; n < BACKLOG; n++)
+        send_key(link, base + BACKLOG * link + n, n % 24, 0);
+    wait_arrivals();
+
+    first = plays_so_far();
+    stamp = past_stamp(16);
+    foreach (started[link])
+      started[link] = 0;
+    set_enable(1);
+    waited = 0;
+    while (waited < 4000 && plays_so_far() < first + LINKS * BACKLOG) begin
+      for (int link = 0; link < LINKS; link++) begin
+        if (started[link] || plays_so_far() == first ||
+            model.plays[plays_so_far() - 1].time_stamp < base + BACKLOG * link)
+          continue;
+        started[link] = 1;
+        ready = cycle + 2;
+        for (int n = 0; n < BURSTS; n++) begin
+          entry = make_cell(stamp + n, 12);
+          entry.length = 1;
+          push_cell(link, entry, ready);
+          push_cell(link, entry, ready);
+          entry = make_cell(stamp + n, 50);
+          push_cell(link, entry, ready);
+          push_cell(link, make_cell(stamp + BURSTS * link + n, 12 + link), ready + 15);
+          ready += PERIOD;
+        end
+      end
+      step();
+      waited++;
+    end
+    wait_plays(first + LINKS * (BACKLOG + BURSTS));
   endtask
 
   // Core reset alone in mid-traffic, and accesses around it
@@ -1731,6 +1794,96 @@ module egress_merger_tb;
         expect_played(stamp + 32 * link + SOURCES_USED - 1 - source, source);
   endtask
 
+  // Full slices held past 2^23 ticks. The overdue marks of the held cells must be set in every
+  // slot up to the last, while a stream of cut cells writes the key table of one slice in every
+  // cycle. Each link first plays SOURCES_USED old cells and keeps the rest of its slots held, a
+  // round over the sources at a time, so that the last round's cells are the tails of their
+  // sources in the highest slots. Fresh keys then join behind those tails, which their
+  // timestamps alone would place after the fresh keys, so only the tails' marks let them in.
+  task automatic test_full_hold();
+    localparam int SOURCES_USED = 24;
+    localparam int HELD = SLOTS - SOURCES_USED;
+    localparam int STREAM_LINK = LINKS - 1;
+    localparam int STREAM_HELD = 2 * SOURCES_USED;
+    link_cell_t entry;
+    longint old_stamp;
+    longint held_stamp;
+    longint stamp;
+    longint start;
+    logic [31:0] value;
+    int late_before;
+    int held_total;
+    int first;
+
+    start_block(DELAY_LIMIT);
+    fabric_step_low = 256;
+    fabric_step_high = 256;
+    configure(DELAY_LIMIT, 0);
+    held_stamp = fresh_stamp();
+    old_stamp = held_stamp - DELAY_LIMIT - 65536;
+    held_total = 0;
+    for (int link = 0; link < LINKS; link++)
+      for (int n = 0; n < SOURCES_USED; n++)
+        send_key(link, old_stamp + SOURCES_USED * link + n, n, 0);
+    for (int link = 0; link < LINKS; link++)
+      for (int n = 0; n < ((link == STREAM_LINK) ? STREAM_HELD : HELD); n++) begin
+        send_key(link, held_stamp + SLOTS * link + n, n % SOURCES_USED, 0);
+        held_total++;
+      end
+    wait_arrivals();
+    first = plays_so_far();
+    set_enable(1);
+    wait_plays(first + LINKS * SOURCES_USED);
+    set_enable(0);
+
+    // Hold until the kept cells are more than 2^23 ticks old. The stream starts before the
+    // first of them is 2^22 ticks old and cuts a cell in every cycle until the fresh keys come.
+    fabric_step_low = 1024;
+    fabric_step_high = 1024;
+    while (fabric_now - held_stamp < HALF_RANGE + 300 * 1024) begin
+      if (fabric_now - held_stamp >= OVERDUE_AGE - 200 * 1024 && send_queue[STREAM_LINK].size() < 4) begin
+        entry = make_cell(fresh_stamp(), 0);
+        entry.length = 1;
+        push_cell(STREAM_LINK, entry, cycle);
+      end
+      step();
+    end
+
+    // One fresh key per source, the highest source first, 12 cycles apart
+    fabric_step_low = 1;
+    fabric_step_high = 1;
+    step(8);
+    stamp = past_stamp(400);
+    start = cycle + 2;
+    for (int source = SOURCES_USED - 1; source >= 0; source--)
+      for (int link = 0; link < LINKS; link++) begin
+        entry = make_cell(stamp + 32 * link + SOURCES_USED - 1 - source, source);
+        push_cell(link, entry, start + 12 * (SOURCES_USED - 1 - source));
+      end
+    wait_arrivals();
+
+    // Every held cell is dropped as late before any fresh key is due
+    read_register(LATE_COUNT, value);
+    late_before = int'(value);
+    configure(3000, 1);
+    step(1300);
+    read_register(LATE_COUNT, value);
+    if (int'(value) != late_before + held_total)
+      fail($sformatf("LATE_COUNT rose by %0d while %0d held cells waited ahead of fresh keys",
+                     int'(value) - late_before, held_total));
+    if (plays_so_far() != first + LINKS * SOURCES_USED)
+      fail($sformatf("%0d keys played while the held cells were dropped, the last %s", plays_so_far() - first -
+                     LINKS * SOURCES_USED, key_text(model.plays[plays_so_far() - 1].key)));
+
+    fabric_step_low = 16;
+    fabric_step_high = 16;
+    wait_plays(first + 2 * LINKS * SOURCES_USED);
+    for (int source = 0; source < SOURCES_USED; source++)
+      for (int link = 0; link < LINKS; link++)
+        expect_played(stamp + 32 * link + SOURCES_USED - 1 - source, source);
+    drain_and_check();
+  endtask
+
   // Register access, collisions and limits
 
   task automatic test_registers();
@@ -1963,6 +2116,7 @@ module egress_merger_tb;
     bench_errors += model.errors;
     $display("test %s seed %0d: %0d cycles, %0d plays since the last core reset, %0d keys never played, %0d copies of uncertain verdict",
              test_name, seed, cycle, model.plays.size(), model.must_play_checked, model.ambiguous_copies);
+    $display("fastest play: first beat %0d cycles after the last link beat", model.fastest_play);
     if (bench_errors == 0) begin
       $display("BENCH PASS");
     end
@@ -2064,6 +2218,7 @@ module egress_merger_tb;
       "registers": test_registers();
       "random": test_random();
       "top_age": test_top_age();
+      "full_hold": test_full_hold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

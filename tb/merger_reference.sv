@@ -22,6 +22,11 @@ package merger_reference_pkg;
   localparam longint STALE_AGE = (64'd1 << 22) - (64'd1 << 20);
   localparam int REFUSAL_REACH = 24;
 
+  // Last link beat to first mapper beat, at least. A cell joins its queue three cycles after its
+  // last beat (the link input register, the last word's cycle in its write buffer and its SRAM
+  // write), the select takes it six cycles after the join, and its first beat follows in seven.
+  localparam int ARRIVAL_TO_BEAT_MIN = 16;
+
   typedef enum int {
     COPY_ACCEPTED,
     COPY_MAYBE_BAD,
@@ -129,10 +134,12 @@ package merger_reference_pkg;
     int played_count;
     int must_play_checked;
     int ambiguous_copies;
+    longint fastest_play;
 
     function new();
       errors = 0;
       cycle = -1;
+      fastest_play = -1;
       epoch = 0;
       epoch_start = 0;
       delay_now = 0;
@@ -583,6 +590,13 @@ package merger_reference_pkg;
       if (top_time - stamp >= OVERDUE_AGE)
         report($sformatf("cell %s played, but it was 2^22 ticks behind the top's fabric time %06h before it could be granted",
                          key_text(key), top_time % TIME_RANGE));
+
+      // A cell joins its queue only once all its words are in the SRAMs
+      if (first_beat - earliest_arrival(records[key]) < ARRIVAL_TO_BEAT_MIN)
+        report($sformatf("cell %s played %0d cycles after its last link beat, at least %0d expected",
+                         key_text(key), first_beat - earliest_arrival(records[key]), ARRIVAL_TO_BEAT_MIN));
+      if (fastest_play < 0 || first_beat - earliest_arrival(records[key]) < fastest_play)
+        fastest_play = first_beat - earliest_arrival(records[key]);
 
       grant_latest = first_beat - GRANT_TO_BEAT_MIN;
       if (fabric_at(grant_latest - 1) - stamp < delay_low(grant_latest))

@@ -159,9 +159,20 @@ report-signoff-spef:
 	exit $$status
 
 # Clock report and flat timing on sign-off's parasitics
-# Both run to the end even when a figure fails, so that every report is written.
+# The slice's latency model is built again on sign-off's extraction of the slice, so that the clock
+# report compares like for like. Both reports run to the end even when a figure fails, so that every
+# report is written.
 reports-signoff: report-signoff-spef
-	$(MAKE) -k report-clocks report-timing REPORTS=$(REPORTS_SIGNOFF) $(report_final_inputs) $(report_signoff_spef)
+	mkdir -p $(REPORTS_SIGNOFF)/model
+	for corner in $(REPORT_CORNERS); do \
+	  RESULTS_DIR=build/slice CORNER=$$corner MODEL_FILE=$(REPORTS_SIGNOFF)/model/link_slice_clock_$$corner.tcl \
+	    SLICE_SPEF=$(SIGNOFF_SLICE_PARASITICS)/CORNER.spef \
+	    $(REPORT_LAYPNR) flow/slice/clock_model.tcl > $(REPORTS_SIGNOFF)/model/$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(foreach corner,$(REPORT_CORNERS),$(REPORTS_SIGNOFF)/model/link_slice_clock_$(corner).tcl) \
+	  > $(REPORTS_SIGNOFF)/model/link_slice_clock.tcl
+	SLICE_CLOCK_MODEL=$(REPORTS_SIGNOFF)/model/link_slice_clock.tcl \
+	  $(MAKE) -k report-clocks report-timing REPORTS=$(REPORTS_SIGNOFF) $(report_final_inputs) $(report_signoff_spef)
 
 # Slack at every end near the worst, in both modes at both corners
 report-endpoints: report-views

@@ -36,7 +36,12 @@ read_verilog $results/final.v
 read_verilog $work_dir/harness.v
 link_design -hier ${design_name}_clock_harness
 
+# The slice's own extraction, or another that SLICE_SPEF names (CORNER stands for the corner), so that
+# the top's clock report can compare like for like on sign-off's extraction too
 set parasitics $results/${design_name}_$corner.spef
+if {[info exists ::env(SLICE_SPEF)]} {
+  set parasitics [string map [list CORNER $corner] $::env(SLICE_SPEF)]
+}
 read_spef -path u_slice $parasitics
 
 # Stub parasitics, in ohm and pF

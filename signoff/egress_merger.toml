@@ -70,236 +70,226 @@ workload = "test=workload,seed=1"
 from_ns = "activity_from_ns"
 to_ns = "activity_to_ns"
 sources.VDD = [
-  ["M9", 26.865, 20.736],
-  ["M9", 16.119, 20.736],
-  ["M9", 26.865, 103.680],
-  ["M9", 16.119, 103.680],
-  ["M9", 26.865, 186.624],
-  ["M9", 16.119, 186.624],
-  ["M9", 26.865, 269.568],
-  ["M9", 16.119, 269.568],
-  ["M9", 26.865, 352.512],
-  ["M9", 16.119, 352.512],
-  ["M9", 26.865, 435.456],
-  ["M9", 16.119, 435.456],
-  ["M9", 26.865, 518.400],
-  ["M9", 16.119, 518.400],
-  ["M9", 26.865, 601.344],
-  ["M9", 16.119, 601.344],
-  ["M9", 69.849, 62.208],
-  ["M9", 59.103, 62.208],
-  ["M9", 69.849, 145.152],
-  ["M9", 59.103, 145.152],
-  ["M9", 69.849, 228.096],
-  ["M9", 59.103, 228.096],
-  ["M9", 69.849, 311.040],
-  ["M9", 59.103, 311.040],
-  ["M9", 69.849, 393.984],
-  ["M9", 59.103, 393.984],
-  ["M9", 69.849, 476.928],
-  ["M9", 59.103, 476.928],
-  ["M9", 69.849, 559.872],
-  ["M9", 59.103, 559.872],
-  ["M9", 112.833, 20.736],
-  ["M9", 102.087, 20.736],
-  ["M9", 112.833, 103.680],
-  ["M9", 102.087, 103.680],
-  ["M9", 112.833, 186.624],
-  ["M9", 102.087, 186.624],
-  ["M9", 112.833, 269.568],
-  ["M9", 102.087, 269.568],
-  ["M9", 112.833, 352.512],
-  ["M9", 102.087, 352.512],
-  ["M9", 112.833, 435.456],
-  ["M9", 102.087, 435.456],
-  ["M9", 112.833, 518.400],
-  ["M9", 102.087, 518.400],
-  ["M9", 112.833, 601.344],
-  ["M9", 102.087, 601.344],
-  ["M9", 155.817, 62.208],
-  ["M9", 145.071, 62.208],
-  ["M9", 155.817, 145.152],
-  ["M9", 145.071, 145.152],
-  ["M9", 155.817, 228.096],
-  ["M9", 145.071, 228.096],
-  ["M9", 155.817, 311.040],
-  ["M9", 145.071, 311.040],
-  ["M9", 155.817, 393.984],
-  ["M9", 145.071, 393.984],
-  ["M9", 155.817, 476.928],
-  ["M9", 145.071, 476.928],
-  ["M9", 155.817, 559.872],
-  ["M9", 145.071, 559.872],
-  ["M9", 198.801, 20.736],
-  ["M9", 188.055, 20.736],
-  ["M9", 198.801, 103.680],
-  ["M9", 188.055, 103.680],
-  ["M9", 198.801, 186.624],
-  ["M9", 188.055, 186.624],
-  ["M9", 198.801, 269.568],
-  ["M9", 188.055, 269.568],
-  ["M9", 198.801, 352.512],
-  ["M9", 188.055, 352.512],
-  ["M9", 198.801, 435.456],
-  ["M9", 188.055, 435.456],
-  ["M9", 198.801, 518.400],
-  ["M9", 188.055, 518.400],
-  ["M9", 198.801, 601.344],
-  ["M9", 188.055, 601.344],
-  ["M9", 241.785, 62.208],
-  ["M9", 231.039, 62.208],
-  ["M9", 241.785, 145.152],
-  ["M9", 231.039, 145.152],
-  ["M9", 241.785, 228.096],
-  ["M9", 231.039, 228.096],
-  ["M9", 209.547, 311.040],
-  ["M9", 198.801, 311.040],
-  ["M9", 284.769, 20.736],
-  ["M9", 274.023, 20.736],
-  ["M9", 284.769, 103.680],
-  ["M9", 274.023, 103.680],
-  ["M9", 284.769, 186.624],
-  ["M9", 274.023, 186.624],
-  ["M9", 284.769, 269.568],
-  ["M9", 274.023, 269.568],
-  ["M9", 327.753, 62.208],
-  ["M9", 317.007, 62.208],
-  ["M9", 327.753, 145.152],
-  ["M9", 317.007, 145.152],
-  ["M9", 327.753, 228.096],
-  ["M9", 317.007, 228.096],
-  ["M9", 209.547, 311.040],
-  ["M9", 198.801, 311.040],
-  ["M9", 370.737, 20.736],
-  ["M9", 359.991, 20.736],
-  ["M9", 370.737, 103.680],
-  ["M9", 359.991, 103.680],
-  ["M9", 370.737, 186.624],
-  ["M9", 359.991, 186.624],
-  ["M9", 370.737, 269.568],
-  ["M9", 359.991, 269.568],
-  ["M9", 413.721, 62.208],
-  ["M9", 402.975, 62.208],
-  ["M9", 413.721, 145.152],
-  ["M9", 402.975, 145.152],
-  ["M9", 413.721, 228.096],
-  ["M9", 402.975, 228.096],
-  ["M9", 209.547, 311.040],
-  ["M9", 198.801, 311.040]
+  ["M9", 20.007, 20.736],
+  ["M9", 30.753, 20.736],
+  ["M9", 20.007, 103.680],
+  ["M9", 30.753, 103.680],
+  ["M9", 20.007, 186.624],
+  ["M9", 30.753, 186.624],
+  ["M9", 20.007, 269.568],
+  ["M9", 30.753, 269.568],
+  ["M9", 20.007, 352.512],
+  ["M9", 30.753, 352.512],
+  ["M9", 20.007, 435.456],
+  ["M9", 30.753, 435.456],
+  ["M9", 20.007, 518.400],
+  ["M9", 30.753, 518.400],
+  ["M9", 20.007, 601.344],
+  ["M9", 30.753, 601.344],
+  ["M9", 62.991, 62.208],
+  ["M9", 73.737, 62.208],
+  ["M9", 62.991, 145.152],
+  ["M9", 73.737, 145.152],
+  ["M9", 62.991, 228.096],
+  ["M9", 73.737, 228.096],
+  ["M9", 62.991, 311.040],
+  ["M9", 73.737, 311.040],
+  ["M9", 62.991, 393.984],
+  ["M9", 73.737, 393.984],
+  ["M9", 62.991, 476.928],
+  ["M9", 73.737, 476.928],
+  ["M9", 62.991, 559.872],
+  ["M9", 73.737, 559.872],
+  ["M9", 105.975, 20.736],
+  ["M9", 116.721, 20.736],
+  ["M9", 105.975, 103.680],
+  ["M9", 116.721, 103.680],
+  ["M9", 105.975, 186.624],
+  ["M9", 116.721, 186.624],
+  ["M9", 105.975, 269.568],
+  ["M9", 116.721, 269.568],
+  ["M9", 105.975, 352.512],
+  ["M9", 116.721, 352.512],
+  ["M9", 105.975, 435.456],
+  ["M9", 116.721, 435.456],
+  ["M9", 105.975, 518.400],
+  ["M9", 116.721, 518.400],
+  ["M9", 105.975, 601.344],
+  ["M9", 116.721, 601.344],
+  ["M9", 148.959, 62.208],
+  ["M9", 159.705, 62.208],
+  ["M9", 148.959, 145.152],
+  ["M9", 159.705, 145.152],
+  ["M9", 148.959, 228.096],
+  ["M9", 159.705, 228.096],
+  ["M9", 148.959, 311.040],
+  ["M9", 159.705, 311.040],
+  ["M9", 148.959, 393.984],
+  ["M9", 159.705, 393.984],
+  ["M9", 148.959, 476.928],
+  ["M9", 159.705, 476.928],
+  ["M9", 148.959, 559.872],
+  ["M9", 159.705, 559.872],
+  ["M9", 191.943, 20.736],
+  ["M9", 202.689, 20.736],
+  ["M9", 191.943, 103.680],
+  ["M9", 202.689, 103.680],
+  ["M9", 191.943, 186.624],
+  ["M9", 202.689, 186.624],
+  ["M9", 191.943, 269.568],
+  ["M9", 202.689, 269.568],
+  ["M9", 191.943, 352.512],
+  ["M9", 202.689, 352.512],
+  ["M9", 191.943, 435.456],
+  ["M9", 202.689, 435.456],
+  ["M9", 191.943, 518.400],
+  ["M9", 202.689, 518.400],
+  ["M9", 191.943, 601.344],
+  ["M9", 202.689, 601.344],
+  ["M9", 234.927, 62.208],
+  ["M9", 245.673, 62.208],
+  ["M9", 234.927, 145.152],
+  ["M9", 245.673, 145.152],
+  ["M9", 234.927, 228.096],
+  ["M9", 245.673, 228.096],
+  ["M9", 277.911, 20.736],
+  ["M9", 288.657, 20.736],
+  ["M9", 277.911, 103.680],
+  ["M9", 288.657, 103.680],
+  ["M9", 277.911, 186.624],
+  ["M9", 288.657, 186.624],
+  ["M9", 277.911, 269.568],
+  ["M9", 288.657, 269.568],
+  ["M9", 320.895, 62.208],
+  ["M9", 331.641, 62.208],
+  ["M9", 320.895, 145.152],
+  ["M9", 331.641, 145.152],
+  ["M9", 320.895, 228.096],
+  ["M9", 331.641, 228.096],
+  ["M9", 363.879, 20.736],
+  ["M9", 374.625, 20.736],
+  ["M9", 363.879, 103.680],
+  ["M9", 374.625, 103.680],
+  ["M9", 363.879, 186.624],
+  ["M9", 374.625, 186.624],
+  ["M9", 363.879, 269.568],
+  ["M9", 374.625, 269.568],
+  ["M9", 406.863, 62.208],
+  ["M9", 417.609, 62.208],
+  ["M9", 406.863, 145.152],
+  ["M9", 417.609, 145.152],
+  ["M9", 406.863, 228.096],
+  ["M9", 417.609, 228.096]
 ]
 sources.VSS = [
-  ["M9", 21.492, 62.208],
-  ["M9", 32.238, 62.208],
-  ["M9", 21.492, 145.152],
-  ["M9", 32.238, 145.152],
-  ["M9", 21.492, 228.096],
-  ["M9", 32.238, 228.096],
-  ["M9", 21.492, 311.040],
-  ["M9", 32.238, 311.040],
-  ["M9", 21.492, 393.984],
-  ["M9", 32.238, 393.984],
-  ["M9", 21.492, 476.928],
-  ["M9", 32.238, 476.928],
-  ["M9", 21.492, 559.872],
-  ["M9", 32.238, 559.872],
-  ["M9", 64.476, 20.736],
-  ["M9", 75.222, 20.736],
-  ["M9", 64.476, 103.680],
-  ["M9", 75.222, 103.680],
-  ["M9", 64.476, 186.624],
-  ["M9", 75.222, 186.624],
-  ["M9", 64.476, 269.568],
-  ["M9", 75.222, 269.568],
-  ["M9", 64.476, 352.512],
-  ["M9", 75.222, 352.512],
-  ["M9", 64.476, 435.456],
-  ["M9", 75.222, 435.456],
-  ["M9", 64.476, 518.400],
-  ["M9", 75.222, 518.400],
-  ["M9", 64.476, 601.344],
-  ["M9", 75.222, 601.344],
-  ["M9", 107.460, 62.208],
-  ["M9", 118.206, 62.208],
-  ["M9", 107.460, 145.152],
-  ["M9", 118.206, 145.152],
-  ["M9", 107.460, 228.096],
-  ["M9", 118.206, 228.096],
-  ["M9", 107.460, 311.040],
-  ["M9", 118.206, 311.040],
-  ["M9", 107.460, 393.984],
-  ["M9", 118.206, 393.984],
-  ["M9", 107.460, 476.928],
-  ["M9", 118.206, 476.928],
-  ["M9", 107.460, 559.872],
-  ["M9", 118.206, 559.872],
-  ["M9", 150.444, 20.736],
-  ["M9", 161.190, 20.736],
-  ["M9", 150.444, 103.680],
-  ["M9", 161.190, 103.680],
-  ["M9", 150.444, 186.624],
-  ["M9", 161.190, 186.624],
-  ["M9", 150.444, 269.568],
-  ["M9", 161.190, 269.568],
-  ["M9", 150.444, 352.512],
-  ["M9", 161.190, 352.512],
-  ["M9", 150.444, 435.456],
-  ["M9", 161.190, 435.456],
-  ["M9", 150.444, 518.400],
-  ["M9", 161.190, 518.400],
-  ["M9", 150.444, 601.344],
-  ["M9", 161.190, 601.344],
-  ["M9", 193.428, 62.208],
-  ["M9", 204.174, 62.208],
-  ["M9", 193.428, 145.152],
-  ["M9", 204.174, 145.152],
-  ["M9", 193.428, 228.096],
-  ["M9", 204.174, 228.096],
-  ["M9", 193.428, 311.040],
-  ["M9", 204.174, 311.040],
-  ["M9", 193.428, 393.984],
-  ["M9", 204.174, 393.984],
-  ["M9", 193.428, 476.928],
-  ["M9", 204.174, 476.928],
-  ["M9", 193.428, 559.872],
-  ["M9", 204.174, 559.872],
-  ["M9", 236.412, 20.736],
-  ["M9", 247.158, 20.736],
-  ["M9", 236.412, 103.680],
-  ["M9", 247.158, 103.680],
-  ["M9", 236.412, 186.624],
-  ["M9", 247.158, 186.624],
-  ["M9", 236.412, 269.568],
-  ["M9", 247.158, 269.568],
-  ["M9", 279.396, 62.208],
-  ["M9", 290.142, 62.208],
-  ["M9", 279.396, 145.152],
-  ["M9", 290.142, 145.152],
-  ["M9", 279.396, 228.096],
-  ["M9", 290.142, 228.096],
-  ["M9", 204.174, 311.040],
-  ["M9", 193.428, 311.040],
-  ["M9", 322.380, 20.736],
-  ["M9", 333.126, 20.736],
-  ["M9", 322.380, 103.680],
-  ["M9", 333.126, 103.680],
-  ["M9", 322.380, 186.624],
-  ["M9", 333.126, 186.624],
-  ["M9", 322.380, 269.568],
-  ["M9", 333.126, 269.568],
-  ["M9", 365.364, 62.208],
-  ["M9", 376.110, 62.208],
-  ["M9", 365.364, 145.152],
-  ["M9", 376.110, 145.152],
-  ["M9", 365.364, 228.096],
-  ["M9", 376.110, 228.096],
-  ["M9", 204.174, 311.040],
-  ["M9", 193.428, 311.040],
-  ["M9", 408.348, 20.736],
-  ["M9", 419.094, 20.736],
-  ["M9", 408.348, 103.680],
-  ["M9", 419.094, 103.680],
-  ["M9", 408.348, 186.624],
-  ["M9", 419.094, 186.624],
-  ["M9", 408.348, 269.568],
-  ["M9", 419.094, 269.568]
+  ["M9", 25.380, 62.208],
+  ["M9", 14.634, 62.208],
+  ["M9", 25.380, 145.152],
+  ["M9", 14.634, 145.152],
+  ["M9", 25.380, 228.096],
+  ["M9", 14.634, 228.096],
+  ["M9", 25.380, 311.040],
+  ["M9", 14.634, 311.040],
+  ["M9", 25.380, 393.984],
+  ["M9", 14.634, 393.984],
+  ["M9", 25.380, 476.928],
+  ["M9", 14.634, 476.928],
+  ["M9", 25.380, 559.872],
+  ["M9", 14.634, 559.872],
+  ["M9", 68.364, 20.736],
+  ["M9", 57.618, 20.736],
+  ["M9", 68.364, 103.680],
+  ["M9", 57.618, 103.680],
+  ["M9", 68.364, 186.624],
+  ["M9", 57.618, 186.624],
+  ["M9", 68.364, 269.568],
+  ["M9", 57.618, 269.568],
+  ["M9", 68.364, 352.512],
+  ["M9", 57.618, 352.512],
+  ["M9", 68.364, 435.456],
+  ["M9", 57.618, 435.456],
+  ["M9", 68.364, 518.400],
+  ["M9", 57.618, 518.400],
+  ["M9", 68.364, 601.344],
+  ["M9", 57.618, 601.344],
+  ["M9", 111.348, 62.208],
+  ["M9", 100.602, 62.208],
+  ["M9", 111.348, 145.152],
+  ["M9", 100.602, 145.152],
+  ["M9", 111.348, 228.096],
+  ["M9", 100.602, 228.096],
+  ["M9", 111.348, 311.040],
+  ["M9", 100.602, 311.040],
+  ["M9", 111.348, 393.984],
+  ["M9", 100.602, 393.984],
+  ["M9", 111.348, 476.928],
+  ["M9", 100.602, 476.928],
+  ["M9", 111.348, 559.872],
+  ["M9", 100.602, 559.872],
+  ["M9", 154.332, 20.736],
+  ["M9", 143.586, 20.736],
+  ["M9", 154.332, 103.680],
+  ["M9", 143.586, 103.680],
+  ["M9", 154.332, 186.624],
+  ["M9", 143.586, 186.624],
+  ["M9", 154.332, 269.568],
+  ["M9", 143.586, 269.568],
+  ["M9", 154.332, 352.512],
+  ["M9", 143.586, 352.512],
+  ["M9", 154.332, 435.456],
+  ["M9", 143.586, 435.456],
+  ["M9", 154.332, 518.400],
+  ["M9", 143.586, 518.400],
+  ["M9", 154.332, 601.344],
+  ["M9", 143.586, 601.344],
+  ["M9", 197.316, 62.208],
+  ["M9", 186.570, 62.208],
+  ["M9", 197.316, 145.152],
+  ["M9", 186.570, 145.152],
+  ["M9", 197.316, 228.096],
+  ["M9", 186.570, 228.096],
+  ["M9", 197.316, 311.040],
+  ["M9", 186.570, 311.040],
+  ["M9", 197.316, 393.984],
+  ["M9", 186.570, 393.984],
+  ["M9", 197.316, 476.928],
+  ["M9", 186.570, 476.928],
+  ["M9", 197.316, 559.872],
+  ["M9", 186.570, 559.872],
+  ["M9", 240.300, 20.736],
+  ["M9", 229.554, 20.736],
+  ["M9", 240.300, 103.680],
+  ["M9", 229.554, 103.680],
+  ["M9", 240.300, 186.624],
+  ["M9", 229.554, 186.624],
+  ["M9", 240.300, 269.568],
+  ["M9", 229.554, 269.568],
+  ["M9", 283.284, 62.208],
+  ["M9", 272.538, 62.208],
+  ["M9", 283.284, 145.152],
+  ["M9", 272.538, 145.152],
+  ["M9", 283.284, 228.096],
+  ["M9", 272.538, 228.096],
+  ["M9", 326.268, 20.736],
+  ["M9", 315.522, 20.736],
+  ["M9", 326.268, 103.680],
+  ["M9", 315.522, 103.680],
+  ["M9", 326.268, 186.624],
+  ["M9", 315.522, 186.624],
+  ["M9", 326.268, 269.568],
+  ["M9", 315.522, 269.568],
+  ["M9", 369.252, 62.208],
+  ["M9", 358.506, 62.208],
+  ["M9", 369.252, 145.152],
+  ["M9", 358.506, 145.152],
+  ["M9", 369.252, 228.096],
+  ["M9", 358.506, 228.096],
+  ["M9", 412.236, 20.736],
+  ["M9", 401.490, 20.736],
+  ["M9", 412.236, 103.680],
+  ["M9", 401.490, 103.680],
+  ["M9", 412.236, 186.624],
+  ["M9", 401.490, 186.624],
+  ["M9", 412.236, 269.568],
+  ["M9", 401.490, 269.568]
 ]

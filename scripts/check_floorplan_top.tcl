@@ -277,7 +277,8 @@ for {set k 0} {$k < 6} {incr k} {
       lappend unbuffered "u_slice$k/[[$iterm getMTerm] getName]"
       continue
     }
-    set other [[$buffer findITerm [expr {[[lindex $slice_side 0] getMTerm] getName] eq "A" ? "Y" : "A"}]] getNet]
+    set buffer_pin [[[lindex $slice_side 0] getMTerm] getName]
+    set other [[$buffer findITerm [expr {$buffer_pin eq "A" ? "Y" : "A"}]] getNet]
     if {$other eq "NULL" || [buffer_only $other] ne $buffer} {
       lappend unbuffered "u_slice$k/[[$iterm getMTerm] getName]"
     }

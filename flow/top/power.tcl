@@ -35,10 +35,13 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # The M5 straps keep clear of the slice grid's M7 straps, at 2.0 and 7.4 um in each slice, in the column
 # and in the lower-right quadrant alike, which the 44-row vertical channel sets 1.08 um off the M5 pitch.
-# At 1.2 um from the column's edge their via stacks met those straps' vias over u_slice6 and u_slice7. The
-# straps of a pitch stand 1.08 um apart, so that both fall inside the port strip beside the column, whose rows
-# have no other feed. They then lie 1.0 um or more from the slices' straps.
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.96 -pitch 5.4 -offset 1.5
+# At 1.2 um from the column's edge their via stacks met those straps' vias over u_slice6 and u_slice7.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset [microns [expr {$port_strip + 200}]]
+# The port strip's rows beside the column have no other feed, so they get a strap of each supply of their
+# own. Spread over the whole pitch instead, with the straps 1.08 um apart, the pattern put both straps of a
+# pitch at the mouth of the channel above u_slice4, where the router then left 24 spacing faults.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch 5.4 -offset 0.8 -number_of_straps 1 -nets VDD
+add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch 5.4 -offset 2.0 -number_of_straps 1 -nets VSS
 add_pdn_stripe -grid top -layer M8 -width [microns $mesh_width] \
   -spacing [microns [expr {$m8_pitch / 2 - $mesh_width}]] -pitch [microns $m8_pitch] -offset [microns $m8_offset]
 add_pdn_stripe -grid top -layer M9 -width [microns $mesh_width] \

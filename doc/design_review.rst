@@ -8,7 +8,8 @@ are that review's findings. Rows S1 to S5 are the cases of a second review, of
 the plan as fixed, and their fixes are now in *Bullace-EGM specification* and
 *Bullace-EGM interface*. Rows V1 to V5 are the cases of the review of the
 closure changes (reset gating, port strip and slice latency model), made
-against the requirements and the changed sections alone. Each row gives the failing case, its severity, the
+against the requirements and the changed sections alone. Rows W1 to W6 are
+faults that the closure runs themselves showed. Each row gives the failing case, its severity, the
 fix or the reason for none, and what covers it.
 
 
@@ -468,3 +469,57 @@ Closure changes
      - The minimum pulse is six core cycles, and a reset alone at that pulse
        is tested in both divider phases.
      - Reset testbench runs axil_pulse and core_pulse
+   * - W1
+     - The column slices' 396 link inputs and 6 credits met a slice pin at
+       the die's edge with no top buffer and no wire, so sign-off found 402
+       ports without a buffer and 402 nets without parasitics.
+     - serious
+     - The column stands 3.888 um in, and each such port meets one buffer in
+       that strip, which alone meets the slice pin. No layout with the strip
+       has routed clean yet.
+     - Floorplan check slice_port_nets and its two failing cases; sign-off
+       electrical and parasitics once routed
+   * - W2
+     - A cut write in the reset testbench (run cut_write): a master still
+       drives the rest of a half-taken write at the first edge after
+       axil_rst_n falls, the slave's internal ready is still high, and the
+       write lands with no response although the ports showed the ready low.
+     - minor
+     - Kept as designed, because gating the slave's flops with the raw pin
+       would put an unsynchronized reset into them. The interface states
+       that such a write lands whole with no response, never in part.
+     - Reset testbench runs torn_write and cut_write (listed open)
+   * - W3
+     - Sign-off's extraction read hold up to 40.5 ps worse than the flow's on
+       the register domain's nets, 18.8 ps on the scan enable's tree, and 14
+       to 20 ps on four link credits whose port nets had no wire.
+     - serious
+     - The ECO's margins are set from the correlation table (45, 25 and
+       10 ps), and the flat reports also run on sign-off's SPEF.
+     - Run record *Extraction correlation between the flow and sign-off on
+       the final layouts*, make reports-signoff
+   * - W4
+     - Setup at the fabric_time input registers was +9.9 ps at SS on run 9.
+       Their paths carried six HB delay cells (314 ps at SS) from hold
+       repair after the tree, yet had 97 ps of hold slack at FF once routed,
+       and their capture clock came 69 ps before the reference register at
+       SS and after it at FF.
+     - minor
+     - Not mended yet. The cause of the excess padding was not traced beyond
+       the tree stage's repair.
+     - Sign-off slack
+   * - W5
+     - The router's setup repair after the tree sized every cell together,
+       and on run 10 it was taken back whole (timed in full it ended at
+       -481 ps), leaving the misses.
+     - serious
+     - The tree and routing stages repair the failing paths alone.
+     - Run table, top run 10
+   * - W6
+     - Runs 10 and 12 left 19 to 31 router faults at the mouth of the channel
+       above u_slice4, where u_slice6's and u_slice7's links turn down the
+       vertical channel beside the trunk's buffers.
+     - serious
+     - Open. The M5 pattern was ruled out as the whole cause.
+     - Run record *Top port strip, slice clock stubs and the reset gate*
+

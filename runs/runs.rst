@@ -292,6 +292,36 @@ otherwise. Area is the outline's.
      - \-
      - pass
      - SIGNOFF FAIL on gatesim; two tool rows open
+   * - top run 10, third tree
+     - egress_merger
+     - b916bf3
+     - detailed routing, stopped
+     - +10.1 (global route, repaired)
+     - 0
+     - +10.3 at FF
+     - none reported
+     - 24 router faults
+     - 269,812 (bounding box)
+   * - top run 11
+     - egress_merger
+     - be016de
+     - tree
+     - -175.2 (after tree)
+     - -4,546.6
+     - +9.4 at FF
+     - 493 edges at placement
+     - \-
+     - 269,812 (bounding box)
+   * - top run 12
+     - egress_merger
+     - bfe5202
+     - detailed routing, stopped
+     - +24.6 (global route, repaired)
+     - 0
+     - +10.2 at FF
+     - none reported
+     - 19 to 31 router faults
+     - 269,812 (bounding box)
 
 Records
 -------
@@ -304,3 +334,6 @@ Records
 - *Slice clock tree, routing and first whole sign-off*
 - *Top clock tree, routing, ECO and first whole sign-off*
 - *Top hold and clock closing, and the whole sign-off of both levels*
+- *Size by unit*
+- *Extraction correlation between the flow and sign-off on the final layouts* (top run 9)
+- *Top port strip, slice clock stubs and the reset gate* (runs 10 to 12)

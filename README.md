@@ -147,8 +147,9 @@ SIGNOFF PASS verdict signs a level off. The synthesis, placement and routing,
 simulation and equivalence tools, their versions and which one runs each
 step are listed in tools/README.rst, the only folder that names them. The
 rest is open: OpenROAD for pictures and checks, Verilator for the testbench
-under sign-off, Rumur (Debian package rumur) for `make model`, and
-ImageMagick for shrinking the pictures.
+under sign-off, Rumur (Debian package rumur) for `make model`, SymbiYosys
+with Yices for `make formal-queues`, and ImageMagick for shrinking the
+pictures.
 
 ## Layout of the repository
 

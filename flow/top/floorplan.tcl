@@ -213,20 +213,6 @@ foreach row [$block getRows] {
   }
 }
 
-# Channel mouths
-# The links of u_slice6 and u_slice7 leave the channel above u_slice4 at its east end and turn down the
-# vertical channel, beside the trunk's buffers, and then enter the channel above u_slice7 at its west end.
-# Packed full there, cells left the router 19 to 31 spacing faults that it could not clear (top runs 10
-# and 12). The last 12 um of each of those channels is held to half density.
-set mouth [expr {12000 - 12000 % $site_width}]
-set ch4_floor [expr {$slice_pitch + $slice_rows * $row_height}]
-set ch7_floor [expr {$slice_rows * $row_height}]
-foreach {name x0 y0} [list ch4_mouth [expr {$column_east - $mouth}] $ch4_floor ch7_mouth $notch_x $ch7_floor] {
-  set blockage [odb::dbBlockage_create $block $x0 $y0 [expr {$x0 + $mouth}] [expr {$y0 + $channel}]]
-  $blockage setMaxDensity 50
-  puts "floorplan: $name held to half density"
-}
-
 # Rows and taps
 tapcell -distance 24 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1.08 -halo_width_y 0.54

@@ -516,10 +516,10 @@ Closure changes
      - The tree and routing stages repair the failing paths alone.
      - Run table, top run 10
    * - W6
-     - Runs 10 and 12 left 19 to 31 router faults at the mouth of the channel
-       above u_slice4, where u_slice6's and u_slice7's links turn down the
-       vertical channel beside the trunk's buffers.
+     - Runs 10, 12 and 13 left 19 to 31 router faults within about 1 um of
+       the column's east edge in the channels above u_slice4 and u_slice5,
+       and above u_slice7.
      - serious
-     - Open. The M5 pattern was ruled out as the whole cause.
+     - Open. Neither the M5 strap pattern nor cell density was the cause.
      - Run record *Top port strip, slice clock stubs and the reset gate*
 

@@ -1,10 +1,10 @@
-Top port strip, slice clock stubs and the reset gate (runs 10 to 12)
+Top port strip, slice clock stubs and the reset gate (runs 10 to 13)
 =====================================================================
 
 Runs: top synthesis of the RTL with the AXI4-Lite reset gate (commit
 f7ed74d), then floorplan, placement, tree and routing stages of the flow of
 commits 2474917 to bfe5202, eight threads, in trial build folders
-(build/top10 to build/top12). None of them reached the ECO. The last
+(build/top10 to build/top13). None of them reached the ECO. The last
 signed-off figures of the top are still those of run 9 (*Top hold and clock
 closing, and the whole sign-off of both levels*).
 
@@ -59,14 +59,25 @@ Runs
        after repair; detailed routing left 19 to 31 faults after 16
        iterations, again at the mouth of the channel above u_slice4 and at
        u_slice7's north-west corner
+   * - 13
+     - the last 12 um of the channels above u_slice4 and u_slice7 held to
+       half density (commit 308dea9, taken back in 42f4334)
+     - tree +1.6 ps at SS; global route -0.6 ps after repair; detailed
+       routing left 28 faults after 17 iterations, at x = 204 to 207.3 um in
+       the channels above u_slice4 and u_slice5 and at x = 232 um above
+       u_slice7
 
 Run 10's faults sat where both M5 straps of a pitch stood with their via
 stacks, so the strap pattern was put back in run 12. Run 12's faults lie at
 the same mouth, so the straps were not the whole cause. The channel above
 u_slice4 carries the 134 links of u_slice6 and u_slice7 from the left edge,
 which turn down the vertical channel there, next to the trunk's buffers at
-the channel's east end. The router's faults there were not examined further,
-and no soft blockage or layer assignment was tried.
+the channel's east end. Run 13 held those mouths to half density, as the router's own
+message suggested, and the faults stayed, so cell density is not the cause
+either. Every fault lies within about 1 um of the column's east edge, where
+the channels' rows end, or just inside the channel above u_slice7. The faults
+themselves (which nets, which shapes) were not examined, and no layer
+assignment of the links was tried.
 
 Not run
 -------

@@ -322,6 +322,16 @@ otherwise. Area is the outline's.
      - none reported
      - 19 to 31 router faults
      - 269,812 (bounding box)
+   * - top run 13
+     - egress_merger
+     - 308dea9
+     - detailed routing, stopped
+     - -0.6 (global route, repaired)
+     - -0.8
+     - +10.1 at FF
+     - none reported
+     - 28 router faults
+     - 269,812 (bounding box)
 
 Records
 -------
@@ -336,4 +346,4 @@ Records
 - *Top hold and clock closing, and the whole sign-off of both levels*
 - *Size by unit*
 - *Extraction correlation between the flow and sign-off on the final layouts* (top run 9)
-- *Top port strip, slice clock stubs and the reset gate* (runs 10 to 12)
+- *Top port strip, slice clock stubs and the reset gate* (runs 10 to 13)

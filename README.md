@@ -20,7 +20,7 @@ Since then the RTL gates the AXI4-Lite handshakes and axil_rst_n_out with the
 axil_rst_n pin (commit f7ed74d, after the freeze of 13ca6bf, for that failing
 test), and the flow gives every column link port a buffer in a strip along
 the left edge and drives each slice clk pin from one stub cell. No layout of
-that flow has routed clean yet (top runs 10 to 12 stopped in detailed routing
+that flow has routed clean yet (top runs 10 to 13 stopped in detailed routing
 with 19 to 31 router faults), so `make signoff` does not reach the top's GDS
 on this commit. What stays open is listed below and in signoff/pending.
 
@@ -59,16 +59,18 @@ on this commit. What stays open is listed below and in signoff/pending.
 Runs 4 to 8 of the top and its ECO are described in *Top clock tree,
 routing, ECO and first whole sign-off*, and run 9, its ECOs and the whole
 sign-off of both levels in *Top hold and clock closing, and the whole
-sign-off of both levels* (runs/). Runs 10 to 12, with the port strip and the
+sign-off of both levels* (runs/). Runs 10 to 13, with the port strip and the
 reset gate, are in *Top port strip, slice clock stubs and the reset gate*. Each run has a row in the run
 table (*Run table*) and a record where it decided something.
 
 ## Open
 
-- The top's new layout does not route clean. Runs 10 and 12 (port strip,
-  clock stubs, new RTL) reached detailed routing with setup and hold met at
-  global route, then kept 19 to 31 spacing faults at the mouth of the channel
-  above u_slice4 and at u_slice7's north-west corner
+- The top's new layout does not route clean. Runs 10, 12 and 13 (port
+  strip, clock stubs, new RTL) reached detailed routing with setup and hold
+  met or nearly met at global route, then kept 19 to 31 spacing faults within
+  about 1 um of the column's east edge, in the channels above u_slice4 and
+  u_slice5, and above u_slice7. Neither the M5 strap pattern (run 12) nor cell
+  density (run 13) was the cause
   (*Top port strip, slice clock stubs and the reset gate*). Until one routes,
   the port buffers, the stubs and the reset gate have no sign-off, and the
   three rows in signoff/pending stand.

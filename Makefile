@@ -15,6 +15,8 @@ include tools/equiv.mk
 include tools/top.mk
 include tools/reports.mk
 include tools/size.mk
+include tools/views.mk
+include tools/doc.mk
 include model/model.mk
 
 .PHONY: formal-queues help ci lock function-slice function-top mutants-slice mutants-top coverage-slice coverage-top \

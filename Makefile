@@ -68,7 +68,8 @@ check-floorplan-all: check-floorplan check-floorplan-bad check-floorplan-top che
                      check-floorplan-top-ports-bad
 
 # Whole sign-off
-# Both levels are rebuilt to GDS first; the top then starts from the routed slice's views. Every step
+# Both levels are rebuilt to GDS first; the top then starts from the routed slice's views, and the hand-off
+# views, which sign-off compares with the committed ones, are made from both layouts. Every step
 # runs even after a failure, and the target fails if any did.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_STEPS := signoff-slice signoff-top reports-routed reports-signoff scan-shift-routed reset-x-routed
@@ -87,6 +88,7 @@ reset-x-routed:
 
 signoff: gds-slice views-slice
 	$(MAKE) gds-top
+	$(MAKE) views
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 # Lanes of make ci, which run side by side; the steps of a lane, joined by commas, run in order.

@@ -63,6 +63,15 @@ to = ["u_slice*.scan_in"]
 modes = ["func"]
 reason = "scan_in is read in shift only; in func scan_en is held at 0, so every scan flop takes its data input and no register captures scan_in"
 
+# Hand-off views, made by make views
+[[rebuilt]]
+committed = "views/egress_merger.lef"
+built = "build/views/egress_merger/egress_merger.lef"
+
+[[rebuilt]]
+committed = "views/egress_merger_*.lib"
+built = "build/views/egress_merger/egress_merger_*.lib"
+
 # Supply feed points: the chip grid's bumps on the M9 straps, as written to
 # build/top/power_sources.toml by flow/top/power.tcl
 [power]

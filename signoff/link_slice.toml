@@ -58,6 +58,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+# Hand-off views, made by make views
+[[rebuilt]]
+committed = "views/link_slice.lef"
+built = "build/views/link_slice/link_slice.lef"
+
+[[rebuilt]]
+committed = "views/link_slice_*.lib"
+built = "build/views/link_slice/link_slice_*.lib"
+
+[[rebuilt]]
+committed = "views/link_slice_clock.tcl"
+built = "build/views/link_slice/link_slice_clock.tcl"
+
 # Supply feed points: where the top's M7 straps cross the slice's M6 straps, as
 # written to build/slice/power_sources.toml by flow/slice/final.tcl
 [power]

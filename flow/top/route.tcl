@@ -30,6 +30,22 @@ foreach inst [$block getInsts] {
 }
 set_net_routing -layers M6-M7 [get_nets $trunk_nets]
 
+# Pad chains
+# The balance pads inherit the double-spacing rule of the gate or root net they were put on, although each
+# of their nets spans a cell or two. In top run 12, 41 such nets sat in the west end of the channel above
+# u_slice7, where the router left its last faults, so they are routed on the default rule.
+set unruled 0
+foreach inst [$block getInsts] {
+  if {[string match clock_pad_* [$inst getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr unruled
+    }
+  }
+}
+puts "route: $unruled pad nets on the default rule"
+
 # Strap at the left edge
 # The grid's first M5 strap, 0.2 um from the die's left edge, has M4 via pads that short the link pins of
 # u_slice6 and u_slice7. It goes here, after placement: taken out of the grid script, it moved every cell
@@ -49,6 +65,56 @@ foreach net [$block getNets] {
 }
 puts "route: $removed grid shapes removed at the left edge"
 
+# Slice corners
+# Every net that leaves a channel for the vertical channel turns at a slice's corner, and in top runs 12
+# and 14 the router left its last faults within about 1 um of those corners, among cell pins. A square of
+# 3 um at each corner that faces the vertical channel is kept free of cells.
+# The end caps stay where they are, so the blockage is laid row by row around them.
+proc clear_box {x0 y0 x1 y1} {
+  foreach row [$::block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox yMin] >= $y1 || [$rbox yMax] <= $y0} continue
+    set spans [list [list [expr {max($x0, [$rbox xMin])}] [expr {min($x1, [$rbox xMax])}]]]
+    foreach inst [$::block getInsts] {
+      if {[$inst getPlacementStatus] ne "FIRM" && ![$inst isFixed]} continue
+      set ibox [$inst getBBox]
+      if {[$ibox yMin] >= [$rbox yMax] || [$ibox yMax] <= [$rbox yMin]} continue
+      if {[$ibox xMin] >= $x1 || [$ibox xMax] <= $x0} continue
+      set kept {}
+      foreach span $spans {
+        lassign $span a b
+        if {[$ibox xMax] <= $a || [$ibox xMin] >= $b} { lappend kept $span; continue }
+        if {[$ibox xMin] > $a} { lappend kept [list $a [$ibox xMin]] }
+        if {[$ibox xMax] < $b} { lappend kept [list [$ibox xMax] $b] }
+      }
+      set spans $kept
+    }
+    foreach span $spans {
+      lassign $span a b
+      if {$b > $a} {
+        odb::dbBlockage_create $::block $a [$rbox yMin] $b [$rbox yMax]
+      }
+    }
+  }
+}
+
+set corner_half [ord::microns_to_dbu 1.5]
+set die [$block getDieArea]
+set cleared 0
+for {set k 0} {$k < 8} {incr k} {
+  set box [[$block findInst u_slice$k] getBBox]
+  set x [expr {$k < 6 ? [$box xMax] : [$box xMin]}]
+  foreach y [list [$box yMin] [$box yMax]] {
+    if {$y == [$die yMin] || $y == [$die yMax]} continue
+    clear_box [expr {$x - $corner_half}] [expr {$y - $corner_half}] [expr {$x + $corner_half}] \
+      [expr {$y + $corner_half}]
+    incr cleared
+  }
+}
+detailed_placement
+check_placement -verbose
+puts "route: $cleared slice corners cleared of cells"
+
 # Global route
 # Without -allow_congestion an overflow stops the run here.
 global_route -verbose -congestion_report_file $build_dir/route_congestion.rpt
@@ -59,6 +125,27 @@ report_stage groute $build_dir/route_groute.rpt
 # No repair_design here: on global routes it buffers every net that crosses a slice for sharper edges,
 # 22,000 buffers on the first try, which the channels could not route. Limits are checked on the
 # extracted layout instead.
+
+# Hold buffers of the tree stage
+# Hold is repaired again here on the global routes, which read FF hold within 2 ps of the extracted layout
+# at nine endpoints in ten (top run 12). The tree stage's estimate took the clocks of some regions up to
+# 43 ps late, so its buffers left 70 to 85 ps of spare hold on the fabric_time registers, at the cost of
+# their setup, and filled the channel mouths around u_slice7. They are taken out first.
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    lappend hold_buffers [$inst getName]
+  }
+}
+global_route -start_incremental
+if {[llength $hold_buffers]} {
+  remove_buffers {*}$hold_buffers
+}
+global_route -end_incremental
+puts "route: [llength $hold_buffers] hold buffers of the tree stage removed"
+estimate_parasitics -global_routing
+report_stage groute_unpadded $build_dir/route_unpadded.rpt
+
 global_route -start_incremental
 repair_failing_setup 10
 repair_hold -hold_margin 10
@@ -97,6 +184,9 @@ if {($pin_x - $m5_origin) % $m5_step} {
   $m5_grid addGridPatternX $first [expr {[$quadrant dx] / $m5_step}] $m5_step
   puts "route: second M5 pattern from [expr {$first / 1000.0}] um over the right-hand slices"
 }
+
+# The router's forecast for this placement, to the log
+check_routability -report_file $build_dir/route_routability.rpt
 
 detailed_route \
   -bottom_routing_layer M2 \

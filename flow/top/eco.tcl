@@ -308,6 +308,31 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $rewired nets destroyed"
 
+# Markers left by the routing stage
+# The router can leave a few spacing faults where the channel mouths are full. The signal nets at each
+# marker are routed again from their guides, with the ECO's own nets.
+set marker_nets {}
+if {[file exists $build_dir/route_drc.rpt]} {
+  set drc [open $build_dir/route_drc.rpt]
+  foreach {all names} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $drc]] {
+    foreach source $names {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+        dict set marker_nets $name 1
+      }
+    }
+  }
+  close $drc
+}
+set rerouted 0
+foreach name [dict keys $marker_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: wires of $rerouted nets at routing markers destroyed"
+
 global_route -end_incremental
 
 # Fill

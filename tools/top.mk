@@ -1,7 +1,8 @@
 # Top level: slice views, synthesis, floorplan, placement and its picture
 
 TOP_BUILD := build/top
-TOP_THREADS ?= 4
+# Eight threads, as every top run since run 10; the router's result depends on the count.
+TOP_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 # Slice views

@@ -14,7 +14,30 @@ foreach view_corner $timing_corners {
 read_db $build_dir/cts.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+
+# Both modes
+# Shift is repaired here too, so that its hold buffers are placed before detailed routing. Left to the
+# ECO, about a thousand of them could not be routed in the full channel mouths (top run 15).
+set_mode func
+set ::SIGNOFF_MODE func
 read_constraints constraints/egress_merger.sdc
+set_mode shift
+foreach view_corner $timing_corners {
+  set libraries {}
+  foreach flavor $vt_flavors {
+    foreach family {AO INVBUF OA SIMPLE SEQ} {
+      lappend libraries [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_${flavor}_${view_corner}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach sram $sram_masters {
+    lappend libraries $lib_dir/$sram.lib
+  }
+  lappend libraries $views_dir/link_slice_$view_corner.lib
+  define_scene ${view_corner}_shift -mode shift -liberty $libraries
+}
+set ::SIGNOFF_MODE shift
+read_constraints constraints/egress_merger.sdc
+source flow/top/hold_sets.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_wire_rc -signal -layers {M6 M7}
 set_wire_rc -clock -layers {M6 M7}
@@ -146,9 +169,14 @@ puts "route: [llength $hold_buffers] hold buffers of the tree stage removed"
 estimate_parasitics -global_routing
 report_stage groute_unpadded $build_dir/route_unpadded.rpt
 
+# The setup margin covers the 34 ps by which the extracted layout of top run 15 read worse than its global
+# routes. The shift hold paths out of the register domain and from the scan enable get the margins that the
+# ECO gives them on the extracted layout, for the reasons given there.
 global_route -start_incremental
-repair_failing_setup 10
+repair_failing_setup 30
 repair_hold -hold_margin 10
+repair_hold_on $block [register_domain_nets $block] 45
+repair_hold_on $block [scan_enable_nets $block] 25
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

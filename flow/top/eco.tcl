@@ -166,6 +166,11 @@ foreach net $held_nets {
   $net setDoNotTouch 0
 }
 
+# Setup on the extracted layout
+# The extracted layouts of top runs 15 and 16 read func setup 23 to 34 ps worse at SS than their global
+# routes, at paths the routing stage had closed, so the failing ones are mended here before hold.
+repair_failing_setup 10
+
 # Hold in both modes
 # Only ends that miss are mended. Padding the ends that met the margin narrowly as well took 1,756
 # buffers on an earlier layout, against 48 without. Sign-off's extraction read the scan enable's hold
@@ -332,6 +337,17 @@ foreach name [dict keys $marker_nets] {
   }
 }
 puts "eco: wires of $rerouted nets at routing markers destroyed"
+
+# Whole route again
+# Patched in place, the ECO's cells in the full channel mouths left 1,452 and 996 router faults (top runs
+# 15 and 16), where a whole route of the same cells closed. Every signal net is routed again.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "eco: wires of all $cleared remaining routed nets destroyed"
 
 global_route -end_incremental
 

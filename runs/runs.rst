@@ -332,6 +332,36 @@ otherwise. Area is the outline's.
      - none reported
      - 28 router faults
      - 269,812 (bounding box)
+   * - top run 14
+     - egress_merger
+     - ad2466e (hold part)
+     - detailed routing, stopped
+     - +17.3 (global route, repaired)
+     - 0
+     - +10.2 at FF
+     - none reported
+     - 48 router faults
+     - 269,812 (bounding box)
+   * - top run 15
+     - egress_merger
+     - ad2466e
+     - ECO, stopped
+     - +9.3 (global route, repaired); -24.8 extracted
+     - \-
+     - +10.1 at FF
+     - none reported
+     - 0 after routing, 1,452 after the ECO
+     - 269,812 (bounding box)
+   * - top run 16
+     - egress_merger
+     - 24bea2a
+     - ECO
+     - -41.3 (global route, repaired); -23.1 extracted
+     - -102.6 extracted
+     - +10.1 at FF
+     - none reported
+     - 0 after routing, 996 after the ECO's patch
+     - 269,812 (bounding box)
 
 Records
 -------
@@ -347,3 +377,4 @@ Records
 - *Size by unit*
 - *Extraction correlation between the flow and sign-off on the final layouts* (top run 9)
 - *Top port strip, slice clock stubs and the reset gate* (runs 10 to 13)
+- *Top routing closure at the channel mouths* (runs 14 to 16)

@@ -505,9 +505,12 @@ Closure changes
        and their capture clock came 69 ps before the reference register at
        SS and after it at FF.
      - minor
-     - Not mended yet. The cause of the excess padding was not traced beyond
-       the tree stage's repair.
-     - Sign-off slack
+     - The tree stage's global routes took the ch5 region's clock 43 ps late
+       at FF, which the routed layout did not. The routing stage now takes
+       out the tree stage's hold buffers and repairs hold again on global
+       routes, which agree with the extraction to about 2 ps. Not yet judged
+       on a final layout.
+     - Run record *Top routing closure at the channel mouths*
    * - W5
      - The router's setup repair after the tree sized every cell together,
        and on run 10 it was taken back whole (timed in full it ended at
@@ -520,6 +523,18 @@ Closure changes
        the column's east edge in the channels above u_slice4 and u_slice5,
        and above u_slice7.
      - serious
-     - Open. Neither the M5 strap pattern nor cell density was the cause.
-     - Run record *Top port strip, slice clock stubs and the reset gate*
-
+     - The mouths were packed with repeaters, tree-stage hold buffers and
+       balance pads on a double-spacing rule. With hold repaired on global
+       routes, pad nets on the default rule and the slice corners kept free
+       of cells, runs 15 and 16 routed clean. The ECO's cells, patched into
+       the same mouths, still leave faults (open).
+     - Run record *Top routing closure at the channel mouths*
+   * - W7
+     - The block's Liberty reads setup about 2 ps optimistic against flat
+       timing at the link, fabric_time and AXI4-Lite inputs, because its
+       input-slew dependence is shallower than the flat path's.
+     - minor
+     - The arc comparison allows 1% of the delays an arc stands for, at
+       least 1 ps, which covers it. The integration notes give the model's
+       conventions.
+     - make views-compare, make views-compare-bad

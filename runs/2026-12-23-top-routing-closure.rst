@@ -89,6 +89,11 @@ Changes and runs
        and left 996 faults in the same mouths; extracted setup before it
        -23.1 ps.
 
+A trial run 17 (a copy of the routing stage, not committed) buffered the 54
+inputs that the ECO buffers before global routing. It read -113.9 ps setup
+at SS after repair and a forecast of "may not route" (3.4 violations a net
+where they lie), so it was stopped in detailed routing.
+
 The ECO now routes every signal net again with its cells in place, and mends
 failing setup on the extracted layout before its hold repairs (commit of this
 record). On run 16 that whole route fell from 29,333 to 859 violations in six

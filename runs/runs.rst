@@ -362,6 +362,16 @@ otherwise. Area is the outline's.
      - none reported
      - 0 after routing, 996 after the ECO's patch
      - 269,812 (bounding box)
+   * - top run 17 (trial, script not committed)
+     - egress_merger
+     - 3c3f6e2 and input port buffers before global route
+     - detailed routing, stopped
+     - -113.9 (global route, repaired)
+     - -523.9
+     - +27.4 at SS
+     - forecast: may not route
+     - \-
+     - 269,812 (bounding box)
 
 Records
 -------

@@ -8,3 +8,10 @@
 proc repair_failing_setup {margin} {
   repair_timing -setup -setup_margin $margin -few_cells
 }
+
+# Routing forecast before detailed routing
+# laypnr's check_routability routes a copy without timing in about 30 s, and its count of violations a
+# net where they lie told the top's placements that closed (1.6 to 2.3) from the one that did not (3.1).
+proc forecast_routing {file} {
+  check_routability -report_file $file
+}

@@ -11,8 +11,9 @@ Cause
 
 Runs 10, 12 and 13 kept 19 to 31 router faults at the slice corners that face
 the vertical channel and at the west end of the channel above u_slice7. The
-router's own forecast of a placement (check_routability, about 30 s after the
-routing stage's repairs) told the layouts apart:
+router's own forecast of a placement (a routing of a copy without timing,
+about 30 s after the routing stage's repairs, in tools/repair_hooks.tcl) told
+the layouts apart:
 
 .. list-table::
    :header-rows: 1
@@ -21,24 +22,24 @@ routing stage's repairs) told the layouts apart:
      - Forecast
      - First-pass violations
      - Per net where they lie
-   * - run 9's tree, today's routing stage
-     - will route, crowded
+   * - run 9's tree, run 14's routing stage
+     - likely to route
      - 12,608
      - 1.6
    * - run 12
-     - may not route
+     - unlikely to route
      - 12,933
      - 3.1
    * - run 14
-     - will route, crowded
+     - likely to route
      - 13,165
      - 2.7
    * - run 15
-     - will route, crowded
+     - likely to route
      - 11,589
      - 2.7
    * - run 16
-     - will route, crowded
+     - likely to route
      - 11,616
      - 2.3
 
@@ -91,8 +92,8 @@ Changes and runs
 
 A trial run 17 (a copy of the routing stage, not committed) buffered the 54
 inputs that the ECO buffers before global routing. It read -113.9 ps setup
-at SS after repair and a forecast of "may not route" (3.4 violations a net
-where they lie), so it was stopped in detailed routing.
+at SS after repair and a forecast of 3.4 violations a net where they lie,
+unlikely to route, so it was stopped in detailed routing.
 
 The ECO now routes every signal net again with its cells in place, and mends
 failing setup on the extracted layout before its hold repairs (commit of this

@@ -369,7 +369,7 @@ otherwise. Area is the outline's.
      - -113.9 (global route, repaired)
      - -523.9
      - +27.4 at SS
-     - forecast: may not route
+     - forecast: unlikely to route
      - \-
      - 269,812 (bounding box)
 

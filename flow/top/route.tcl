@@ -214,7 +214,7 @@ if {($pin_x - $m5_origin) % $m5_step} {
 }
 
 # The router's forecast for this placement, to the log
-check_routability -report_file $build_dir/route_routability.rpt
+forecast_routing $build_dir/route_routability.rpt
 
 detailed_route \
   -bottom_routing_layer M2 \

@@ -97,10 +97,11 @@ unlikely to route, so it was stopped in detailed routing.
 
 The ECO now routes every signal net again with its cells in place, and mends
 failing setup on the extracted layout before its hold repairs (commit of this
-record). On run 16 that whole route fell from 29,333 to 859 violations in six
-iterations, far more slowly than the routing stage's route of the same
-placement without the ECO's 380 cells, and it had not closed when this record
-was written.
+record). On run 16 that whole route fell from 29,333 to 661 violations in
+eight rounds and stopped, far more slowly than the routing stage's route of
+the same placement without the ECO's 380 cells. The faults lie in the same
+mouths (x = 200 to 230 um, y = 90 to 110 um and 190 to 210 um), and func
+setup read -48.5 ps at SS on that faulty route.
 
 What was not done
 -----------------

@@ -16,14 +16,16 @@ the freeze). Its layout has not changed since (the final DEF that make
 rebuilds hashes to the one run D read). The top is not signed off. Its last
 whole sign-off, on top run 9 (the picture above), ended in SIGNOFF FAIL on
 gatesim, with parasitics and electrical open on the 402 column link ports.
-Since then the RTL gates the AXI4-Lite handshakes and axil_rst_n_out with the
-axil_rst_n pin (commit f7ed74d, after the freeze of 13ca6bf, for that failing
-test), and the flow gives every column link port a buffer in a strip along
-the left edge and drives each slice clk pin from one stub cell. Top runs 15
-and 16 of that flow route with no router violations (run record *Top routing
-closure at the channel mouths*), but no layout of it has been through the ECO,
-the final stage and a whole sign-off yet (its ECO, rerouting every net with its cells in place, had not closed on run 16 when this was written). What stays open is
-listed below and in signoff/pending.
+Since then the RTL gates the AXI4-Lite handshakes and axil_rst_n_out with
+the axil_rst_n pin (commit f7ed74d, after the freeze of 13ca6bf, for that
+failing test), and the flow gives every column link port a buffer in a strip
+along the left edge and drives each slice clk pin from one stub cell. Top
+runs 15 and 16 of that flow route with no router violations (run record *Top
+routing closure at the channel mouths*), but no layout of it has been
+through the ECO, the final stage and a whole sign-off yet (its ECO,
+rerouting every net with its cells in place, stopped with 661 router
+violations on run 16). What stays open is listed below and in
+signoff/pending.
 
 ## Targets and results
 
@@ -75,8 +77,8 @@ table (*Run table*) and a record where it decided something.
   the same channel mouths, and the extracted layouts read func setup 23 to
   25 ps short at SS. The ECO now routes every signal net again with its
   cells in place and mends failing setup on the extracted layout first; on
-  run 16 that route had 859 violations after six iterations and was still
-  running. Until a layout passes the ECO, the port buffers, the stubs and
+  run 16 that route stopped after eight rounds with 661 violations, again
+  in the mouths, and func setup at -48.5 ps at SS. Until a layout passes the ECO, the port buffers, the stubs and
   the reset gate have no sign-off, and the three rows in signoff/pending
   stand.
 - The hand-off views (`make views`) and the integration notes

@@ -24,8 +24,8 @@ runs 15 and 16 of that flow route with no router violations (run record *Top
 routing closure at the channel mouths*), but no layout of it has been
 through the ECO, the final stage and a whole sign-off yet (its ECO,
 rerouting every net with its cells in place, stopped with 661 router
-violations on run 16). What stays open is listed below and in
-signoff/pending.
+violations on run 16), so `make signoff` stops at the top's ECO on this
+commit. What stays open is listed below and in signoff/pending.
 
 ## Targets and results
 

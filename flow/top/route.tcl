@@ -171,12 +171,17 @@ report_stage groute_unpadded $build_dir/route_unpadded.rpt
 
 # The setup margin covers the 34 ps by which the extracted layout of top run 15 read worse than its global
 # routes. The shift hold paths out of the register domain and from the scan enable get the margins that the
-# ECO gives them on the extracted layout, for the reasons given there.
+# ECO gives them on the extracted layout, for the reasons given there. Every end of the register domain
+# under its margin is padded, not only those that miss: mended only where they missed, its ends into the
+# register file's counters met hold on the global routes of top run 16 and missed by up to 25.1 ps at FF in
+# shift on sign-off's extraction of the routed layout (100 ends).
+# Limits are left to the ECO. Buffered here on the global routes (16 nets, top run 20), they cost 123 ps
+# of setup at one end and the ECO's route on that layout did not close.
 global_route -start_incremental
 repair_failing_setup 30
 repair_hold -hold_margin 10
 repair_hold_on $block [register_domain_nets $block] 45
-repair_hold_on $block [scan_enable_nets $block] 25
+repair_hold_on $block [scan_enable_nets $block] 25 -hold_missed_only
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -1,6 +1,13 @@
 # Top electrical and hold ECO on the routed database
 
 set build_dir $::env(BUILD_DIR)
+# The ECO reads the routed database of the stage before it (ECO_INPUT, default route) and writes its own
+# (ECO_NAME, default eco), with its reports under that name, so that a further round can run on its result.
+# It routes every signal net again unless ECO_WHOLE_ROUTE is 0, when it patches the nets that its edits
+# touch.
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set whole_route [expr {[info exists ::env(ECO_WHOLE_ROUTE)] ? $::env(ECO_WHOLE_ROUTE) : 1}]
 set views_dir $::env(SLICE_VIEWS)
 set_thread_count $::env(THREADS)
 
@@ -11,7 +18,7 @@ read_lef $views_dir/link_slice.lef
 foreach view_corner $timing_corners {
   read_liberty -corner $view_corner $views_dir/link_slice_$view_corner.lib
 }
-read_db $build_dir/route.odb
+read_db $build_dir/$eco_input.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 
@@ -38,6 +45,7 @@ foreach view_corner $timing_corners {
 set ::SIGNOFF_MODE shift
 read_constraints constraints/egress_merger.sdc
 set scenes {SS FF SS_shift FF_shift}
+source flow/top/hold_sets.tcl
 
 set_routing_layers -signal M2-M7 -clock M2-M7
 set trunk_nets {}
@@ -50,18 +58,35 @@ foreach inst [$block getInsts] {
 set_net_routing -layers M6-M7 [get_nets $trunk_nets]
 hold_column_links $block
 
-# Pins over a slew or capacitance limit in any scene
-proc limit_violators {} {
-  with_output_to_variable report {
-    report_check_types -max_slew -max_capacitance -violators -scenes $::scenes
+# M5 tracks
+# The routing stage gave the right-hand slices a second M5 track pattern after its global route, whose
+# capacity it would otherwise double there. The routed database keeps it, and the ECO's global routes then
+# filled the channel between u_slice6 and u_slice7 at its west end, where its detailed routes of top runs
+# 16 and 19 began with about three times the routing stage's violations and never closed. The grid is built
+# again here with its first patterns alone, and the second pattern goes back after global routing.
+set m5_layer [[ord::get_db_tech] findLayer M5]
+set m5_grid [$block findTrackGrid $m5_layer]
+set m5_patterns_x {}
+for {set i 0} {$i < [$m5_grid getNumGridPatternsX]} {incr i} {
+  lappend m5_patterns_x [$m5_grid getGridPatternX $i]
+}
+set m5_patterns_y {}
+for {set i 0} {$i < [$m5_grid getNumGridPatternsY]} {incr i} {
+  lappend m5_patterns_y [$m5_grid getGridPatternY $i]
+}
+proc build_m5_grid {patterns_x patterns_y} {
+  odb::dbTrackGrid_destroy [$::block findTrackGrid $::m5_layer]
+  set grid [odb::dbTrackGrid_create $::block $::m5_layer]
+  foreach pattern $patterns_x {
+    $grid addGridPatternX {*}$pattern
   }
-  set pins {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} {
-      dict set pins $pin 1
-    }
+  foreach pattern $patterns_y {
+    $grid addGridPatternY {*}$pattern
   }
-  dict keys $pins
+}
+if {[llength $m5_patterns_x] > 1} {
+  build_m5_grid [lrange $m5_patterns_x 0 0] $m5_patterns_y
+  puts "eco: second M5 pattern set aside for global routing"
 }
 
 # Slack in every scene and the limit violators, to the log and to a report file
@@ -75,7 +100,7 @@ proc report_eco {stage file} {
       puts $report $line
     }
   }
-  set line "$stage limits: [llength [limit_violators]] pins over slew or capacitance"
+  set line "$stage limits: [llength [limit_violators $::scenes]] pins over slew or capacitance"
   puts $line
   puts $report $line
   close $report
@@ -83,7 +108,14 @@ proc report_eco {stage file} {
 
 # Parasitics of the routed layout
 extract_parasitics -for_timing -ext_model_file $rcx_rules
-report_eco eco_before $build_dir/eco_before.rpt
+report_eco ${eco_name}_before $build_dir/${eco_name}_before.rpt
+with_output_to_variable paths {
+  report_checks -path_delay max -scenes SS -path_group core_clk -group_path_count 5 -endpoint_path_count 1 \
+    -fields {fanout cap slew}
+}
+set report [open $build_dir/${eco_name}_paths.rpt w]
+puts $report $paths
+close $report
 
 # Layout before the edits
 # Fillers come out first, so that new cells find room next to the nets they mend.
@@ -102,23 +134,27 @@ global_route -start_incremental
 # Forwarded clock
 # axil_clk_out leaves the clock mux, which also drives the register clock's tree, so the port gets a
 # buffer of its own and the tree keeps its latency.
-set clock_port [$block findBTerm axil_clk_out]
-set mux_net [$clock_port getNet]
-set clock_port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] port_buffer_axil_clk_out]
-set clock_port_net [odb::dbNet_create $block port_net_axil_clk_out]
-$clock_port_net setSigType CLOCK
-$clock_port connect $clock_port_net
-[$clock_port_buffer findITerm A] connect $mux_net
-[$clock_port_buffer findITerm Y] connect $clock_port_net
-set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
-$clock_port_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2 * 270}]
-$clock_port_buffer setPlacementStatus PLACED
-set_dont_touch [get_cells port_buffer_axil_clk_out]
+# A second round finds the buffer in place.
+if {[$block findInst port_buffer_axil_clk_out] eq "NULL"} {
+  set clock_port [$block findBTerm axil_clk_out]
+  set mux_net [$clock_port getNet]
+  set clock_port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] port_buffer_axil_clk_out]
+  set clock_port_net [odb::dbNet_create $block port_net_axil_clk_out]
+  $clock_port_net setSigType CLOCK
+  $clock_port connect $clock_port_net
+  [$clock_port_buffer findITerm A] connect $mux_net
+  [$clock_port_buffer findITerm Y] connect $clock_port_net
+  set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+  $clock_port_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2 * 270}]
+  $clock_port_buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells port_buffer_axil_clk_out]
+}
 
 # Port buffers
-# Every input that meets the top's own logic gets a buffer of its own, kept from later repair, because
-# sign-off wants a buffer at each switching port. The column slices' links reach the slice pins at the
-# die's edge directly and meet the slices' own port buffers there.
+# Every input that meets the top's own logic, other than a buffer or a hold buffer, gets a buffer of its
+# own, kept from later repair, because sign-off wants a buffer at each switching port. Sign-off counted
+# the HB delay cells as buffers on the routing stage of top run 16 and named 14 ports whose first cell was
+# a gate; buffering every port whose first cell was not a BUF added 58 buffers.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -126,7 +162,7 @@ foreach bterm [$block getBTerms] {
   set bare 0
   foreach pin [$net getITerms] {
     set master [[$pin getInst] getMaster]
-    if {![$master isBlock] && ![string match BUF* [$master getName]]} {
+    if {![$master isBlock] && ![regexp {^(BUF|HB)} [$master getName]]} {
       set bare 1
     }
   }
@@ -140,31 +176,9 @@ foreach bterm [$block getBTerms] {
 puts "eco: $port_buffers input ports buffered"
 
 # Limits
-# repair_design is held to the nets that break a limit. Left free on the routed top it also buffered
-# about 4,900 nets into or over the slices for sharper edges, which no limit asks for, and cost func
-# setup 224 ps.
-set limit_nets {}
-foreach name [limit_violators] {
-  set cut [string last / $name]
-  if {$cut < 0} {
-    set net [[$block findBTerm $name] getNet]
-  } else {
-    set net [[[$block findInst [string range $name 0 $cut-1]] findITerm [string range $name $cut+1 end]] getNet]
-  }
-  dict set limit_nets [$net getName] 1
-}
-puts "eco: [dict size $limit_nets] nets over a limit"
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $limit_nets [$net getName]]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-}
-repair_design
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
+# The nets over a slew or capacitance limit on the extracted layout are mended with every other net held
+# (repair_limits in the net sets file). The routing stage leaves them here.
+puts "eco: [repair_limits $block $scenes] nets over a limit"
 
 # Setup on the extracted layout
 # The extracted layouts of top runs 15 and 16 read func setup 23 to 34 ps worse at SS than their global
@@ -183,50 +197,8 @@ repair_hold -hold_margin 10 -hold_missed_only
 # run 9, where the capture clock crosses the trunk's long stages to the lower channels (sign-off's
 # extraction gave those stages 4 to 13 ps more each, run record Extraction correlation). The data and scan nets of every register that the
 # domain's flops reach are mended again to a 45 ps margin, with every other net held.
-set crossing_nets {}
-set visited {}
-set frontier {}
-foreach inst [$block getInsts] {
-  if {[string match {u_axil_slave.*} [$inst getName]] && [$inst findITerm QN] ne "NULL"} {
-    lappend frontier [[$inst findITerm QN] getNet]
-  }
-}
-while {[llength $frontier]} {
-  set next {}
-  foreach net $frontier {
-    if {$net eq "NULL" || [dict exists $visited [$net getName]]} continue
-    dict set visited [$net getName] 1
-    foreach pin [$net getITerms] {
-      if {![$pin isInputSignal]} continue
-      set inst [$pin getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} continue
-      if {[$master isSequential]} {
-        if {[[$pin getMTerm] getName] in {D SI} && ![string match {u_axil_slave.*} [$inst getName]]} {
-          dict set crossing_nets [$net getName] 1
-        }
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} {
-          lappend next [$output getNet]
-        }
-      }
-    }
-  }
-  set frontier $next
-}
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $crossing_nets [$net getName]]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-}
-repair_hold -hold_margin 45 -hold_missed_only
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
+set crossing_nets [register_domain_nets $block]
+repair_hold_on $block $crossing_nets 45 -hold_missed_only
 puts "eco: [dict size $crossing_nets] nets out of the register domain open to the second hold repair"
 
 # Shift hold from the scan enable
@@ -234,38 +206,8 @@ puts "eco: [dict size $crossing_nets] nets out of the register domain open to th
 # extraction, which came later than this session's, and read its hold paths up to 18.8 ps worse on run 9
 # (run record Extraction correlation). The nets of scan_en's buffer tree, down to the scan flops' SE pins,
 # are mended again to a 25 ps margin, with every other net held.
-set enable_nets {}
-set frontier [list [[$block findBTerm scan_en] getNet]]
-while {[llength $frontier]} {
-  set next {}
-  foreach net $frontier {
-    if {$net eq "NULL" || [dict exists $enable_nets [$net getName]]} continue
-    dict set enable_nets [$net getName] 1
-    foreach pin [$net getITerms] {
-      if {![$pin isInputSignal]} continue
-      set inst [$pin getInst]
-      set master [$inst getMaster]
-      if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} {
-          lappend next [$output getNet]
-        }
-      }
-    }
-  }
-  set frontier $next
-}
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $enable_nets [$net getName]]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-}
-repair_hold -hold_margin 25 -hold_missed_only
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
+set enable_nets [scan_enable_nets $block]
+repair_hold_on $block $enable_nets 25 -hold_missed_only
 puts "eco: [dict size $enable_nets] nets from the scan enable open to the third hold repair"
 
 # Legalize new and resized cells only
@@ -317,8 +259,8 @@ puts "eco: wires of $rewired nets destroyed"
 # The router can leave a few spacing faults where the channel mouths are full. The signal nets at each
 # marker are routed again from their guides, with the ECO's own nets.
 set marker_nets {}
-if {[file exists $build_dir/route_drc.rpt]} {
-  set drc [open $build_dir/route_drc.rpt]
+if {[file exists $build_dir/${eco_input}_drc.rpt]} {
+  set drc [open $build_dir/${eco_input}_drc.rpt]
   foreach {all names} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $drc]] {
     foreach source $names {
       if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
@@ -340,16 +282,30 @@ puts "eco: wires of $rerouted nets at routing markers destroyed"
 
 # Whole route again
 # Patched in place, the ECO's cells in the full channel mouths left 1,452 and 996 router faults (top runs
-# 15 and 16), where a whole route of the same cells closed. Every signal net is routed again.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr cleared
+# 15 and 16). A second round patched on top run 19's ECO left 12 to 480 faults at the crossing of the
+# vertical channel, round after round, whether its 87 cells were kept from that crossing or not. A whole
+# route closed each time, so every signal net is routed again unless ECO_WHOLE_ROUTE is 0.
+if {$whole_route} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "eco: wires of all $cleared remaining routed nets destroyed"
 }
-puts "eco: wires of all $cleared remaining routed nets destroyed"
 
 global_route -end_incremental
+
+# A whole global route, as in the routing stage: the incremental one of every net left its overflow at
+# the channel mouths on top runs 16 and 19.
+if {$whole_route} {
+  global_route -verbose -congestion_report_file $build_dir/${eco_name}_congestion.rpt
+}
+if {[llength $m5_patterns_x] > 1} {
+  build_m5_grid $m5_patterns_x $m5_patterns_y
+  puts "eco: second M5 pattern back for detailed routing"
+}
 
 # Fill
 # As in the routing stage, fillers go back before detailed routing.
@@ -365,23 +321,29 @@ check_placement -verbose
 check_macros $block
 check_supplies $block
 
+# The router's forecast for the patched placement, to the log. It judges unrouted layouts only, so the
+# second round, which keeps most wires, goes without.
+if {$whole_route} {
+  forecast_routing $build_dir/${eco_name}_routability.rpt
+}
+
 # Detailed route
 # The stop file ends a route that does not close, with its violations left for the check below.
 detailed_route \
   -bottom_routing_layer M2 \
   -top_routing_layer M7 \
-  -output_drc $build_dir/eco_drc.rpt \
-  -droute_stop_file $build_dir/eco.stop \
+  -output_drc $build_dir/${eco_name}_drc.rpt \
+  -droute_stop_file $build_dir/$eco_name.stop \
   -verbose 1
 
 # Checks after routing
 extract_parasitics -for_timing -ext_model_file $rcx_rules
-report_eco eco_after $build_dir/eco_after.rpt
-set drc [open $build_dir/eco_drc.rpt]
+report_eco ${eco_name}_after $build_dir/${eco_name}_after.rpt
+set drc [open $build_dir/${eco_name}_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $drc]]
 close $drc
 if {$violations} {
-  write_db $build_dir/eco_failed.odb
-  error "eco: $violations routing violations left, see $build_dir/eco_drc.rpt"
+  write_db $build_dir/${eco_name}_failed.odb
+  error "eco: $violations routing violations left, see $build_dir/${eco_name}_drc.rpt"
 }
-write_db $build_dir/eco.odb
+write_db $build_dir/$eco_name.odb

@@ -117,6 +117,40 @@ set report [open $build_dir/${eco_name}_paths.rpt w]
 puts $report $paths
 close $report
 
+# Threshold swaps alone
+# With ECO_VT_ONLY = 1 the round changes only the threshold flavour of cells on failing setup paths. The
+# flavours of a cell share its outline and pins, so no wire changes. On top run 19 a second round that
+# added cells could not be routed: patched, the crossing at the vertical channel kept its faults, and
+# routed in whole, the wires moved and setup fell to -142.9 ps. Swaps alone took the first round's
+# -41.4 ps to -21.9 ps at SS with 22 cells.
+if {[info exists ::env(ECO_VT_ONLY)] && $::env(ECO_VT_ONLY)} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
+  repair_timing -setup -setup_margin 10 -sequence vt_swap
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set old [dict get $masters [$inst getName]]
+    set new [$inst getMaster]
+    if {$old eq $new} continue
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      error "eco: [$inst getName] changed outline from [$old getName] to [$new getName]"
+    }
+    incr swapped
+  }
+  if {[llength [$block getInsts]] != [dict size $masters]} {
+    error "eco: the threshold swaps added or removed cells"
+  }
+  puts "eco: $swapped cells swapped to another threshold flavour"
+  report_eco ${eco_name}_after $build_dir/${eco_name}_after.rpt
+  if {[llength $m5_patterns_x] > 1} {
+    build_m5_grid $m5_patterns_x $m5_patterns_y
+  }
+  write_db $build_dir/$eco_name.odb
+  exit
+}
+
 # Layout before the edits
 # Fillers come out first, so that new cells find room next to the nets they mend.
 remove_fillers

@@ -99,12 +99,18 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/top/route.tcl $(TOP_STAGE_FLOW
 	$(TOP_ENV) $(TOP_MEASURE) laypnr -exit flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1
 	grep -E '^groute_repaired|Number of violations' $(TOP_BUILD)/route.log | tail -5
 
-# The ECO stops without eco.odb while the router leaves violations.
+# The ECO stops without eco.odb while the router leaves violations. Its second round swaps threshold
+# flavours alone on the first round's extracted layout, and changes no wire.
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/top/eco.tcl $(TOP_STAGE_FLOW)
 	$(TOP_ENV) $(TOP_MEASURE) laypnr -exit flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1
 	grep -E '^eco(_after|:)' $(TOP_BUILD)/eco.log
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/eco.odb flow/top/final.tcl $(TOP_STAGE_FLOW)
+$(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco.odb flow/top/eco.tcl $(TOP_STAGE_FLOW)
+	$(TOP_ENV) ECO_NAME=eco2 ECO_INPUT=eco ECO_VT_ONLY=1 $(TOP_MEASURE) laypnr -exit flow/top/eco.tcl \
+	  > $(TOP_BUILD)/eco2.log 2>&1
+	grep -E '^eco(2_after|:)' $(TOP_BUILD)/eco2.log
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/eco2.odb flow/top/final.tcl $(TOP_STAGE_FLOW)
 	$(TOP_ENV) $(TOP_MEASURE) laypnr -exit flow/top/final.tcl > $(TOP_BUILD)/final.log 2>&1
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_DIR)/final.gds flow/top/stream.py
@@ -114,7 +120,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_DIR)/final.gds flow/top/s
 
 cts-top: $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/route.odb
-eco-top: $(TOP_BUILD)/eco.odb
+eco-top: $(TOP_BUILD)/eco2.odb
 final-top: $(TOP_BUILD)/final.def
 gds-top: $(TOP_BUILD)/final.gds
 top: gds-top

@@ -373,6 +373,37 @@ otherwise. Area is the outline's.
      - \-
      - 269,812 (bounding box)
 
+   * - top run 18 (trial)
+     - egress_merger
+     - 0c0418c, ECO with the crossings kept free of new cells
+     - ECO global route, stopped
+     - \-
+     - \-
+     - \-
+     - 418 at first, up to 146% near (204.1, 91.2) um
+     - \-
+     - 269,812 (bounding box)
+   * - top run 19
+     - egress_merger
+     - 2b6407d, e42e2ee and 8617eca
+     - final, GDS
+     - +12.6 (global route, repaired); -41.4 extracted after the first ECO round, -21.9 after the second; sign-off -42.0 and -23.4 (9 ends)
+     - -240.1 and -71.5 extracted
+     - every hold item met in sign-off (+1.6 at worst)
+     - none reported
+     - 0 after routing, 0 after the ECO
+     - 269,812 (bounding box)
+   * - top run 20 (trial)
+     - egress_merger
+     - 2b6407d with limit repair on global routes
+     - ECO, stopped
+     - -123.2 (global route, repaired)
+     - -123.2
+     - +10.1 at FF
+     - \-
+     - 0 after routing, 22 after the ECO
+     - 269,812 (bounding box)
+
 Records
 -------
 
@@ -388,3 +419,4 @@ Records
 - *Extraction correlation between the flow and sign-off on the final layouts* (top run 9)
 - *Top port strip, slice clock stubs and the reset gate* (runs 10 to 13)
 - *Top routing closure at the channel mouths* (runs 14 to 16)
+- *Top ECO rounds on the routed layout* (runs 18 to 20)

@@ -8,24 +8,24 @@ timestamp order, to the egress mapper as 256-bit beats once its playout delay
 has passed. The second copy of each cell, from the other plane, is dropped.
 Registers and discard counters sit behind AXI4-Lite at half the core clock.
 
-![Routed top level: six slices in the left column, the output stage and two slices in the lower right, the notch outside the die](doc/images/egress_merger_routed.png)
+![Routed top level, run 19: six slices in the left column, the output stage and two slices in the lower right, the notch outside the die](doc/images/egress_merger_routed.png)
 
 The link slice is signed off: its whole sign-off passed (SIGNOFF PASS, run D
 with `--record`, on the slice layout of commit 0be89f0's flow and the RTL of
-the freeze). Its layout has not changed since (the final DEF that make
+the freeze, and again as run E on the bench of commit 0c0418c). Its layout has not changed since (the final DEF that make
 rebuilds hashes to the one run D read). The top is not signed off. Its last
-whole sign-off, on top run 9 (the picture above), ended in SIGNOFF FAIL on
-gatesim, with parasitics and electrical open on the 402 column link ports.
-Since then the RTL gates the AXI4-Lite handshakes and axil_rst_n_out with
-the axil_rst_n pin (commit f7ed74d, after the freeze of 13ca6bf, for that
-failing test), and the flow gives every column link port a buffer in a strip
-along the left edge and drives each slice clk pin from one stub cell. Top
-runs 15 and 16 of that flow route with no router violations (run record *Top
-routing closure at the channel mouths*), but no layout of it has been
-through the ECO, the final stage and a whole sign-off yet (its ECO,
-rerouting every net with its cells in place, stopped with 661 router
-violations on run 16), so `make signoff` stops at the top's ECO on this
-commit. What stays open is listed below and in signoff/pending.
+whole sign-off, on top run 9, ended in SIGNOFF FAIL on gatesim, with
+parasitics and electrical open on the 402 column link ports. Since then the
+RTL gates the AXI4-Lite handshakes and axil_rst_n_out with the axil_rst_n pin
+(commit f7ed74d, after the freeze of 13ca6bf, for that failing test), and the
+flow gives every column link port a buffer in a strip along the left edge and
+drives each slice clk pin from one stub cell. Top run 19 (the picture above)
+is the first layout of that flow through the ECO and the final stage, with no
+router violations (run record *Top ECO rounds on the routed layout*). Sign-off
+with `--only` on it meets every hold item, the port buffers and the
+parasitics, but misses setup at SS by 23.4 ps at 9 ends and the slew limit at
+9 pins, so `make signoff` builds the top but its sign-off fails. What stays open is listed
+below and in signoff/pending.
 
 ## Targets and results
 
@@ -41,9 +41,9 @@ commit. What stays open is listed below and in signoff/pending.
 | Slice setup / hold, sign-off | WNS 0 or better | +42.7 ps at SS / +8.9 ps at FF, both modes | slice sign-off runs C and D, 0be89f0 |
 | Slice DRC, LVS, IR drop (limit 1%) | clean, 1% | pass, pass, 0.37% | slice sign-off runs C and D |
 | Slice hold buffers, SLVT | under 10% of cell area, 25% of cells | 4.66%, 10.5% | make reports, slice of 0be89f0 |
-| Top router markers | none | 0 after routing and after the ECO (run 9); 0 after routing, 1,452 and 996 after the ECO patch (runs 15, 16) | top run 9 and its ECO, af1a93e; top runs 15 and 16, ad2466e and 24bea2a |
-| Top setup and hold, sign-off | WNS 0 or better, both modes | 36 of 36 items pass: setup +9.9 ps at SS (func), hold +5.6 ps at FF (shift) | top whole sign-off, run 9 |
-| Top slew, capacitance | Liberty and SDC limits | pass but the tool row on 402 slice-pin ports | the same run |
+| Top router markers | none | 0 after routing and after the ECO (runs 9 and 19); 0 after routing, 1,452 and 996 after the ECO patch (runs 15, 16) | top run 9 and its ECO, af1a93e; top runs 15 and 16, ad2466e and 24bea2a; top run 19, 2b6407d and e42e2ee |
+| Top setup and hold, sign-off | WNS 0 or better, both modes | run 9: 36 of 36 items pass, setup +9.9 ps at SS (func), hold +5.6 ps at FF (shift); run 19: 35 of 36, setup -23.4 ps at SS (func, 9 ends), hold +1.6 ps at worst | top whole sign-off, run 9; `--only slack,electrical`, run 19 with both ECO rounds |
+| Top slew, capacitance | Liberty and SDC limits | run 9: pass but the tool row on 402 slice-pin ports; run 19: capacitance and port buffers pass, slew 9 pins over (worst 0.51 ns against 0.32 ns) | the same runs |
 | Top DRC | clean | pass | top whole sign-off, run 9 |
 | Top LVS, grid, IR drop (limit 2%) | pass, 2% | pass, pass, 1.84% | top whole sign-off, run 9 |
 | Insertion across both levels, SS | 595 ps at most | 538.0 ps at the latest sink; register clock 501.6 to 506.1 ps against 714 | make reports-routed, top run 9 |
@@ -64,23 +64,25 @@ Runs 4 to 8 of the top and its ECO are described in *Top clock tree,
 routing, ECO and first whole sign-off*, and run 9, its ECOs and the whole
 sign-off of both levels in *Top hold and clock closing, and the whole
 sign-off of both levels* (runs/). Runs 10 to 13, with the port strip and the
-reset gate, are in *Top port strip, slice clock stubs and the reset gate*. Each run has a row in the run
+reset gate, are in *Top port strip, slice clock stubs and the reset gate*; runs 14 to 16 in *Top routing closure at the channel mouths*; and runs 18 to 20, with the ECO rounds, in *Top ECO rounds on the routed layout*. Each run has a row in the run
 table (*Run table*) and a record where it decided something.
 
 ## Open
 
-- The top's new flow routes clean, but its ECO does not yet. Runs 15 and 16
-  routed with no violations once the routing stage repaired hold on the
-  global routes (in both modes), the balance pads lost the tree's spacing
-  rule and the slice corners on the vertical channel were kept free of
-  cells. Patching the ECO's cells in place then left 1,452 and 996 faults in
-  the same channel mouths, and the extracted layouts read func setup 23 to
-  25 ps short at SS. The ECO now routes every signal net again with its
-  cells in place and mends failing setup on the extracted layout first; on
-  run 16 that route stopped after eight rounds with 661 violations, again
-  in the mouths, and func setup at -48.5 ps at SS. Until a layout passes the ECO, the port buffers, the stubs and
-  the reset gate have no sign-off, and the three rows in signoff/pending
-  stand.
+- The top's flow now routes and passes its ECO with no router violations
+  (run 19), but sign-off still finds setup at SS 23.4 ps short at 9 ends
+  (u_offer_table to u_arbiter, across a long wire) and 9 pins over the slew
+  limit, after a second ECO round of 22 threshold swaps, which change no
+  wire. A second round with cells mends both on the extracted layout (setup
+  +11.0 ps, no limit missed, 87 cells), but patched in place its routes kept
+  12 to 480 faults at the crossing of the vertical channel with the channel
+  between u_slice6 and u_slice7, and routed in whole its wires moved and
+  setup fell to -142.9 ps. That round is not in the flow.
+  The ECO's global routes had seen the routing stage's second M5 pattern,
+  which doubled their capacity over the right-hand slices; with it set aside
+  the first round closed. No whole sign-off, flat report on sign-off's SPEF,
+  latency-model check or gatesim of the new RTL on a final layout has run
+  on run 19 except as listed in runs/reports.
 - The hand-off views (`make views`) and the integration notes
   (doc/integration.rst, `make integration-tables`) are built and committed
   from top run 9 and slice run D. Run 9 was balanced on the older slice latency
@@ -104,9 +106,10 @@ table (*Run table*) and a record where it decided something.
   region's clock 43 ps late at FF, so it padded those inputs by about 90 ps
   that the routed layout did not need. The routing stage now removes the tree
   stage's hold buffers and repairs hold again on global routes, which agree
-  with the extraction to about 2 ps (runs 14 to 16). Setup on an extracted
-  final layout of that flow has not been judged; the ECO on run 16 read
-  -23.1 ps at SS before its own setup repair.
+  with the extraction to about 2 ps (runs 14 to 16). On run 19 the
+  fabric_time inputs still read -24.6 ps before the ECO (six hold buffers on
+  an input whose capture register is clocked 77 ps before the mean), and
+  sign-off's worst setup after it lies elsewhere.
 - Mutants: bound_open in the offer table (slice 5) and the head_valid
   mutants in third_slot_next (slices 4 and 7) are equivalent. The first was
   proved on an excerpt of the candidate logic with sby, whose scripts are
@@ -122,8 +125,9 @@ table (*Run table*) and a record where it decided something.
   states this behaviour (section Resets). The simulator and Verilator
   also differ at edges shared by both clocks, because the register clock
   comes from a flop with no delay in RTL.
-- The slice's whole run D predates the bench changes of this session, so its
-  mutant and coverage figures are those of the older bench.
+- The slice's whole run E (`--record`, on the bench and configuration of
+  commit 0c0418c) gave SIGNOFF PASS with the same figures as run D
+  (runs/reports, slice excerpt of run E).
 - The SRAMs have typical timing views and no layout, so every figure through
   them is an estimate and the GDS holds them as empty cells.
 

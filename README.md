@@ -46,11 +46,11 @@ below and in signoff/pending.
 | Top slew, capacitance | Liberty and SDC limits | run 9: pass but the tool row on 402 slice-pin ports; run 19: capacitance and port buffers pass, slew 9 pins over (worst 0.51 ns against 0.32 ns) | the same runs |
 | Top DRC | clean | pass | top whole sign-off, run 9 |
 | Top LVS, grid, IR drop (limit 2%) | pass, 2% | pass, pass, 1.84% | top whole sign-off, run 9 |
-| Insertion across both levels, SS | 595 ps at most | 538.0 ps at the latest sink; register clock 501.6 to 506.1 ps against 714 | make reports-routed, top run 9 |
-| Skew across both levels | 100 ps at most | core_clk 53.9 ps at SS and 57.4 ps at FF; both clocks together 53.9 ps at SS and 69.3 ps at FF | make reports-routed, top run 9 |
-| Flat timing, func and shift | WNS 0 or better | setup +12.8 ps at SS, hold +9.2 ps at FF (func) and +8.9 ps (shift) | make reports-routed, top run 9 |
-| Top hold buffers | under 10% of cell area | 7.22% | make reports-routed, top run 9 |
-| Top SLVT share | 25% of cells at most | 13.9% | make reports-routed, top run 9 |
+| Insertion across both levels, SS | 595 ps at most | run 9: 538.0 ps at the latest sink, register clock 501.6 to 506.1 ps against 714; run 19: 570.7 ps, register clock 462.1 to 531.9 ps | make reports-routed, top run 9; make reports on top run 19 |
+| Skew across both levels | 100 ps at most | run 9: core_clk 53.9 ps at SS and 57.4 ps at FF, both clocks together 53.9 and 69.3 ps; run 19: core_clk 67.5 and 50.6 ps, both clocks together 108.6 ps at SS (over) and 98.5 ps at FF | make reports-routed, top run 9; make reports on top run 19 |
+| Flat timing, func and shift | WNS 0 or better | run 9: setup +12.8 ps at SS, hold +9.2 ps at FF (func) and +8.9 ps (shift); run 19: setup -21.9 ps at SS (9 ends), hold +8.0 ps (func) and +7.9 ps (shift) at FF | make reports-routed, top run 9; make reports on top run 19 |
+| Top hold buffers | under 10% of cell area | 7.22% (run 9), 7.53% (run 19) | make reports-routed, top run 9; make reports on top run 19 |
+| Top SLVT share | 25% of cells at most | 13.9% (run 9), 6.8% (run 19) | make reports-routed, top run 9; make reports on top run 19 |
 | Channels between slices | at most 12 um | 11.88 um (44 rows) | make reports-routed, top run 9 |
 | Mutants caught | 85% of all, 70% of control | slice 100% and 90%, top 90% and 95% | `--only mutants` of both levels with the bench of 9f8d4e3 |
 | Line and branch coverage | as the limits set | slice 99.6% and 99.56%, top 99.8% and 99.7% | slice sign-off run D; top whole sign-off |
@@ -58,7 +58,7 @@ below and in signoff/pending.
 | Control outputs after reset, four-state | none unknown | none in three reset orders, RTL, placed and routed netlists | make reset-x, fef4c53; make reset-x-routed, top run 9 |
 | AXI4-Lite outputs low from the axil_rst_n pin | before any clock edge | power_up, six-cycle pulses in both divider phases and torn writes pass in both simulators; power_up fails on the frozen RTL | make reset-bench, f7ed74d |
 | Hand-off views | built, checked, compared by sign-off | `make views` passes on top run 9 and slice run D; arc comparison within tolerance, 14 arcs at SS and FF; `views-consistency` fails (run 9 predates the slice model) | make views, fc2ce01 |
-| Slice latency model in all eight placements | inside the model at SS and FF | run 9 fails the like-for-like check on all eight (pins not yet on stubs); SS 154.5 to 214.6 ps, FF 97.1 to 132.1 ps | clock report, c9b6ef4 |
+| Slice latency model in all eight placements | inside the model at SS and FF | run 19 passes the like-for-like check in all eight at SS and FF (clk pins on their stubs); run 9 failed it in all eight; model SS 154.5 to 214.6 ps, FF 97.1 to 132.1 ps | clock report, c9b6ef4; make reports on top run 19 |
 
 Runs 4 to 8 of the top and its ECO are described in *Top clock tree,
 routing, ECO and first whole sign-off*, and run 9, its ECOs and the whole
@@ -93,9 +93,12 @@ table (*Run table*) and a record where it decided something.
   stands for, at least 1 ps) was set after a first tolerance of 1% of the arc
   failed every setup arc by about 2.05 ps. The model reads setup about 2 ps
   optimistic against flat timing.
-- The slice latency model and its like-for-like check are in place, but the
-  check has only run on run 9, which fails it in all eight placements as
-  expected (its clk pins hang on long wires or pads).
+- The slice latency model's like-for-like check passes in all eight
+  placements at SS and FF on run 19, on the flow's own SPEF (runs/reports,
+  reports of run 19). There both clocks together spread 108.6 ps at SS, over
+  the 100 ps limit (core_clk alone 67.5 ps), because the register domain's
+  earliest sink comes 462.1 ps after the port against the core's 570.7 ps
+  latest; the specification names no mode for that limit.
 - The flat reports on sign-off's SPEF (`make reports-signoff`) ran on run 9
   only. There they failed hold at FF by 5.1 ps (func) and 2.8 ps (shift) on
   four link credits, whose port nets had no wire in sign-off's SPEF, and both

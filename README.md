@@ -22,8 +22,8 @@ flow gives every column link port a buffer in a strip along the left edge and
 drives each slice clk pin from one stub cell. Top run 19 (the picture above)
 is the first layout of that flow through the ECO and the final stage, with no
 router violations (run record *Top ECO rounds on the routed layout*). Sign-off
-with `--only` on it meets every hold item, the port buffers and the
-parasitics, but misses setup at SS by 23.4 ps at 9 ends and the slew limit at
+with `--only` on it passes gatesim (24 of 24 runs on the new RTL), routing,
+clocks, parasitics, every hold item and the port buffers, but misses setup at SS by 23.4 ps at 9 ends and the slew limit at
 9 pins, so `make signoff` builds the top but its sign-off fails. What stays open is listed
 below and in signoff/pending.
 

@@ -24,8 +24,7 @@ is the first layout of that flow through the ECO and the final stage, with no
 router violations (run record *Top ECO rounds on the routed layout*). Sign-off
 with `--only` on it passes gatesim (24 of 24 runs on the new RTL), routing,
 clocks, parasitics, every hold item and the port buffers, but misses setup at SS by 23.4 ps at 9 ends and the slew limit at
-9 pins, so `make signoff` builds the top but its sign-off fails. What stays open is listed
-below and in signoff/pending.
+9 pins, so `make signoff` builds the top but its sign-off fails. What stays open is listed below; signoff/pending is empty.
 
 ## Targets and results
 

@@ -10,6 +10,27 @@ read_lef $views_dir/link_slice.lef
 read_liberty $views_dir/link_slice_$corner.lib
 read_db $build_dir/eco2.odb
 set block [ord::get_db_block]
+
+# Fill of the cleared corners
+# The routing stage keeps a square at each slice corner that faces the vertical channel free of cells, with
+# placement blockages, which the fill also leaves empty. In the channel's rows that such squares cut on both
+# sides, the n-well then ended with no tap (sign-off's wells check on top run 21: three at x = 212.9 um).
+# The blockages go here, after the last placement, and the squares are filled. Fillers have no signal pins,
+# and their rails lie on the grid's M1 rails, so no wire changes.
+set corner_blockages [$block getBlockages]
+foreach blockage $corner_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+set filler_cells {}
+foreach flavor {L SL R} {
+  foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${filler}_ASAP7_75t_$flavor
+  }
+}
+set cells_before [llength [$block getInsts]]
+filler_placement $filler_cells
+puts "final: [llength $corner_blockages] corner blockages removed, [expr {[llength [$block getInsts]] - $cells_before}] fillers added"
+check_placement -verbose
 global_connect
 check_supplies $block
 check_macros $block

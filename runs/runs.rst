@@ -403,6 +403,36 @@ otherwise. Area is the outline's.
      - \-
      - 0 after routing, 22 after the ECO
      - 269,812 (bounding box)
+   * - top run 21
+     - egress_merger
+     - 532502f (committed flow, rebuilt from synthesis)
+     - final, GDS; whole sign-off
+     - +12.6 (global route, repaired); -62.0 extracted after the first ECO round, +10.7 after the second; sign-off -16.7 (2 ends)
+     - -24.3 in sign-off
+     - +4.8 in sign-off (worst item)
+     - none reported
+     - 20 after routing, 0 after the ECO
+     - 269,812 (bounding box)
+   * - top run 21, ECO trials
+     - egress_merger
+     - 532502f with a 256 ps slew limit and 40 ps setup margin in the first round; with a third round of limit repair alone, patched
+     - ECO, stopped
+     - -271.7 and +11.4 extracted
+     - -4,080.3 and 0
+     - +2.7 and -1.0 at FF
+     - \-
+     - 12 and 6 after the ECO
+     - 269,812 (bounding box)
+   * - top run 22 (trial)
+     - egress_merger
+     - 532502f with nets of 120 um or more kept to M4 to M7
+     - ECO, stopped
+     - +25.8 (global route, repaired); +10.0 extracted before the ECO; -324.3 after it
+     - -5,688.4 after the ECO
+     - +7.5 at FF after the ECO
+     - none reported
+     - 42 after routing, 41 after the ECO
+     - 269,812 (bounding box)
 
 Records
 -------
@@ -420,3 +450,4 @@ Records
 - *Top port strip, slice clock stubs and the reset gate* (runs 10 to 13)
 - *Top routing closure at the channel mouths* (runs 14 to 16)
 - *Top ECO rounds on the routed layout* (runs 18 to 20)
+- *Top rebuilt from synthesis, and long nets on the upper layers* (runs 21 and 22)

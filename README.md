@@ -8,23 +8,24 @@ timestamp order, to the egress mapper as 256-bit beats once its playout delay
 has passed. The second copy of each cell, from the other plane, is dropped.
 Registers and discard counters sit behind AXI4-Lite at half the core clock.
 
-![Routed top level, run 19: six slices in the left column, the output stage and two slices in the lower right, the notch outside the die](doc/images/egress_merger_routed.png)
+![Routed top level, run 21: six slices in the left column, the output stage and two slices in the lower right, the notch outside the die](doc/images/egress_merger_routed.png)
 
 The link slice is signed off: its whole sign-off passed (SIGNOFF PASS, run D
 with `--record`, on the slice layout of commit 0be89f0's flow and the RTL of
-the freeze, and again as run E on the bench of commit 0c0418c). Its layout has not changed since (the final DEF that make
-rebuilds hashes to the one run D read). The top is not signed off. Its last
-whole sign-off, on top run 9, ended in SIGNOFF FAIL on gatesim, with
-parasitics and electrical open on the 402 column link ports. Since then the
-RTL gates the AXI4-Lite handshakes and axil_rst_n_out with the axil_rst_n pin
-(commit f7ed74d, after the freeze of 13ca6bf, for that failing test), and the
-flow gives every column link port a buffer in a strip along the left edge and
-drives each slice clk pin from one stub cell. Top run 19 (the picture above)
-is the first layout of that flow through the ECO and the final stage, with no
-router violations (run record *Top ECO rounds on the routed layout*). Sign-off
-with `--only` on it passes gatesim (24 of 24 runs on the new RTL), routing,
-clocks, parasitics, every hold item and the port buffers, but misses setup at SS by 23.4 ps at 9 ends and the slew limit at
-9 pins, so `make signoff` builds the top but its sign-off fails. What stays open is listed below; signoff/pending is empty.
+the freeze, and again as run E on the bench of commit 0c0418c). Its layout has
+not changed since: rebuilt from synthesis with the committed flow, its LEF,
+Liberty and clock latency model came out byte for byte as committed. The top
+is not signed off. Top run 21 is the committed flow rebuilt from synthesis in
+an empty build folder (run record *Top rebuilt from synthesis, and long nets
+on the upper layers*); its whole sign-off with `--record` passes 26 groups,
+DRC, gatesim and mutants among them, and fails four: slack (setup at SS
+16.7 ps short at 2 ends, link inputs of u_slice7), electrical (11 pins over
+the slew limit, worst 0.42 ns against 0.32 ns), lvs (three n-wells with no
+tap, between the cleared slice corners of the vertical channel) and levels
+(no run of the slice's own was in the emptied build folder). The final stage
+now fills those corners; on run 21 so filled, sign-off's lvs passes. So `make signoff` builds both
+levels but the top's sign-off fails. What stays open is listed below;
+signoff/pending is empty.
 
 ## Targets and results
 
@@ -40,78 +41,69 @@ clocks, parasitics, every hold item and the port buffers, but misses setup at SS
 | Slice setup / hold, sign-off | WNS 0 or better | +42.7 ps at SS / +8.9 ps at FF, both modes | slice sign-off runs C and D, 0be89f0 |
 | Slice DRC, LVS, IR drop (limit 1%) | clean, 1% | pass, pass, 0.37% | slice sign-off runs C and D |
 | Slice hold buffers, SLVT | under 10% of cell area, 25% of cells | 4.66%, 10.5% | make reports, slice of 0be89f0 |
-| Top router markers | none | 0 after routing and after the ECO (runs 9 and 19); 0 after routing, 1,452 and 996 after the ECO patch (runs 15, 16) | top run 9 and its ECO, af1a93e; top runs 15 and 16, ad2466e and 24bea2a; top run 19, 2b6407d and e42e2ee |
-| Top setup and hold, sign-off | WNS 0 or better, both modes | run 9: 36 of 36 items pass, setup +9.9 ps at SS (func), hold +5.6 ps at FF (shift); run 19: 35 of 36, setup -23.4 ps at SS (func, 9 ends), hold +1.6 ps at worst | top whole sign-off, run 9; `--only slack,electrical`, run 19 with both ECO rounds |
-| Top slew, capacitance | Liberty and SDC limits | run 9: pass but the tool row on 402 slice-pin ports; run 19: capacitance and port buffers pass, slew 9 pins over (worst 0.51 ns against 0.32 ns) | the same runs |
-| Top DRC | clean | pass | top whole sign-off, run 9 |
-| Top LVS, grid, IR drop (limit 2%) | pass, 2% | pass, pass, 1.84% | top whole sign-off, run 9 |
-| Insertion across both levels, SS | 595 ps at most | run 9: 538.0 ps at the latest sink, register clock 501.6 to 506.1 ps against 714; run 19: 570.7 ps, register clock 462.1 to 531.9 ps | make reports-routed, top run 9; make reports on top run 19 |
-| Skew across both levels | 100 ps at most | run 9: core_clk 53.9 ps at SS and 57.4 ps at FF, both clocks together 53.9 and 69.3 ps; run 19: core_clk 67.5 and 50.6 ps, both clocks together 108.6 ps at SS (over) and 98.5 ps at FF | make reports-routed, top run 9; make reports on top run 19 |
-| Flat timing, func and shift | WNS 0 or better | run 9: setup +12.8 ps at SS, hold +9.2 ps at FF (func) and +8.9 ps (shift); run 19: setup -21.9 ps at SS (9 ends), hold +8.0 ps (func) and +7.9 ps (shift) at FF | make reports-routed, top run 9; make reports on top run 19 |
-| Top hold buffers | under 10% of cell area | 7.22% (run 9), 7.53% (run 19) | make reports-routed, top run 9; make reports on top run 19 |
-| Top SLVT share | 25% of cells at most | 13.9% (run 9), 6.8% (run 19) | make reports-routed, top run 9; make reports on top run 19 |
-| Channels between slices | at most 12 um | 11.88 um (44 rows) | make reports-routed, top run 9 |
+| Top router markers | none | 0 after the ECO (runs 9, 19 and 21); after routing 0 (runs 9, 19) and 20 (run 21, which the ECO routes again); 1,452 and 996 after the ECO patch (runs 15, 16) | top run 9 and its ECO, af1a93e; top runs 15 and 16, ad2466e and 24bea2a; top run 19, 2b6407d and e42e2ee; top run 21, 532502f |
+| Top setup and hold, sign-off | WNS 0 or better, both modes | run 21: 35 of 36 items pass, setup -16.7 ps at SS (func, 2 ends, link inputs of u_slice7), every hold item met (+4.8 ps at worst); run 9: 36 of 36, setup +9.9 ps at SS, hold +5.6 ps at FF (shift) | top whole sign-off, runs 21 and 9 |
+| Top slew, capacitance | Liberty and SDC limits | run 21: capacitance and port buffers pass, slew 11 pins over at SS (worst 0.42 ns against 0.32 ns); run 9: pass but the tool row on 402 slice-pin ports | top whole sign-off, runs 21 and 9 |
+| Top DRC | clean | pass (runs 21 and 9); not run on the layout with the corner fill | top whole sign-off, runs 21 and 9 |
+| Top LVS, grid, IR drop (limit 2%) | pass, 2% | run 21: LVS fails wells (3 n-wells without a tap; passes with the final stage's corner fill, `--only lvs`), grid pass, IR drop 0.75% (VDD) and 0.86% (VSS); run 9: pass, pass, 1.84% | top whole sign-off, runs 21 and 9; `--only lvs` on run 21 filled, a783d80 |
+| Insertion across both levels, SS | 595 ps at most | run 21: 574.2 ps on the flow's SPEF, 600.3 ps on sign-off's (over), register clock 476.5 to 539.9 ps against 714; run 9: 538.0 ps | make reports-routed and reports-signoff, top run 21; make reports-routed, top run 9 |
+| Skew across both levels | 100 ps at most | run 21 on sign-off's SPEF: core_clk 73.4 ps at SS and 67.8 ps at FF, axil_clk 63.4 and 36.1 ps, both clocks together 123.8 and 129.2 ps (the report's own item, over); on the flow's: core_clk 68.8 and 51.1 ps; run 9: core_clk 53.9 and 57.4 ps | make reports-signoff and reports-routed, top run 21; make reports-routed, top run 9 |
+| Flat timing, func and shift | WNS 0 or better | run 21 on sign-off's SPEF: setup -23.4 ps at SS (across u_slice7), hold at FF -5.0 ps (func, mapper_header[10]) and -18.0 ps (shift, scan_out[34]); on the flow's: setup -6.7 ps at SS, hold +0.3 ps at FF; run 9: setup +12.8 ps, hold +9.2 and +8.9 ps | make reports-signoff and reports-routed, top run 21; make reports-routed, top run 9 |
+| Top hold buffers | under 10% of cell area | 7.49% (run 21), 7.22% (run 9) | make reports-routed, top runs 21 and 9 |
+| Top SLVT share | 25% of cells at most | 6.8% (run 21), 13.9% (run 9) | make reports-routed, top runs 21 and 9 |
+| Channels between slices | at most 12 um | 11.88 um (44 rows) | make reports-routed, top runs 9 and 21 |
 | Mutants caught | 85% of all, 70% of control | slice 100% and 90%, top 90% and 95% | `--only mutants` of both levels with the bench of 9f8d4e3 |
 | Line and branch coverage | as the limits set | slice 99.6% and 99.56%, top 99.8% and 99.7% | slice sign-off run D; top whole sign-off |
-| Scan chains | 36 chains, every one shifts | 36 of 36 shift with the database's lengths, placed and routed | make scan-shift, baa4162; make scan-shift-routed, top run 9 |
-| Control outputs after reset, four-state | none unknown | none in three reset orders, RTL, placed and routed netlists | make reset-x, fef4c53; make reset-x-routed, top run 9 |
+| Scan chains | 36 chains, every one shifts | 36 of 36 shift with the database's lengths, placed and routed | make scan-shift, baa4162; make scan-shift-routed, top runs 9 and 21 |
+| Control outputs after reset, four-state | none unknown | none in three reset orders, RTL, placed and routed netlists | make reset-x, fef4c53; make reset-x-routed, top runs 9 and 21 |
 | AXI4-Lite outputs low from the axil_rst_n pin | before any clock edge | power_up, six-cycle pulses in both divider phases and torn writes pass in both simulators; power_up fails on the frozen RTL | make reset-bench, f7ed74d |
-| Hand-off views | built, checked, compared by sign-off | `make views` passes on top run 9 and slice run D; arc comparison within tolerance, 14 arcs at SS and FF; `views-consistency` fails (run 9 predates the slice model) | make views, fc2ce01 |
-| Slice latency model in all eight placements | inside the model at SS and FF | run 19 passes the like-for-like check in all eight at SS and FF (clk pins on their stubs); run 9 failed it in all eight; model SS 154.5 to 214.6 ps, FF 97.1 to 132.1 ps | clock report, c9b6ef4; make reports on top run 19 |
+| Hand-off views | built, checked, compared by sign-off | `make views` passes on top run 21 and the slice of run D, and sign-off's rebuilt item passes 4 of 4 on them; the arc comparison (`views-compare`) agrees within tolerance at 14 arcs at SS and FF; `views-consistency` passes, and fails on its bad input | make views, 532502f; top whole sign-off, run 21; 5485fca |
+| Slice latency model in all eight placements | inside the model at SS and FF | run 21 passes the like-for-like check in all eight at SS and FF on both the flow's and sign-off's SPEF (model on sign-off's SPEF: SS 155.2 to 214.5 ps); run 9 failed it in all eight; model SS 154.5 to 214.6 ps, FF 97.1 to 132.1 ps | clock report, c9b6ef4; make reports-routed and reports-signoff, top run 21 |
 
 Runs 4 to 8 of the top and its ECO are described in *Top clock tree,
 routing, ECO and first whole sign-off*, and run 9, its ECOs and the whole
 sign-off of both levels in *Top hold and clock closing, and the whole
 sign-off of both levels* (runs/). Runs 10 to 13, with the port strip and the
-reset gate, are in *Top port strip, slice clock stubs and the reset gate*; runs 14 to 16 in *Top routing closure at the channel mouths*; and runs 18 to 20, with the ECO rounds, in *Top ECO rounds on the routed layout*. Each run has a row in the run
+reset gate, are in *Top port strip, slice clock stubs and the reset gate*; runs 14 to 16 in *Top routing closure at the channel mouths*; runs 18 to 20, with the ECO rounds, in *Top ECO rounds on the routed layout*; and runs 21 and 22, the flow rebuilt from synthesis with its whole sign-off and a trial of long nets on the upper layers, in *Top rebuilt from synthesis, and long nets on the upper layers*. Each run has a row in the run
 table (*Run table*) and a record where it decided something.
 
 ## Open
 
-- The top's flow now routes and passes its ECO with no router violations
-  (run 19), but sign-off still finds setup at SS 23.4 ps short at 9 ends
-  (u_offer_table to u_arbiter, across a long wire) and 9 pins over the slew
-  limit, after a second ECO round of 22 threshold swaps, which change no
-  wire. A second round with cells mends both on the extracted layout (setup
-  +11.0 ps, no limit missed, 87 cells), but patched in place its routes kept
-  12 to 480 faults at the crossing of the vertical channel with the channel
-  between u_slice6 and u_slice7, and routed in whole its wires moved and
-  setup fell to -142.9 ps. That round is not in the flow.
-  The ECO's global routes had seen the routing stage's second M5 pattern,
-  which doubled their capacity over the right-hand slices; with it set aside
-  the first round closed. No whole sign-off, flat report on sign-off's SPEF,
-  latency-model check or gatesim of the new RTL on a final layout has run
-  on run 19 except as listed in runs/reports.
-- The hand-off views (`make views`) and the integration notes
-  (doc/integration.rst, `make integration-tables`) are built and committed
-  from top run 9 and slice run D. Run 9 was balanced on the older slice latency
-  model, so `make views-consistency` fails on it, and the integration tables
-  read exit criteria 1 and 2 as not met there (FF hold at two link credits,
-  and skew in shift mode of 161.3 ps at SS, for which the specification names
-  no mode). The arc comparison's setup tolerance (1% of the delays an arc
-  stands for, at least 1 ps) was set after a first tolerance of 1% of the arc
-  failed every setup arc by about 2.05 ps. The model reads setup about 2 ps
-  optimistic against flat timing.
-- The slice latency model's like-for-like check passes in all eight
-  placements at SS and FF on run 19, on the flow's own SPEF (runs/reports,
-  reports of run 19). There both clocks together spread 108.6 ps at SS, over
-  the 100 ps limit (core_clk alone 67.5 ps), because the register domain's
-  earliest sink comes 462.1 ps after the port against the core's 570.7 ps
-  latest; the specification names no mode for that limit.
-- The flat reports on sign-off's SPEF (`make reports-signoff`) ran on run 9
-  only. There they failed hold at FF by 5.1 ps (func) and 2.8 ps (shift) on
-  four link credits, whose port nets had no wire in sign-off's SPEF, and both
-  clocks spread 95.6 ps at FF against 69.3 ps on the flow's SPEF. Exit
-  criteria 1 and 2 have not been judged on a new layout.
-- Setup at SS on run 9 was +9.9 ps at the fabric_time input registers. The
-  cause is the tree stage's hold repair: its global routes took the ch5
-  region's clock 43 ps late at FF, so it padded those inputs by about 90 ps
-  that the routed layout did not need. The routing stage now removes the tree
-  stage's hold buffers and repairs hold again on global routes, which agree
-  with the extraction to about 2 ps (runs 14 to 16). On run 19 the
-  fabric_time inputs still read -24.6 ps before the ECO (six hold buffers on
-  an input whose capture register is clocked 77 ps before the mean), and
-  sign-off's worst setup after it lies elsewhere.
+- Top run 21 (the committed flow rebuilt from synthesis) misses sign-off's
+  setup at SS by 16.7 ps at 2 ends, the link inputs of u_slice7, which enter
+  at the left edge and cross about 300 um through seven buffers. The flow's
+  extraction read that path +16.4 ps: sign-off put the core registers' mean
+  arrival, from which the input delay counts, 41 ps later and u_slice7's
+  clk pin 29 ps later. Its ECO times on the flow's extraction.
+- 11 pins on run 21 are over the slew limit in sign-off (worst 0.42 ns
+  against 0.32 ns), at inputs of the return tree on nets of 150 to 240 um from
+  the channel at u_slice4 across the vertical channel, partly on M2 and M3.
+  Three attempts left it: a second ECO round with cells on run 19 (patched,
+  12 to 480 router faults at the vertical channel's crossing; whole, setup
+  -142.9 ps), a round of limit repair alone on run 21 (patched, 6 router
+  faults at the same crossing, 6 pins still over), and run 22, which kept
+  nets of 120 um or more to M4 to M7 (its ECO ended with 41 router faults and
+  setup -324.3 ps). The ECO's whole route moves timing by tens of ps from one
+  run to the next, and the router does not repeat itself at the same thread
+  count (run 21's routing stage ended with 20 faults where run 19's had none).
+- LVS on run 21 failed its wells item: three n-wells with no tap between the
+  cleared slice corners in the vertical channel. The final stage now fills
+  those corners; on run 21 so filled, sign-off's lvs passes (`--only lvs`). The
+  whole sign-off has not run on a filled layout, and DRC has not run on one.
+- On sign-off's SPEF (`make reports-signoff`, run 21), exit criteria 1 and 2
+  are not met: core_clk insertion reaches 600.3 ps at SS (limit 595 ps), flat
+  setup at SS is -23.4 ps across u_slice7, flat hold at FF is -5.0 ps at
+  mapper_header[10] (func) and -18.0 ps at scan_out[34] (shift), where
+  sign-off's own hold items passed. core_clk skew is 73.4 ps at SS and
+  67.8 ps at FF. Both clocks together spread 123.8 and 129.2 ps; the
+  specification keeps each clock's sinks within 100 ps (section Clocks),
+  which both meet (axil_clk 63.4 and 36.1 ps), so the report's item for both
+  clocks together is stricter than the specification and is left as it
+  fails. The slice latency model holds in all eight placements at SS and FF
+  on both extractions.
+- The hand-off views are of run 21; the integration notes' generated tables
+  (doc/integration.rst, `make integration-tables`) are still of top run 9
+  and slice run D, and release 1.0 has not been made.
 - Mutants: bound_open in the offer table (slice 5) and the head_valid
   mutants in third_slot_next (slices 4 and 7) are equivalent. The first was
   proved on an excerpt of the candidate logic with sby, whose scripts are

@@ -112,6 +112,12 @@ removes the blockages and fills the squares (commit a783d80). On run 21's
 second ECO round so filled (build/top21f), sign-off's lvs passed 7 of 7
 items (``--only lvs``).
 
+The slice's whole sign-off ran again afterwards as run F (``--record``,
+-j 12, 3,094 s): SIGNOFF PASS, 29 groups, with figures equal to runs D and E.
+With it under build/signoff, the top's levels group passed alone
+(``--only levels``) on run 21 with the corner fill. No whole top sign-off has
+run with both the fill and the slice's run in place.
+
 Reports on run 21
 -----------------
 

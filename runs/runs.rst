@@ -423,6 +423,16 @@ otherwise. Area is the outline's.
      - \-
      - 12 and 6 after the ECO
      - 269,812 (bounding box)
+   * - slice sign-off run F
+     - link_slice
+     - c6efb4c (the flow rebuilt from synthesis, layout of runs D and E)
+     - whole sign-off, recorded
+     - +42.7 (sign-off)
+     - 0
+     - +8.9 at FF
+     - \-
+     - pass
+     - 18,639
    * - top run 22 (trial)
      - egress_merger
      - 532502f with nets of 120 um or more kept to M4 to M7

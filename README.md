@@ -12,9 +12,11 @@ Registers and discard counters sit behind AXI4-Lite at half the core clock.
 
 The link slice is signed off: its whole sign-off passed (SIGNOFF PASS, run D
 with `--record`, on the slice layout of commit 0be89f0's flow and the RTL of
-the freeze, and again as run E on the bench of commit 0c0418c). Its layout has
-not changed since: rebuilt from synthesis with the committed flow, its LEF,
-Liberty and clock latency model came out byte for byte as committed. The top
+the freeze, again as run E on the bench of commit 0c0418c, and as run F on
+the slice rebuilt from synthesis, commit c6efb4c). Its layout has not changed:
+rebuilt from synthesis with the committed flow, its LEF, Liberty and clock
+latency model came out byte for byte as committed, and run F's figures equal
+run D's. The top
 is not signed off. Top run 21 is the committed flow rebuilt from synthesis in
 an empty build folder (run record *Top rebuilt from synthesis, and long nets
 on the upper layers*); its whole sign-off with `--record` passes 26 groups,
@@ -23,7 +25,8 @@ DRC, gatesim and mutants among them, and fails four: slack (setup at SS
 the slew limit, worst 0.42 ns against 0.32 ns), lvs (three n-wells with no
 tap, between the cleared slice corners of the vertical channel) and levels
 (no run of the slice's own was in the emptied build folder). The final stage
-now fills those corners; on run 21 so filled, sign-off's lvs passes. So `make signoff` builds both
+now fills those corners; on run 21 so filled, sign-off's lvs passes, and with
+slice run F in place its levels group passes (both with `--only`). So `make signoff` builds both
 levels but the top's sign-off fails. What stays open is listed below;
 signoff/pending is empty.
 
@@ -38,8 +41,8 @@ signoff/pending is empty.
 | Top size | about 22,000 cells (planned as synthesized) | 21,970 cells on the frozen RTL, 21,368 with the reset gate | top synthesis, 866c806 and f7ed74d |
 | Die area | slice 18,800 um2, top 270,000 um2 at most | slice 18,639 um2; top 267,395 um2 (run 9), 269,812 um2 with the port strip | slice sign-off run D; top floorplan of 2474917 |
 | Slice utilization at the floorplan | 54% | 54.0% (57.9% routed) | make reports, slice of 0be89f0 |
-| Slice setup / hold, sign-off | WNS 0 or better | +42.7 ps at SS / +8.9 ps at FF, both modes | slice sign-off runs C and D, 0be89f0 |
-| Slice DRC, LVS, IR drop (limit 1%) | clean, 1% | pass, pass, 0.37% | slice sign-off runs C and D |
+| Slice setup / hold, sign-off | WNS 0 or better | +42.7 ps at SS / +8.9 ps at FF, both modes | slice sign-off runs C, D and F, 0be89f0 and c6efb4c |
+| Slice DRC, LVS, IR drop (limit 1%) | clean, 1% | pass, pass, 0.37% | slice sign-off runs C and D; DRC and LVS pass again in run F |
 | Slice hold buffers, SLVT | under 10% of cell area, 25% of cells | 4.66%, 10.5% | make reports, slice of 0be89f0 |
 | Top router markers | none | 0 after the ECO (runs 9, 19 and 21); after routing 0 (runs 9, 19) and 20 (run 21, which the ECO routes again); 1,452 and 996 after the ECO patch (runs 15, 16) | top run 9 and its ECO, af1a93e; top runs 15 and 16, ad2466e and 24bea2a; top run 19, 2b6407d and e42e2ee; top run 21, 532502f |
 | Top setup and hold, sign-off | WNS 0 or better, both modes | run 21: 35 of 36 items pass, setup -16.7 ps at SS (func, 2 ends, link inputs of u_slice7), every hold item met (+4.8 ps at worst); run 9: 36 of 36, setup +9.9 ps at SS, hold +5.6 ps at FF (shift) | top whole sign-off, runs 21 and 9 |
@@ -88,7 +91,8 @@ table (*Run table*) and a record where it decided something.
   count (run 21's routing stage ended with 20 faults where run 19's had none).
 - LVS on run 21 failed its wells item: three n-wells with no tap between the
   cleared slice corners in the vertical channel. The final stage now fills
-  those corners; on run 21 so filled, sign-off's lvs passes (`--only lvs`). The
+  those corners; on run 21 so filled, sign-off's lvs passes (`--only lvs`), and
+  with slice run F present its levels group passes (`--only levels`). The
   whole sign-off has not run on a filled layout, and DRC has not run on one.
 - On sign-off's SPEF (`make reports-signoff`, run 21), exit criteria 1 and 2
   are not met: core_clk insertion reaches 600.3 ps at SS (limit 595 ps), flat
@@ -119,9 +123,10 @@ table (*Run table*) and a record where it decided something.
   states this behaviour (section Resets). The simulator and Verilator
   also differ at edges shared by both clocks, because the register clock
   comes from a flop with no delay in RTL.
-- The slice's whole run E (`--record`, on the bench and configuration of
-  commit 0c0418c) gave SIGNOFF PASS with the same figures as run D
-  (runs/reports, slice excerpt of run E).
+- The slice's whole runs E (`--record`, on the bench and configuration of
+  commit 0c0418c) and F (the slice rebuilt from synthesis, commit c6efb4c)
+  gave SIGNOFF PASS with the same figures as run D (runs/reports, slice
+  excerpts of runs E and F).
 - The SRAMs have typical timing views and no layout, so every figure through
   them is an estimate and the GDS holds them as empty cells.
 

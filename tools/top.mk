@@ -110,7 +110,20 @@ $(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco.odb flow/top/eco.tcl $(TOP_STAGE_FLOW)
 	  > $(TOP_BUILD)/eco2.log 2>&1
 	grep -E '^eco(2_after|:)' $(TOP_BUILD)/eco2.log
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/eco2.odb flow/top/final.tcl $(TOP_STAGE_FLOW)
+# The closing round routes the nets still over a limit again on the upper layers and swaps threshold
+# flavours on the port budgets of the extracted wires. It adds no cell.
+$(TOP_BUILD)/eco3.odb: $(TOP_BUILD)/eco2.odb flow/top/eco_close.tcl $(TOP_STAGE_FLOW)
+	$(TOP_ENV) $(TOP_MEASURE) laypnr -exit flow/top/eco_close.tcl > $(TOP_BUILD)/eco3.log 2>&1
+	grep -E '^eco(3_after|_close:)' $(TOP_BUILD)/eco3.log
+
+# Its second round buffers the nets still near a limit and sizes cells on the failing setup paths, and
+# routes the nets that it touched again.
+$(TOP_BUILD)/eco4.odb: $(TOP_BUILD)/eco3.odb flow/top/eco_close.tcl $(TOP_STAGE_FLOW)
+	$(TOP_ENV) ECO_NAME=eco4 ECO_INPUT=eco3 ECO_BUFFER_LIMITS=1 $(TOP_MEASURE) laypnr -exit flow/top/eco_close.tcl \
+	  > $(TOP_BUILD)/eco4.log 2>&1
+	grep -E '^eco(4_after|_close:)' $(TOP_BUILD)/eco4.log
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/eco4.odb flow/top/final.tcl $(TOP_STAGE_FLOW)
 	$(TOP_ENV) $(TOP_MEASURE) laypnr -exit flow/top/final.tcl > $(TOP_BUILD)/final.log 2>&1
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_DIR)/final.gds flow/top/stream.py
@@ -120,7 +133,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_DIR)/final.gds flow/top/s
 
 cts-top: $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/route.odb
-eco-top: $(TOP_BUILD)/eco2.odb
+eco-top: $(TOP_BUILD)/eco4.odb
 final-top: $(TOP_BUILD)/final.def
 gds-top: $(TOP_BUILD)/final.gds
 top: gds-top

@@ -123,7 +123,13 @@ $(TOP_BUILD)/eco4.odb: $(TOP_BUILD)/eco3.odb flow/top/eco_close.tcl $(TOP_STAGE_
 	  > $(TOP_BUILD)/eco4.log 2>&1
 	grep -E '^eco(4_after|_close:)' $(TOP_BUILD)/eco4.log
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/eco4.odb flow/top/final.tcl $(TOP_STAGE_FLOW)
+# A third round, the same as the second, on the nets that the second routed again.
+$(TOP_BUILD)/eco5.odb: $(TOP_BUILD)/eco4.odb flow/top/eco_close.tcl $(TOP_STAGE_FLOW)
+	$(TOP_ENV) ECO_NAME=eco5 ECO_INPUT=eco4 ECO_BUFFER_LIMITS=1 $(TOP_MEASURE) laypnr -exit flow/top/eco_close.tcl \
+	  > $(TOP_BUILD)/eco5.log 2>&1
+	grep -E '^eco(5_after|_close:)' $(TOP_BUILD)/eco5.log
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/eco5.odb flow/top/final.tcl $(TOP_STAGE_FLOW)
 	$(TOP_ENV) $(TOP_MEASURE) laypnr -exit flow/top/final.tcl > $(TOP_BUILD)/final.log 2>&1
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_DIR)/final.gds flow/top/stream.py
@@ -133,7 +139,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_DIR)/final.gds flow/top/s
 
 cts-top: $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/route.odb
-eco-top: $(TOP_BUILD)/eco4.odb
+eco-top: $(TOP_BUILD)/eco5.odb
 final-top: $(TOP_BUILD)/final.def
 gds-top: $(TOP_BUILD)/final.gds
 top: gds-top

@@ -443,6 +443,36 @@ otherwise. Area is the outline's.
      - none reported
      - 42 after routing, 41 after the ECO
      - 269,812 (bounding box)
+   * - top run 23
+     - egress_merger
+     - 85e9e7a, first closing round on top run 21's ECO (eco3)
+     - final, GDS; sign-off slack and electrical
+     - -2.2 extracted with the constraints read again, +15.7 after 31 swaps; sign-off -5.5 (1 end)
+     - -5.5 in sign-off
+     - +4.8 in sign-off
+     - none reported
+     - 2, 5, then 0 over three passes
+     - 269,812 (bounding box)
+   * - top run 24
+     - egress_merger
+     - 85e9e7a, second closing round (eco4)
+     - final, GDS; sign-off slack and electrical
+     - +30.7 extracted; sign-off +25.4
+     - 0
+     - +4.6 in sign-off; -2.0 at SS in the flow's extraction
+     - none reported
+     - 0
+     - 269,812 (bounding box)
+   * - top run 25
+     - egress_merger
+     - 85e9e7a, third closing round (eco5), the committed flow's result
+     - final, GDS; sign-off slack and electrical pass
+     - +30.7 extracted; sign-off +25.0
+     - 0
+     - +4.3 in sign-off; -2.4 at SS in the flow's extraction
+     - none reported
+     - 0
+     - 269,812 (bounding box)
 
 Records
 -------
@@ -461,3 +491,4 @@ Records
 - *Top routing closure at the channel mouths* (runs 14 to 16)
 - *Top ECO rounds on the routed layout* (runs 18 to 20)
 - *Top rebuilt from synthesis, and long nets on the upper layers* (runs 21 and 22)
+- *Top closing rounds after the ECO* (runs 23 to 25)

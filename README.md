@@ -8,7 +8,7 @@ timestamp order, to the egress mapper as 256-bit beats once its playout delay
 has passed. The second copy of each cell, from the other plane, is dropped.
 Registers and discard counters sit behind AXI4-Lite at half the core clock.
 
-![Routed top level, run 21: six slices in the left column, the output stage and two slices in the lower right, the notch outside the die](doc/images/egress_merger_routed.png)
+![Routed top level, run 25: six slices in the left column, the output stage and two slices in the lower right, the notch outside the die](doc/images/egress_merger_routed.png)
 
 The link slice is signed off: its whole sign-off passed (SIGNOFF PASS, run D
 with `--record`, on the slice layout of commit 0be89f0's flow and the RTL of
@@ -19,15 +19,16 @@ latency model came out byte for byte as committed, and run F's figures equal
 run D's. The top
 is not signed off. Top run 21 is the committed flow rebuilt from synthesis in
 an empty build folder (run record *Top rebuilt from synthesis, and long nets
-on the upper layers*); its whole sign-off with `--record` passes 26 groups,
-DRC, gatesim and mutants among them, and fails four: slack (setup at SS
-16.7 ps short at 2 ends, link inputs of u_slice7), electrical (11 pins over
-the slew limit, worst 0.42 ns against 0.32 ns), lvs (three n-wells with no
-tap, between the cleared slice corners of the vertical channel) and levels
-(no run of the slice's own was in the emptied build folder). The final stage
-now fills those corners; on run 21 so filled, sign-off's lvs passes, and with
-slice run F in place its levels group passes (both with `--only`). So `make signoff` builds both
-levels but the top's sign-off fails. What stays open is listed below;
+on the upper layers*); its whole sign-off with `--record` passed 26 groups,
+DRC, gatesim and mutants among them, and failed slack (setup at SS 16.7 ps
+short, link inputs of u_slice7), electrical (11 pins over the slew limit),
+lvs (n-wells with no tap between the cleared slice corners) and levels (no
+slice run in the emptied build folder). The final stage now fills those
+corners, and three closing rounds after the ECO (run record *Top closing
+rounds after the ECO*) take run 21 to run 25, the committed flow's present
+result: on it sign-off's slack and electrical groups pass (`--only`, setup
++25.0 ps, hold +4.3 ps, no pin over a limit). No whole sign-off has run on
+run 25, so the top is not signed off. What stays open is listed below;
 signoff/pending is empty.
 
 ## Targets and results
@@ -45,8 +46,8 @@ signoff/pending is empty.
 | Slice DRC, LVS, IR drop (limit 1%) | clean, 1% | pass, pass, 0.37% | slice sign-off runs C and D; DRC and LVS pass again in run F |
 | Slice hold buffers, SLVT | under 10% of cell area, 25% of cells | 4.66%, 10.5% | make reports, slice of 0be89f0 |
 | Top router markers | none | 0 after the ECO (runs 9, 19 and 21); after routing 0 (runs 9, 19) and 20 (run 21, which the ECO routes again); 1,452 and 996 after the ECO patch (runs 15, 16) | top run 9 and its ECO, af1a93e; top runs 15 and 16, ad2466e and 24bea2a; top run 19, 2b6407d and e42e2ee; top run 21, 532502f |
-| Top setup and hold, sign-off | WNS 0 or better, both modes | run 21: 35 of 36 items pass, setup -16.7 ps at SS (func, 2 ends, link inputs of u_slice7), every hold item met (+4.8 ps at worst); run 9: 36 of 36, setup +9.9 ps at SS, hold +5.6 ps at FF (shift) | top whole sign-off, runs 21 and 9 |
-| Top slew, capacitance | Liberty and SDC limits | run 21: capacitance and port buffers pass, slew 11 pins over at SS (worst 0.42 ns against 0.32 ns); run 9: pass but the tool row on 402 slice-pin ports | top whole sign-off, runs 21 and 9 |
+| Top setup and hold, sign-off | WNS 0 or better, both modes | run 25 (`--only slack`): 36 of 36 items pass, setup +25.0 ps, hold +4.3 ps; run 21: 35 of 36 items pass, setup -16.7 ps at SS (func, 2 ends, link inputs of u_slice7), every hold item met (+4.8 ps at worst); run 9: 36 of 36, setup +9.9 ps at SS, hold +5.6 ps at FF (shift) | `--only slack,electrical` on run 25, 28c5b6a; top whole sign-off, runs 21 and 9 |
+| Top slew, capacitance | Liberty and SDC limits | run 25 (`--only electrical`): 13 of 13 items pass; run 21: capacitance and port buffers pass, slew 11 pins over at SS (worst 0.42 ns against 0.32 ns); run 9: pass but the tool row on 402 slice-pin ports | `--only slack,electrical` on run 25, 28c5b6a; top whole sign-off, runs 21 and 9 |
 | Top DRC | clean | pass (runs 21 and 9); not run on the layout with the corner fill | top whole sign-off, runs 21 and 9 |
 | Top LVS, grid, IR drop (limit 2%) | pass, 2% | run 21: LVS fails wells (3 n-wells without a tap; passes with the final stage's corner fill, `--only lvs`), grid pass, IR drop 0.75% (VDD) and 0.86% (VSS); run 9: pass, pass, 1.84% | top whole sign-off, runs 21 and 9; `--only lvs` on run 21 filled, a783d80 |
 | Insertion across both levels, SS | 595 ps at most | run 21: 574.2 ps on the flow's SPEF, 600.3 ps on sign-off's (over), register clock 476.5 to 539.9 ps against 714; run 9: 538.0 ps | make reports-routed and reports-signoff, top run 21; make reports-routed, top run 9 |
@@ -72,23 +73,18 @@ table (*Run table*) and a record where it decided something.
 
 ## Open
 
-- Top run 21 (the committed flow rebuilt from synthesis) misses sign-off's
-  setup at SS by 16.7 ps at 2 ends, the link inputs of u_slice7, which enter
-  at the left edge and cross about 300 um through seven buffers. The flow's
-  extraction read that path +16.4 ps: sign-off put the core registers' mean
-  arrival, from which the input delay counts, 41 ps later and u_slice7's
-  clk pin 29 ps later. Its ECO times on the flow's extraction.
-- 11 pins on run 21 are over the slew limit in sign-off (worst 0.42 ns
-  against 0.32 ns), at inputs of the return tree on nets of 150 to 240 um from
-  the channel at u_slice4 across the vertical channel, partly on M2 and M3.
-  Three attempts left it: a second ECO round with cells on run 19 (patched,
-  12 to 480 router faults at the vertical channel's crossing; whole, setup
-  -142.9 ps), a round of limit repair alone on run 21 (patched, 6 router
-  faults at the same crossing, 6 pins still over), and run 22, which kept
-  nets of 120 um or more to M4 to M7 (its ECO ended with 41 router faults and
-  setup -324.3 ps). The ECO's whole route moves timing by tens of ps from one
-  run to the next, and the router does not repeat itself at the same thread
-  count (run 21's routing stage ended with 20 faults where run 19's had none).
+- No whole sign-off has run on top run 25, the committed flow's result. On
+  run 21 sign-off's setup missed by 16.7 ps at the link inputs of u_slice7,
+  and 11 pins were over the slew limit. The cause of the setup gap: the SDC
+  picks the register that port budgets count from when it is read, and the
+  ECO read it before extraction (16.9 ps of the gap; the rest, 12.5 ps, is
+  the two extractions). The closing rounds read the constraints again after
+  each extraction, route the limit nets again on M4 to M7, buffer the nets
+  within 5% of the limit and size cells to a 30 ps setup margin; on run 25
+  sign-off's slack and electrical pass with `--only`. The ECO itself still
+  reads the constraints before extraction and was not run again, and the
+  flow's hold reads -2.4 ps at SS on run 25 where sign-off reads +4.3 ps.
+  The views are still those of run 21.
 - LVS on run 21 failed its wells item: three n-wells with no tap between the
   cleared slice corners in the vertical channel. The final stage now fills
   those corners; on run 21 so filled, sign-off's lvs passes (`--only lvs`), and

@@ -5,7 +5,7 @@ Top runs 23 to 25 start from top run 21's database after the ECO's threshold rou
 commit 532502f) and add the two closing rounds of ``flow/top/eco_close.tcl`` (commit 85e9e7a), each
 followed by the final stage and the GDS stream. Run 25 is the committed flow's result. Eight threads throughout. Sign-off ran
 ``--only slack,electrical`` on each; no whole sign-off has run on either. Excerpts are in
-``runs/reports/top_runs23_24_slack_electrical.txt`` and ``runs/reports/top_run25_slack_electrical.txt``.
+``runs/reports/top_runs23_24_slack_electrical.txt`` and ``runs/reports/top_run25_partial_signoff.txt``.
 
 Why the flow read setup better than sign-off
 --------------------------------------------
@@ -77,12 +77,14 @@ Run 25: third round
 The same round as run 24 on its database: 2 nets within 5% of the limit, 6 cells added, 9 nets routed
 again with no violation after the first pass, no swap. Flow extraction: setup +30.7 ps, hold -2.4 ps at
 SS and -2.1 ps at FF, no limit pin. Sign-off ``--only slack,electrical``: both pass, setup +25.0 ps,
-hold +4.3 ps, no pin over a limit. Round time 135 s.
+hold +4.3 ps, no pin over a limit. Round time 135 s. On the same layout sign-off ``--only lvs,levels``
+passes both (LVS 7 of 7, with the corner fill; levels with slice run F), and make scan-shift-routed (36
+chains) and reset-x-routed pass.
 
 Open
 ----
 
-- No whole sign-off, DRC, LVS or flat report has run on runs 23 to 25. The whole sign-off of run 25
+- No whole sign-off, DRC or flat report has run on runs 23 to 25. The whole sign-off of run 25
   with ``--record`` is next.
 - The flow's hold read -2.4 ps at SS after the sizing of runs 24 and 25; sign-off read +4.3 ps. The
   two disagree in sign, and which paths the flow reads short was not looked at.

@@ -27,7 +27,7 @@ slice run in the emptied build folder). The final stage now fills those
 corners, and three closing rounds after the ECO (run record *Top closing
 rounds after the ECO*) take run 21 to run 25, the committed flow's present
 result: on it sign-off's slack and electrical groups pass (`--only`, setup
-+25.0 ps, hold +4.3 ps, no pin over a limit). No whole sign-off has run on
++25.0 ps, hold +4.3 ps, no pin over a limit), as do lvs and levels. No whole sign-off has run on
 run 25, so the top is not signed off. What stays open is listed below;
 signoff/pending is empty.
 

@@ -129,7 +129,13 @@ $(TOP_BUILD)/eco5.odb: $(TOP_BUILD)/eco4.odb flow/top/eco_close.tcl $(TOP_STAGE_
 	  > $(TOP_BUILD)/eco5.log 2>&1
 	grep -E '^eco(5_after|_close:)' $(TOP_BUILD)/eco5.log
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/eco5.odb flow/top/final.tcl $(TOP_STAGE_FLOW)
+# The flat round makes the clock root faster and pads the output ports to the flat budget's hold, on the
+# nets of those ports only.
+$(TOP_BUILD)/eco6.odb: $(TOP_BUILD)/eco5.odb flow/top/eco_flat.tcl $(TOP_STAGE_FLOW)
+	$(TOP_ENV) $(TOP_MEASURE) laypnr -exit flow/top/eco_flat.tcl > $(TOP_BUILD)/eco6.log 2>&1
+	grep -E '^eco(6_after|_flat:)' $(TOP_BUILD)/eco6.log
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/eco6.odb flow/top/final.tcl $(TOP_STAGE_FLOW)
 	$(TOP_ENV) $(TOP_MEASURE) laypnr -exit flow/top/final.tcl > $(TOP_BUILD)/final.log 2>&1
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_DIR)/final.gds flow/top/stream.py
@@ -139,7 +145,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_DIR)/final.gds flow/top/s
 
 cts-top: $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/route.odb
-eco-top: $(TOP_BUILD)/eco5.odb
+eco-top: $(TOP_BUILD)/eco6.odb
 final-top: $(TOP_BUILD)/final.def
 gds-top: $(TOP_BUILD)/final.gds
 top: gds-top

@@ -538,3 +538,37 @@ Closure changes
        least 1 ps, which covers it. The integration notes give the model's
        conventions.
      - make views-compare, make views-compare-bad
+   * - W8
+     - The constraints count the port budgets from the register nearest the
+       mean clock arrival, and pick it when they are read. The ECO read them
+       before extraction and picked a register 16.9 ps earlier than on the
+       extracted wires, so the link inputs of u_slice7 read +0.2 ps in the
+       flow where sign-off read -16.7 ps (top run 21).
+     - serious
+     - The closing rounds read the constraints of both modes again after
+       every extraction. The ECO itself still reads them before extraction.
+     - Run record *Top closing rounds after the ECO*; sign-off slack
+   * - W9
+     - The top alone, as the flow and sign-off time it, sees only its own
+       registers, whose mean clock arrival is earlier than that of all the
+       block's registers, most of which are inside the slices. Flat on
+       sign-off's extraction, the output ports' hold at FF read 46.2 ps
+       lower than sign-off's at the mapper outputs in func and 54.3 ps at
+       scan_out[34] in shift: 5 ends missed in func (-6.7 ps) and 2 in shift
+       (-16.5 ps) on top run 25, where sign-off passed.
+     - serious
+     - The flat-budget round gives every output that counts from the core
+       registers a 60 ps hold requirement, and delay cells on its own net
+       where it misses it (587 cells on top run 26). Flat hold then passes.
+     - make reports-signoff; run record *Top flat budgets and the whole
+       sign-off*
+   * - W10
+     - core_clk reached the latest slice registers 601.0 ps after the port
+       at SS flat on sign-off's extraction (u_slice7 and u_slice5), over the
+       595 ps of the specification, where the flow's extraction read 576.5
+       ps (top run 25).
+     - serious
+     - The clock root, ahead of every sink of both clocks, is the SLVT
+       flavour of the same cell, which brings every sink about 9 ps earlier and
+       leaves every path's slack as it was: 591.9 ps on top run 26.
+     - make reports-signoff

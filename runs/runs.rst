@@ -465,11 +465,21 @@ otherwise. Area is the outline's.
      - 269,812 (bounding box)
    * - top run 25
      - egress_merger
-     - 85e9e7a, third closing round (eco5), the committed flow's result
-     - final, GDS; sign-off slack and electrical pass
+     - 85e9e7a, third closing round (eco5)
+     - final, GDS; sign-off slack and electrical pass; whole sign-off stopped after 69 min with 26 groups passed and none failed; flat on sign-off's SPEF: insertion 601.0 ps, hold -6.7 and -16.5 ps at FF
      - +30.7 extracted; sign-off +25.0
      - 0
      - +4.3 in sign-off; -2.4 at SS in the flow's extraction
+     - none reported
+     - 0
+     - 269,812 (bounding box)
+   * - top run 26
+     - egress_merger
+     - 1d5eaaa and 1b61af5, flat-budget round (eco6), the committed flow's result
+     - final, GDS; flat on sign-off's SPEF: insertion 591.9 ps, setup +18.6 ps, hold +3.6 ps at FF
+     - +31.8 extracted; sign-off +29.2
+     - 0
+     - +4.4 in sign-off; -2.3 at SS in the flow's extraction
      - none reported
      - 0
      - 269,812 (bounding box)
@@ -492,3 +502,4 @@ Records
 - *Top ECO rounds on the routed layout* (runs 18 to 20)
 - *Top rebuilt from synthesis, and long nets on the upper layers* (runs 21 and 22)
 - *Top closing rounds after the ECO* (runs 23 to 25)
+- *Top flat budgets and the whole sign-off* (runs 25 and 26)

@@ -148,3 +148,13 @@ the 555 windows that the deck ran, LVS and levels pass, IR drop 1.84% against th
 300.2 mW (282.3 mW of it the eight slices at their own run's 35.29 mW), mutants 90% of all and 95% of
 control, line and branch coverage 99.78% and 99.73%. Excerpt: ``runs/reports/top_run26_signoff.txt``;
 the figures are in ``runs/signoff.csv``.
+
+Release bars
+------------
+
+After the record run, ``signoff run --release`` ran on both levels on the same layouts and the
+recorded figures (commit 363acdb): the top gave SIGNOFF PASS with 31 groups passed and its record
+item 21 of 21 within 2% of ``runs/signoff.csv`` (``-j 10``, 5,383 s to the end of DRC), the slice
+SIGNOFF PASS with 30 groups and record 19 of 19 (``-j 4``). Excerpts:
+``runs/reports/top_run26_release.txt`` and ``runs/reports/slice_release.txt``. ``make signoff`` from
+a clean clone, which rebuilds both levels from synthesis, has not run.

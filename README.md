@@ -25,8 +25,12 @@ makes the clock root faster and pads the output ports to the hold that flat
 timing over both levels asks for. Flat on sign-off's extraction, run 26
 meets insertion (591.9 ps at SS), setup and hold in both modes at both
 corners. The window over both clocks' sinks together (125.0 ps) misses 100
-ps; each clock alone is within it. Release 1.0 has not been made. What stays
-open is listed below; signoff/pending is empty.
+ps; each clock alone is within it. Sign-off's release bars (`--release`,
+nothing open, every recorded figure within 2% of runs/signoff.csv) pass on
+both levels on the layouts and figures of commit 363acdb (excerpts
+runs/reports/top_run26_release.txt and slice_release.txt). Release 1.0 is not
+declared, because its rebuild from a clean clone (`make signoff`) has not
+run. What stays open is listed below; signoff/pending is empty.
 
 ## Targets and results
 
@@ -90,7 +94,9 @@ table (*Run table*) and a record where it decided something.
   requirement, a margin measured on run 25 (the flat and the top-alone
   reference registers differ by 41 to 54 ps); it added 587 delay cells, and
   the top's hold buffers rose from 7.49% to 8.14% of its cell area.
-- Release 1.0 has not been made: `make signoff` from a clean clone rebuilds
+- Release 1.0 is not declared, although `signoff run --release` passes on
+  both levels (top: 31 groups, record 21 of 21; slice: 30 groups, record 19
+  of 19): `make signoff` from a clean clone rebuilds
   both levels from synthesis (about five hours of this machine with the two
   whole sign-offs), which did not fit beside the runs above, and the top's
   detailed router has not repeated itself from the same inputs (run 19

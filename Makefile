@@ -69,16 +69,24 @@ check-floorplan-all: check-floorplan check-floorplan-bad check-floorplan-top che
 
 # Whole sign-off
 # Both levels are rebuilt to GDS first; the top then starts from the routed slice's views, and the hand-off
-# views, which sign-off compares with the committed ones, are made from both layouts. Every step
-# runs even after a failure, and the target fails if any did.
+# views, which sign-off compares with the committed ones, are made from both layouts. The slice's views and
+# sign-off run beside the top's layout, which needs only the slice's flow views; the flat reports and the
+# routed simulations follow once both sign-offs have ended, since they read both extractions. Every step
+# runs even after a failure, and the target fails if any did. SIGNOFF_FLAGS passes options such as
+# --release to both sign-off runs.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_STEPS := signoff-slice signoff-top reports-routed reports-signoff scan-shift-routed reset-x-routed
+SIGNOFF_SLICE_JOBS ?= $(SIGNOFF_JOBS)
+SIGNOFF_TOP_JOBS ?= $(SIGNOFF_JOBS)
+SIGNOFF_FLAGS ?=
+SIGNOFF_LANES := views-link-slice,signoff-slice gds-top,views-egress-merger,signoff-top
+SIGNOFF_STEPS := reports-routed reports-signoff scan-shift-routed reset-x-routed
+SIGNOFF_STEP_LOGS ?= build/signoff-steps
 
 signoff-slice:
-	signoff run signoff/link_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/link_slice
+	signoff run signoff/link_slice.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/link_slice
 
 signoff-top:
-	signoff run signoff/egress_merger.toml -j $(SIGNOFF_JOBS) --out build/signoff/egress_merger
+	signoff run signoff/egress_merger.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/egress_merger
 
 scan-shift-routed:
 	$(MAKE) scan-shift SCAN_SLICE_DB=build/slice/final.odb SCAN_TOP_DB=build/top/final.odb
@@ -87,9 +95,9 @@ reset-x-routed:
 	$(MAKE) reset-x SCAN_SLICE_DB=build/slice/final.odb SCAN_TOP_DB=build/top/final.odb
 
 signoff: gds-slice views-slice
-	$(MAKE) gds-top
-	$(MAKE) views
-	scripts/run_steps.sh $(SIGNOFF_STEPS)
+	STEP_LOG_DIR=$(SIGNOFF_STEP_LOGS)/levels scripts/run_steps.sh --lanes $(SIGNOFF_LANES); levels=$$?; \
+	STEP_LOG_DIR=$(SIGNOFF_STEP_LOGS)/reports scripts/run_steps.sh $(SIGNOFF_STEPS); reports=$$?; \
+	[ $$levels -eq 0 ] && [ $$reports -eq 0 ]
 
 # Lanes of make ci, which run side by side; the steps of a lane, joined by commas, run in order.
 # The layout lane keeps its order because the top's flow takes the views of the placed slice.

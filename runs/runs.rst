@@ -483,6 +483,26 @@ otherwise. Area is the outline's.
      - none reported
      - 0
      - 269,812 (bounding box)
+   * - slice sign-off run G
+     - link_slice
+     - cd5ae01, clean clone, make signoff with --release
+     - whole sign-off with the release bars; views equal the committed ones
+     - +42.7 (sign-off)
+     - 0
+     - +8.9 at FF
+     - \-
+     - pass
+     - 18,639
+   * - top run 27
+     - egress_merger
+     - cd5ae01, clean clone, make signoff with --release (the flow of run 26)
+     - whole sign-off with the release bars, 30 groups passed, record 21 of 21; flat on sign-off's SPEF: as run 26, both clocks' window 125.0 ps (over)
+     - +31.8 extracted; sign-off +29.2
+     - 0
+     - +4.4 in sign-off; -2.3 at SS in the flow's extraction
+     - none reported
+     - 0
+     - 269,812 (bounding box)
 
 Records
 -------
@@ -503,3 +523,4 @@ Records
 - *Top rebuilt from synthesis, and long nets on the upper layers* (runs 21 and 22)
 - *Top closing rounds after the ECO* (runs 23 to 25)
 - *Top flat budgets and the whole sign-off* (runs 25 and 26)
+- *Clean-clone rebuild and sign-off with the release bars* (top run 27, slice run G)

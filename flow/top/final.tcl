@@ -8,7 +8,7 @@ source flow/common/platform.tcl
 source flow/top/checks.tcl
 read_lef $views_dir/link_slice.lef
 read_liberty $views_dir/link_slice_$corner.lib
-read_db $build_dir/eco6.odb
+read_db $build_dir/eco7.odb
 set block [ord::get_db_block]
 
 # Fill of the cleared corners

@@ -135,7 +135,13 @@ $(TOP_BUILD)/eco6.odb: $(TOP_BUILD)/eco5.odb flow/top/eco_flat.tcl $(TOP_STAGE_F
 	$(TOP_ENV) $(TOP_MEASURE) laypnr -exit flow/top/eco_flat.tcl > $(TOP_BUILD)/eco6.log 2>&1
 	grep -E '^eco(6_after|_flat:)' $(TOP_BUILD)/eco6.log
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/eco6.odb flow/top/final.tcl $(TOP_STAGE_FLOW)
+# The register clock's round pads the register domain's two feeds into the core domain's window, on the
+# extracted wires, and mends hold where the flow's extraction reads a miss.
+$(TOP_BUILD)/eco7.odb: $(TOP_BUILD)/eco6.odb flow/top/eco_clock.tcl $(TOP_STAGE_FLOW)
+	$(TOP_ENV) $(TOP_MEASURE) laypnr -exit flow/top/eco_clock.tcl > $(TOP_BUILD)/eco7.log 2>&1
+	grep -E '^eco(7_after|_clock:)' $(TOP_BUILD)/eco7.log
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/eco7.odb flow/top/final.tcl $(TOP_STAGE_FLOW)
 	$(TOP_ENV) $(TOP_MEASURE) laypnr -exit flow/top/final.tcl > $(TOP_BUILD)/final.log 2>&1
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_DIR)/final.gds flow/top/stream.py
@@ -145,7 +151,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_DIR)/final.gds flow/top/s
 
 cts-top: $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/route.odb
-eco-top: $(TOP_BUILD)/eco6.odb
+eco-top: $(TOP_BUILD)/eco7.odb
 final-top: $(TOP_BUILD)/final.def
 gds-top: $(TOP_BUILD)/final.gds
 top: gds-top

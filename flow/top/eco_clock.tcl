@@ -160,6 +160,10 @@ report_insertion $views_dir $build_dir/${eco_name}_insertion_before.rpt
 # FF, on the extracted wires.
 set delay_master BUFx4_ASAP7_75t_L
 set skew_limit 100.0
+set most_pads 10
+if {[info exists ::env(ECO_FAULT)]} {
+  source $::env(ECO_FAULT)
+}
 set divider [$block findInst {u_clock_reset.u_divider.divided$_DFF_P_}]
 set mux [$block findInst u_clock_reset.u_axil_clock_mux.u_mux]
 if {$divider eq "NULL" || $mux eq "NULL"} {
@@ -217,7 +221,7 @@ proc joint {first last core_first core_last move} {
 proc best_count {found side gains} {
   set best 0
   set best_width ""
-  for {set count 0} {$count <= 10} {incr count} {
+  for {set count 0} {$count <= $::most_pads} {incr count} {
     set width 0.0
     foreach corner {SS FF} {
       lassign [dict get $found $corner] first last core_first core_last shift_first shift_last
@@ -385,8 +389,31 @@ with_output_to_variable paths {
   report_checks -path_delay max -scenes SS -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew}
   report_check_types -max_slew -max_capacitance -violators -scenes $scenes
 }
-windows final
+set found [windows final]
 set report [open $build_dir/${eco_name}_paths.rpt w]
 puts $report $paths
 close $report
+
+# Result
+# The round stops without its database when both clocks still spread over the limit in either mode, or
+# when setup misses in any scene.
+set misses {}
+foreach corner {SS FF} {
+  lassign [dict get $found $corner] first last core_first core_last shift_first shift_last
+  foreach mode {func shift} from [list $first $shift_first] to [list $last $shift_last] {
+    set width [expr {max($core_last, $to) - min($core_first, $from)}]
+    if {$width > $skew_limit} {
+      lappend misses [format "both clocks spread %.1f ps in %s at %s" $width $mode $corner]
+    }
+  }
+}
+foreach scene $scenes {
+  set slack [worst_slack -max -scene $scene]
+  if {$slack < 0} {
+    lappend misses [format "setup %.1f ps in %s" $slack $scene]
+  }
+}
+if {[llength $misses]} {
+  error "eco_clock: [join $misses {, }]"
+}
 write_db $build_dir/$eco_name.odb

@@ -26,7 +26,7 @@ TOP_FLOW := flow/top/floorplan.tcl flow/top/power.tcl flow/top/pins.tcl flow/com
 TOP_MEASURE = /usr/bin/time -f "$@: %e s, %M kB" -a -o $(TOP_BUILD)/runtime.txt
 
 .PHONY: slice-views synth-top floorplan-top place-top groute-top cts-top route-top eco-top final-top gds-top top \
-        picture-top check-floorplan-top check-floorplan-top-bad check-floorplan-top-ports-bad
+        eco-top-bad picture-top check-floorplan-top check-floorplan-top-bad check-floorplan-top-ports-bad
 
 $(TOP_BUILD)/placeholder/link_slice.lef: flow/top/placeholder_abstract.tcl rtl/slice/link_slice.sv
 	tclsh flow/top/placeholder_abstract.tcl rtl/slice/link_slice.sv $(TOP_BUILD)/placeholder
@@ -140,6 +140,13 @@ $(TOP_BUILD)/eco6.odb: $(TOP_BUILD)/eco5.odb flow/top/eco_flat.tcl $(TOP_STAGE_F
 $(TOP_BUILD)/eco7.odb: $(TOP_BUILD)/eco6.odb flow/top/eco_clock.tcl $(TOP_STAGE_FLOW)
 	$(TOP_ENV) $(TOP_MEASURE) laypnr -exit flow/top/eco_clock.tcl > $(TOP_BUILD)/eco7.log 2>&1
 	grep -E '^eco(7_after|_clock:)' $(TOP_BUILD)/eco7.log
+
+# Failing case of the round's own check: with no delay cell allowed it must stop on the window
+eco-top-bad: $(TOP_BUILD)/eco6.odb
+	! $(TOP_ENV) ECO_NAME=eco7_bad ECO_FAULT=tests/cases/register_clock_no_pads.tcl \
+	  laypnr -exit flow/top/eco_clock.tcl > $(TOP_BUILD)/eco7_bad.log 2>&1
+	grep -E '^Error: .*eco_clock: both clocks spread [0-9.]+ ps in func at SS' $(TOP_BUILD)/eco7_bad.log
+	test ! -e $(TOP_BUILD)/eco7_bad.odb
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/eco7.odb flow/top/final.tcl $(TOP_STAGE_FLOW)
 	$(TOP_ENV) $(TOP_MEASURE) laypnr -exit flow/top/final.tcl > $(TOP_BUILD)/final.log 2>&1

@@ -8,8 +8,10 @@ are that review's findings. Rows S1 to S5 are the cases of a second review, of
 the plan as fixed, and their fixes are now in *Bullace-EGM specification* and
 *Bullace-EGM interface*. Rows V1 to V5 are the cases of the review of the
 closure changes (reset gating, port strip and slice latency model), made
-against the requirements and the changed sections alone. Rows W1 to W6 are
-faults that the closure runs themselves showed. Each row gives the failing case, its severity, the
+against the requirements and the changed sections alone. Rows W1 to W11 are
+faults that the closure runs themselves showed. Rows X1 to X10 are the cases
+of the review of the register clock's round, made against the requirements
+and the change alone. Each row gives the failing case, its severity, the
 fix or the reason for none, and what covers it.
 
 
@@ -572,3 +574,134 @@ Closure changes
        flavour of the same cell, which brings every sink about 9 ps earlier and
        leaves every path's slack as it was: 591.9 ps on top run 26.
      - make reports-signoff
+   * - W11
+     - The clock tree stage balances the register domain on estimated wires,
+       with the forwarded clock's port wire still on the clock mux. The ECO's
+       port buffer and the extraction then bring that domain about 140 ps
+       earlier at SS, while the core domain moves under 20 ps. On sign-off's
+       extraction of top runs 26 and 27 the register domain lay at 466.9 to
+       530.5 ps against the core's 520.4 to 591.9 ps, and both clocks
+       together spread 125.0 ps at SS and 127.3 ps at FF.
+     - serious
+     - The register clock's round pads the divider's clock pin and the clock
+       mux's shift input on the extracted wires after the flat-budget round.
+       Both clocks then spread 73.4 ps at SS and 97.3 ps at FF on sign-off's
+       extraction (top run 28).
+     - make reports-signoff; run record *Register clock window*
+   * - X1
+     - The round chooses its counts on the flow's extraction, which reads the earliest core register
+       22 ps earlier than sign-off's and the register domain 11 to 16 ps earlier. At FF it sees a
+       window of 72.2 ps and stops at two cells ahead of the divider, while sign-off's extraction reads
+       97.3 ps (register domain from 292.9 ps against the core's 326.2 to 390.2 ps). That leaves 2.7 ps
+       to the 100 ps limit, which a clean rebuild can use up, since its figures are only held within 2%
+       (about 8 ps at 390 ps).
+     - serious
+     - The per-corner offsets that ``make reports-correlation`` measures on the last final layout
+       should be added to the windows before the count is chosen, with a few ps kept in hand. On
+       sign-off's figures a third cell gives about 87.6 ps at SS and 82.2 ps at FF, but only once X2
+       and X3 are dealt with. A more lasting fix, still to be tried, takes the divider's feed from a
+       trunk stage, so that both clocks cross the long stages that the two extractions read
+       differently.
+     - ``make reports-signoff``, figure skew_both_clocks at FF
+   * - X2
+     - best_count weighs the window alone and has no bound on setup or insertion. Taken on sign-off's
+       figures as X1 proposes, it adds a third cell ahead of the divider. That moves the launch of
+       ``u_axil_slave.write_word[4]`` about 27 ps later at SS, derate included, and turns the path's
+       +3.8 ps on the flow's extraction into about -23 ps. On the shift side the same rule would take a
+       seventh cell (an estimated 85.7 ps against 91.5 ps at the worse corner) and put the register
+       domain's latest shift sink near 606 ps at SS, over the 595 ps limit that applies in shift
+       because that clock bypasses the divider.
+     - serious
+     - best_count should reject any count that puts the latest register sink at SS past 714 ps in
+       func or 595 ps in shift. It should also reject any func count whose added delay at SS exceeds
+       the worst setup slack out of the register domain. After each settle the round should check
+       setup on the flow's extraction and stop with an error if it is negative.
+     - Integration tables (shift insertion of the register domain against 595 ps). The eco7_after
+       setup lines are only printed.
+   * - X3
+     - The worst setup on the flow's extraction is now +3.8 ps, from ``u_axil_slave.write_word[4]``
+       to ``u_register_file.playout_delay[11]``. That path still carries seven hold delay cells (about
+       430 ps). The ECO added them at its 45 ps margin while the register domain launched about 50 ps
+       early in func and about 150 ps early in shift. The round moves the launch 51.6 ps later at SS
+       and removes none of them, so a rebuild that costs this path 4 ps fails the flow's flat setup
+       report, and the surplus cells count against the 10% hold buffer limit.
+     - serious
+     - The pads should go into the ECO ahead of its hold repairs, as the second trial in *Register
+       clock window* does, so that the 45 ps repair sees both domains where they stay. Otherwise the
+       round should remove hold cells on paths out of the register domain wherever hold still clears
+       45 ps without them. Sign-off reads this capture about 39 ps later (*Extraction correlation
+       between the flow and sign-off on the final layouts*, section The trunk's long stages), so the
+       flow's flat report is where the failure would show.
+     - ``make reports-routed``, flat setup in func at SS, and the round's paths report
+   * - X4
+     - The round reports the shift window on the flow's extraction alone (85.4 ps at SS and 77.6 ps at
+       FF). Sign-off's shift figures were not taken. As an estimate from run 27's integration tables
+       (227.2 and 179.7 ps) and six cells at 25.4 and 14.7 ps, the register domain in shift lies near
+       517 to 581 ps at SS and 299 to 335 ps at FF. That gives about 91.5 ps at FF and leaves 14 ps to
+       the 595 ps limit at SS, both passing by margins that rest on the estimate.
+     - minor
+     - The integration tables should be built on the round's sign-off extraction before the round
+       lands, and their shift rows added to the run record. If the FF shift window comes out above
+       about 95 ps, the correlation offset of X1 applies to the shift count as well.
+     - Integration tables, shift rows for skew of every balanced sink and register domain insertion
+   * - X5
+     - The round never checks its own result. skew_limit is set and never read, the final windows are
+       only printed, and the make rule only filters the log, so eco7 is written whatever the window or
+       setup slack. If a measured gain comes out under 5 ps (for example a pad legalized far from the
+       divider), the 5 ps floor lets the second round add up to ten more cells on that side unchecked.
+     - minor
+     - The round now stops without its database when both clocks spread over 100 ps in either
+       mode at either corner on the flow's extraction, or setup misses in any scene. The allowance of
+       X1 and a check on the measured gain are not in it.
+     - ``make eco-top-bad`` (no delay cell allowed: stops at 133.5 ps in func at SS)
+   * - X6
+     - One risk is that axil_clk_out stays where it was while the register flops move. In fact
+       port_buffer_axil_clk_out takes its input from the clock mux's output, below both sets of pads,
+       so the port moves with the register domain (51.6 ps at SS and 30.0 ps at FF in func, about
+       150 ps in shift). The AXI4-Lite budgets of 1,180 ps count against axil_clk_out with its
+       propagated latency, so every port path keeps its slack.
+     - none
+     - No change is needed. The reset gate paths from axil_rst_n are bounded with
+       -ignore_clock_latency and do not see the clock. The hand-off views are made after the final
+       stage, so their latency for axil_clk_out follows the round.
+     - Sign-off's port budget check, and the integration tables' port table
+   * - X7
+     - Paths from core registers into the register domain lose hold as the capture moves 51.6 ps
+       later at SS and 30.0 ps at FF. That includes the synchronized axil reset and run_delay[6] into
+       axil_reset_q, whose two-cycle exception keeps a same-edge hold check. The round mends D, SI and
+       SE of every register-domain flop to 10 ps and found no miss, and sign-off's hold stayed at
+       +4.3 ps at SS and +3.6 ps at FF.
+     - none
+     - These launches cross the trunk's long stages and the register domain does not, so sign-off's
+       extraction reads them later and 10 ps is enough, unlike the 45 ps needed in the other
+       direction. Both the register domain's resets and the synchronizers are synchronous, so no
+       recovery or removal check escapes the D pins.
+     - ``make reports-signoff``, hold in func at SS and FF
+   * - X8
+     - The divider's toggle path starts and ends at its own flop, so the later clock cancels out. Its
+       hold input comes from joint_delay on core registers near 520 to 590 ps at SS and is captured at
+       the divider's clock pin. That pin is still a few hundred ps earlier (about 270 ps in the
+       specification, section Clocks, plus 51.6 ps), which leaves setup and hold slack of hundreds of
+       ps. The divider and run_delay still change on the same core edge, so the phase that the
+       restart exception relies on is kept.
+     - none
+     - No change is needed. The divider's clock pin stays far below 595 ps, and the register domain's
+       latest sink, 582.1 ps at SS, stays below the 714 ps limit through the divider.
+     - Flat timing in func, and the restart assertion in clock_reset in every simulation
+   * - X9
+     - In shift the register domain's capture moves about 150 ps later at SS and about 88 ps at FF.
+       Scan paths from core flops into register-domain SI pins, and scan_en into their SE pins, lose
+       that much hold. Both pin classes are in the round's 10 ps repair, and paths out of the register
+       domain gain the same amounts.
+     - none
+     - Sign-off counts scan_en's input delay from a mean arrival 22 ps later and reads the register
+       domain only 11 to 16 ps later. These ends therefore read no worse on sign-off's extraction, so
+       the 25 ps margin needed for the offer table's SE pins is not needed here.
+     - ``make reports-signoff``, hold in shift at FF, and the scan shift simulation
+   * - X10
+     - At TT a BUFx4 adds about 20 ps, between its 25.9 ps at SS and 15.1 ps at FF. Interpolated, the
+       register domain comes about 15 to 20 ps before the earliest core sink, and the window stays
+       below its FF figure.
+     - none
+     - No change is needed. TT is not a sign-off corner for any target.
+     - Not covered, since no run times TT

@@ -503,6 +503,36 @@ otherwise. Area is the outline's.
      - none reported
      - 0
      - 269,812 (bounding box)
+   * - top trial A
+     - egress_merger
+     - first version of the register clock's round on run 27's eco6, four threads, outside the flow
+     - final; sign-off slack and electrical pass; flat on sign-off's SPEF: both clocks 73.4 and 97.3 ps
+     - +3.8 extracted; sign-off +26.2
+     - 0
+     - +4.4 in sign-off; -2.3 at SS in the flow's extraction
+     - none reported
+     - 0
+     - 269,812 (bounding box)
+   * - top run 28
+     - egress_merger
+     - 131dcbf and 0371d85, register clock's round (eco7), the committed flow's result
+     - whole sign-off, recorded, 30 groups passed; flat on sign-off's SPEF: every figure passes, both clocks 73.4 ps SS and 97.3 ps FF
+     - +3.8 extracted; sign-off +29.2
+     - 0
+     - +4.8 in sign-off; +10.3 at SS in the flow's extraction
+     - none reported
+     - 0
+     - 269,812 (bounding box)
+   * - top trial B
+     - egress_merger
+     - register clock's delay cells inside the ECO, from run 27's routed database, four threads, outside the flow
+     - second closing round, stopped with 6 routing violations
+     - -23.4 extracted after the first closing round
+     - -50.4
+     - +8.4 at SS in the flow's extraction
+     - \-
+     - 6
+     - 269,812 (bounding box)
 
 Records
 -------
@@ -524,3 +554,4 @@ Records
 - *Top closing rounds after the ECO* (runs 23 to 25)
 - *Top flat budgets and the whole sign-off* (runs 25 and 26)
 - *Clean-clone rebuild and sign-off with the release bars* (top run 27, slice run G)
+- *Register clock window* (top run 28, trials A and B)

@@ -8,29 +8,36 @@ timestamp order, to the egress mapper as 256-bit beats once its playout delay
 has passed. The second copy of each cell, from the other plane, is dropped.
 Registers and discard counters sit behind AXI4-Lite at half the core clock.
 
-![Routed top level, run 26: six slices in the left column, the output stage and two slices in the lower right, the notch outside the die](doc/images/egress_merger_routed.png)
+![Routed top level, run 28: six slices in the left column, the output stage and two slices in the lower right, the notch outside the die](doc/images/egress_merger_routed.png)
 
 Both levels are signed off. The link slice's whole sign-off passed (SIGNOFF
 PASS, run D with `--record`, on the slice layout of commit 0be89f0's flow and
-the RTL of the freeze, again as run E on the bench of commit 0c0418c, and as
-run F on the slice rebuilt from synthesis, commit c6efb4c, with the same
-figures). The top's whole sign-off with `--record` passed on top run 26, the
-committed flow's result (commit c9b1981), with slice run F as its hardened
-block: 30 groups passed, among them slack (setup +29.2 ps, hold +4.4 ps),
-electrical, DRC, LVS, levels, gatesim, mutants and IR drop (run record *Top
-flat budgets and the whole sign-off*, excerpt runs/reports/top_run26_signoff.txt).
-Run 26 is run 21's layout (the flow rebuilt from synthesis), three closing
-rounds after the ECO (runs 23 to 25) and a round for the flat budgets, which
-makes the clock root faster and pads the output ports to the hold that flat
-timing over both levels asks for. Flat on sign-off's extraction, run 26
-meets insertion (591.9 ps at SS), setup and hold in both modes at both
-corners. The window over both clocks' sinks together (125.0 ps) misses 100
-ps; each clock alone is within it. Sign-off's release bars (`--release`,
-nothing open, every recorded figure within 2% of runs/signoff.csv) pass on
-both levels on the layouts and figures of commit 363acdb (excerpts
-runs/reports/top_run26_release.txt and slice_release.txt). Release 1.0 is not
-declared, because its rebuild from a clean clone (`make signoff`) has not
-run. What stays open is listed below; signoff/pending is empty.
+the RTL of the freeze, and again as runs E, F and G with the same figures; G
+is the clean-clone rebuild below). The top's whole sign-off with `--record`
+passed on top run 28, the committed flow's result (commit 0371d85), with
+slice run G as its hardened block: 30 groups passed, among them slack (setup
++29.2 ps, hold +4.8 ps), electrical, DRC, LVS, levels, gatesim, mutants and IR
+drop (run record *Register clock window*, excerpt
+runs/reports/top_run28_signoff.txt). Run 28 is run 26's layout, rebuilt from
+a clean clone as run 27, with the register clock's round after the
+flat-budget round. That round pads the divider's clock pin and the clock
+mux's shift input, so that the register domain lies in the core registers'
+window, and mends the flow's last hold misses. Flat on sign-off's extraction,
+run 28 meets insertion (591.9 ps at SS), setup and hold in both modes at both
+corners, and the window of both clocks together (73.4 ps at SS and 97.3 ps at
+FF in func, 76.2 and 91.9 ps in shift). Both flat reports, `make
+reports-routed` and `make reports-signoff`, pass on it, and exit criteria 1
+and 2 are met (integration notes, section Exit criteria 1 and 2).
+
+`make signoff` ran from a clean clone with the release bars on commit
+cd5ae01, the flow before the register clock's round (top run 27, slice run
+G). Both levels gave SIGNOFF PASS with `--release`, every recorded figure
+within 2% of runs/signoff.csv, and the hand-off views came out equal to the
+committed ones. Its own flat reports failed the window of both clocks and the
+flow's hold at one end, which run 28 closes (run record *Clean-clone rebuild
+and sign-off with the release bars*). Release 1.0 is not declared, because
+that clean-clone run has not been repeated on the flow of run 28. What stays
+open is listed below; signoff/pending is empty.
 
 ## Targets and results
 
@@ -46,62 +53,58 @@ run. What stays open is listed below; signoff/pending is empty.
 | Slice setup / hold, sign-off | WNS 0 or better | +42.7 ps at SS / +8.9 ps at FF, both modes | slice sign-off runs C, D and F, 0be89f0 and c6efb4c |
 | Slice DRC, LVS, IR drop (limit 1%) | clean, 1% | pass, pass, 0.37% | slice sign-off runs C and D; DRC and LVS pass again in run F |
 | Slice hold buffers, SLVT | under 10% of cell area, 25% of cells | 4.66%, 10.5% | make reports, slice of 0be89f0 |
-| Top router markers | none | 0 after the flat-budget round (run 26, first pass) and after the closing rounds (runs 23 to 25); 0 after the ECO (runs 9, 19 and 21); after routing 0 (runs 9, 19) and 20 (run 21, which the ECO routes again) | top run 26, 1d5eaaa; top runs 9, 19 and 21 |
-| Top setup and hold, sign-off | WNS 0 or better, both modes | run 26 whole: 36 of 36 items pass, setup +29.2 ps at SS, hold +4.4 ps at SS and +4.8 ps at FF, both modes; run 25 (`--only slack`): setup +25.0 ps, hold +4.3 ps; run 21: setup -16.7 ps at SS (link inputs of u_slice7) | top whole sign-off run 26, c9b1981; `--only slack,electrical` on run 25; top whole sign-off run 21 |
-| Top slew, capacitance | Liberty and SDC limits | run 26 whole: 13 of 13 items pass; run 21: slew 11 pins over at SS (worst 0.42 ns against 0.32 ns) | top whole sign-off runs 26 and 21 |
-| Top DRC | clean | pass, 0 violations on the 555 windows the deck ran (run 26); pass (runs 21 and 9) | top whole sign-off runs 26, 21 and 9 |
-| Top LVS, grid, IR drop (limit 2%) | pass, 2% | run 26: pass, pass, 1.84%; run 21: LVS failed wells (3 n-wells without a tap, mended by the final stage's corner fill), IR drop 0.86%; run 9: pass, pass, 1.84% | top whole sign-off runs 26, 21 and 9 |
-| Block power, workload at TT | none set | 300.2 mW: 282.3 mW in the eight slices (35.29 mW each, their own run), 17.9 mW in the top's cells | top whole sign-off run 26 |
-| Insertion across both levels, SS | 595 ps at most | run 26: 591.9 ps on sign-off's SPEF, 566.9 ps on the flow's, register clock 466.9 to 530.5 ps against 714; run 25: 601.0 ps on sign-off's (over); run 21: 600.3 ps (over) | make reports-signoff and reports-routed, top runs 26, 25 and 21 |
-| Skew across both levels | 100 ps at most | run 26 on sign-off's SPEF: core_clk 71.5 ps at SS and 63.9 ps at FF, axil_clk 63.6 and 36.6 ps; both clocks together 125.0 and 127.3 ps (over), and in shift 227.2 and 179.7 ps (over); run 21: core_clk 73.4 and 67.8 ps, both together 123.8 and 129.2 ps | make reports-signoff and make integration-tables, top runs 26 and 21 |
-| Flat timing, func and shift | WNS 0 or better | run 26 on sign-off's SPEF: setup +18.6 ps at SS, hold +4.3 ps at SS and +3.6 ps at FF in both modes; on the flow's: setup +27.2 ps, hold -2.3 ps at SS and -2.1 ps at FF at one end (sign-off's SPEF: +4.3 and +3.6); run 25 on sign-off's: hold -6.7 ps (func) and -16.5 ps (shift) at FF at output ports; run 21: setup -23.4 ps | make reports-signoff and reports-routed, top runs 26, 25 and 21 |
-| Top hold buffers | under 10% of cell area | 8.14% (run 26), 7.49% (run 21), 7.22% (run 9) | make reports-routed, top runs 26, 21 and 9 |
-| Top SLVT share | 25% of cells at most | 6.8% (runs 26 and 21), 13.9% (run 9) | make reports-routed, top runs 26, 21 and 9 |
-| Channels between slices | at most 12 um | 11.88 um (44 rows) | make reports-routed, top runs 9, 21 and 26 |
-| Mutants caught | 85% of all, 70% of control | slice 100% and 90%, top 90% and 95% | slice sign-off run F; top whole sign-off run 26 |
-| Line and branch coverage | as the limits set | slice 99.6% and 99.56%, top 99.78% and 99.73% | slice sign-off run F; top whole sign-off run 26 |
-| Scan chains | 36 chains, every one shifts | 36 of 36 shift with the database's lengths, placed and routed | make scan-shift, baa4162; make scan-shift-routed, top runs 9, 21 and 26 |
-| Control outputs after reset, four-state | none unknown | none in three reset orders, RTL, placed and routed netlists | make reset-x, fef4c53; make reset-x-routed, top runs 9, 21 and 26 |
+| Top router markers | none | 0 after the register clock's round (run 28, both passes) and the flat-budget round (run 26, first pass) and after the closing rounds (runs 23 to 25); 0 after the ECO (runs 9, 19 and 21); after routing 0 (runs 9, 19) and 20 (run 21, which the ECO routes again) | top runs 28 and 26, 131dcbf and 1d5eaaa; top runs 9, 19 and 21 |
+| Top setup and hold, sign-off | WNS 0 or better, both modes | run 28 whole: 36 of 36 items pass, setup +29.2 ps at SS, hold +4.8 ps; run 26 whole: 36 of 36 items pass, setup +29.2 ps at SS, hold +4.4 ps at SS and +4.8 ps at FF, both modes; run 25 (`--only slack`): setup +25.0 ps, hold +4.3 ps; run 21: setup -16.7 ps at SS (link inputs of u_slice7) | top whole sign-off runs 28 and 26, 459d8c9 and c9b1981; `--only slack,electrical` on run 25; top whole sign-off run 21 |
+| Top slew, capacitance | Liberty and SDC limits | runs 28 and 26 whole: 13 of 13 items pass; run 21: slew 11 pins over at SS (worst 0.42 ns against 0.32 ns) | top whole sign-off runs 28, 26 and 21 |
+| Top DRC | clean | pass, 0 violations on the 555 windows the deck ran (runs 28 and 26); pass (runs 21 and 9) | top whole sign-off runs 28, 26, 21 and 9 |
+| Top LVS, grid, IR drop (limit 2%) | pass, 2% | runs 28 and 26: pass, pass, 1.84%; run 21: LVS failed wells (3 n-wells without a tap, mended by the final stage's corner fill), IR drop 0.86%; run 9: pass, pass, 1.84% | top whole sign-off runs 26, 21 and 9 |
+| Block power, workload at TT | none set | 300.2 mW: 282.3 mW in the eight slices (35.29 mW each, their own run), 17.9 mW in the top's cells | top whole sign-off runs 28 and 26 |
+| Insertion across both levels, SS | 595 ps at most | run 28: 591.9 ps on sign-off's SPEF, 566.9 ps on the flow's, register clock 518.5 to 582.1 ps against 714; run 26: 591.9 ps, register clock 466.9 to 530.5 ps; run 25: 601.0 ps on sign-off's (over); run 21: 600.3 ps (over) | make reports-signoff and reports-routed, top runs 28, 26, 25 and 21 |
+| Skew across both levels | 100 ps at most | run 28 on sign-off's SPEF: core_clk 71.5 ps at SS and 63.9 ps at FF, axil_clk 63.6 and 36.6 ps, both clocks together 73.4 and 97.3 ps in func and 76.2 and 91.9 ps in shift; run 26: core_clk 71.5 ps at SS and 63.9 ps at FF, axil_clk 63.6 and 36.6 ps; both clocks together 125.0 and 127.3 ps (over), and in shift 227.2 and 179.7 ps (over); run 21: core_clk 73.4 and 67.8 ps, both together 123.8 and 129.2 ps | make reports-signoff and make integration-tables, top runs 28, 26 and 21 |
+| Flat timing, func and shift | WNS 0 or better | run 28 on sign-off's SPEF: setup +16.0 ps at SS, hold +18.1 ps at SS and +3.6 ps at FF in both modes; on the flow's: setup +3.8 ps, hold +10.3 ps at SS and +9.2 ps at FF; run 26 on sign-off's SPEF: setup +18.6 ps at SS, hold +4.3 ps at SS and +3.6 ps at FF in both modes; on the flow's: setup +27.2 ps, hold -2.3 ps at SS and -2.1 ps at FF at one end (sign-off's SPEF: +4.3 and +3.6); run 25 on sign-off's: hold -6.7 ps (func) and -16.5 ps (shift) at FF at output ports; run 21: setup -23.4 ps | make reports-signoff and reports-routed, top runs 28, 26, 25 and 21 |
+| Top hold buffers | under 10% of cell area | 8.15% (run 28), 8.14% (run 26), 7.49% (run 21), 7.22% (run 9) | make reports-routed, top runs 28, 26, 21 and 9 |
+| Top SLVT share | 25% of cells at most | 6.8% (runs 28, 26 and 21), 13.9% (run 9) | make reports-routed, top runs 28, 26, 21 and 9 |
+| Channels between slices | at most 12 um | 11.88 um (44 rows) | make reports-routed, top runs 9, 21, 26 and 28 |
+| Mutants caught | 85% of all, 70% of control | slice 100% and 90%, top 90% and 95% | slice sign-off run F; top whole sign-off runs 28 and 26 |
+| Line and branch coverage | as the limits set | slice 99.6% and 99.56%, top 99.78% and 99.73% | slice sign-off run F; top whole sign-off runs 28 and 26 |
+| Scan chains | 36 chains, every one shifts | 36 of 36 shift with the database's lengths, placed and routed | make scan-shift, baa4162; make scan-shift-routed, top runs 9, 21, 26, 27 and 28 |
+| Control outputs after reset, four-state | none unknown | none in three reset orders, RTL, placed and routed netlists | make reset-x, fef4c53; make reset-x-routed, top runs 9, 21, 26, 27 and 28 |
 | AXI4-Lite outputs low from the axil_rst_n pin | before any clock edge | power_up, six-cycle pulses in both divider phases and torn writes pass in both simulators; power_up fails on the frozen RTL | make reset-bench, f7ed74d |
-| Hand-off views | built, checked, compared by sign-off | `make views` passes on top run 26 and slice run F, and sign-off's rebuilt item passes 4 of 4 on them; `views-compare` agrees within tolerance at 14 arcs at SS and FF; `views-consistency` passes, and fails on its bad input | make views, c9b1981; top whole sign-off run 26; 5485fca |
-| Slice latency model in all eight placements | inside the model at SS and FF | run 26 passes the like-for-like check in all eight at SS and FF on both the flow's and sign-off's SPEF; model SS 154.5 to 214.6 ps, FF 97.1 to 132.1 ps (on sign-off's slice SPEF: SS 155.2 to 214.5, FF 97.1 to 132.7) | clock report, c9b6ef4; make reports-routed and reports-signoff, top run 26 |
+| Hand-off views | built, checked, compared by sign-off | `make views` passes on top run 28 and slice run G, and sign-off's rebuilt item passes 4 of 4 on them (and on run 27, whose views equal run 26's); `views-compare` agrees within tolerance at 14 arcs at SS and FF; `views-consistency` passes, and fails on its bad input | make views, 459d8c9; top whole sign-off run 28; 5485fca |
+| Slice latency model in all eight placements | inside the model at SS and FF | runs 28 and 26 pass the like-for-like check in all eight at SS and FF on both the flow's and sign-off's SPEF; model SS 154.5 to 214.6 ps, FF 97.1 to 132.1 ps (on sign-off's slice SPEF: SS 155.2 to 214.5, FF 97.1 to 132.7) | clock report, c9b6ef4; make reports-routed and reports-signoff, top runs 28 and 26 |
 
 Runs 4 to 8 of the top and its ECO are described in *Top clock tree,
 routing, ECO and first whole sign-off*, and run 9, its ECOs and the whole
 sign-off of both levels in *Top hold and clock closing, and the whole
 sign-off of both levels* (runs/). Runs 10 to 13, with the port strip and the
-reset gate, are in *Top port strip, slice clock stubs and the reset gate*; runs 14 to 16 in *Top routing closure at the channel mouths*; runs 18 to 20, with the ECO rounds, in *Top ECO rounds on the routed layout*; runs 21 and 22, the flow rebuilt from synthesis with its whole sign-off and a trial of long nets on the upper layers, in *Top rebuilt from synthesis, and long nets on the upper layers*; runs 23 to 25 in *Top closing rounds after the ECO*; and runs 25 and 26, the flat budgets and the whole sign-off, in *Top flat budgets and the whole sign-off*. Each run has a row in the run
+reset gate, are in *Top port strip, slice clock stubs and the reset gate*; runs 14 to 16 in *Top routing closure at the channel mouths*; runs 18 to 20, with the ECO rounds, in *Top ECO rounds on the routed layout*; runs 21 and 22, the flow rebuilt from synthesis with its whole sign-off and a trial of long nets on the upper layers, in *Top rebuilt from synthesis, and long nets on the upper layers*; runs 23 to 25 in *Top closing rounds after the ECO*; runs 25 and 26, the flat budgets and the whole sign-off, in *Top flat budgets and the whole sign-off*; run 27, the clean-clone rebuild with the release bars, in *Clean-clone rebuild and sign-off with the release bars*; and run 28, the register clock's round, in *Register clock window*. Each run has a row in the run
 table (*Run table*) and a record where it decided something.
 
 ## Open
 
-- Exit criteria 1 and 2 are not met as the project reads them: over both
-  clocks' sinks together the window is 125.0 ps at SS and 127.3 ps at FF in
-  func (227.2 and 179.7 ps in shift, where the register domain bypasses the
-  divider), against 100 ps. Each clock alone is within it (core_clk 71.5 and
-  63.9 ps, axil_clk 63.6 and 36.6 ps), every flat setup and hold figure is
-  met, and insertion is 591.9 ps at SS (make reports-signoff and make
-  integration-tables on run 26). The register domain's sinks come 25 ps
-  before the window at SS; moving them later shifts the hold of every
-  crossing between the two domains and was not tried.
-- The flow's own extraction reads hold -2.3 ps at SS and -2.1 ps at FF at one
-  end (u_offer_table.recent_slot_q[30] and [53]) where sign-off's reads +4.3
-  and +3.6 ps; `make reports-routed` fails its hold items on the flow's SPEF
-  for that end. The ECO still reads the constraints before extraction, and
-  its margins were set on run 9's correlation; the correlation of run 26
-  finds every class's worst end positive on sign-off's extraction.
+- The window of both clocks at FF on sign-off's extraction is 97.3 ps, 2.7 ps
+  inside the limit. The register clock's round counts its delay cells on the
+  flow's extraction, which reads the top's earliest core register 22 ps
+  earlier than sign-off's and the register domain 11 to 16 ps earlier; on
+  sign-off's figures a third cell would balance better, but would take the
+  setup of the register domain's path into the register file (+3.8 ps on the
+  flow's extraction) below zero. That path still carries seven hold delay
+  cells that the ECO added while the register domain was early. Putting the
+  delay cells ahead of the ECO's hold repair (trial B) gave fewer hold cells
+  but missed setup in the closing rounds and was not finished (run record
+  *Register clock window*, review rows X1 to X3).
+- The ECO still reads the constraints before extraction, and its margins were
+  set on run 9's correlation; the correlation of run 26 finds every class's
+  worst end positive on sign-off's extraction. It was not run on run 28.
 - The flat-budget round pads 360 output port nets to a 60 ps hold
   requirement, a margin measured on run 25 (the flat and the top-alone
   reference registers differ by 41 to 54 ps); it added 587 delay cells, and
   the top's hold buffers rose from 7.49% to 8.14% of its cell area.
-- Release 1.0 is not declared, although `signoff run --release` passes on
-  both levels (top: 31 groups, record 21 of 21; slice: 30 groups, record 19
-  of 19): `make signoff` from a clean clone rebuilds
-  both levels from synthesis (about five hours of this machine with the two
-  whole sign-offs), which did not fit beside the runs above, and the top's
-  detailed router has not repeated itself from the same inputs (run 19
-  against run 21), so such a rebuild may not meet the 2% that sign-off's
-  record check allows against runs/signoff.csv.
+- Release 1.0 is not declared. `make signoff` from a clean clone with the
+  release bars (commit cd5ae01, about 3 hours 20 minutes) passed sign-off on
+  both levels and both routed simulations, and failed only the two flat
+  reports, on the flow before the register clock's round. It has not been
+  run on the flow of run 28, whose whole top sign-off and flat reports pass.
 - Mutants: bound_open in the offer table (slice 5) and the head_valid
   mutants in third_slot_next (slices 4 and 7) are equivalent. The first was
   proved on an excerpt of the candidate logic with sby, whose scripts are
@@ -152,7 +155,7 @@ reports on sign-off's SPEF and their comparison with the flow's,
 `make model` runs the protocol models (outside CI, about 26 minutes),
 `make place-slice` and `make place-top` run each level's flow to placement,
 `make gds-slice views-slice` takes the slice to GDS and writes its hand-off
-views, `make gds-top` takes the top through its clock tree, routing, ECO, closing rounds, the flat-budget round and
+views, `make gds-top` takes the top through its clock tree, routing, ECO, closing rounds, the flat-budget round, the register clock's round and
 final stage to a GDS with the slices merged, `make scan-shift reset-x` run
 the scan shift and four-state reset simulations, `make reports` and
 `make reports-routed` the clock, flat timing and cell-mix reports, and
@@ -162,7 +165,10 @@ block's Liberty with flat timing at its ports), and `make integration-tables`
 regenerates the tables of the integration notes from the layouts and sign-off
 reports. `make signoff` rebuilds
 both levels to GDS from the committed files and runs the whole sign-off of
-each level, the routed reports and the two simulations.
+each level, the slice's beside the top's layout, then the routed reports and
+the two simulations; `SIGNOFF_FLAGS=--release` gives both sign-offs the
+release bars. `make eco-top-bad` is the failing case of the register clock's
+round.
 
 ## Tools
 

@@ -903,7 +903,12 @@ need hold padding. The divider therefore takes its clock from the tree at about
 window and below the 714 ps limit. Each clock's sinks stay within 100 ps.
 
 test_mode selects core_clk around the divider through a clock mux wrapper.
-Clock gates are ICG cells behind a wrapper, with their test enable on scan_en.
+The mux's core_clk input takes the divider's feed through delay cells that
+stand in for the divider's own delay, so that in shift as well the register
+domain's sinks land inside the core sinks' window. Both delays are set on the
+extracted wires of the routed top, because the clock tree stage cannot see
+the register tree's final delay. Clock gates are ICG cells behind a wrapper,
+with their test enable on scan_en.
 
 .. list-table:: Timing targets
    :header-rows: 1

@@ -94,8 +94,10 @@ table (*Run table*) and a record where it decided something.
   but missed setup in the closing rounds and was not finished (run record
   *Register clock window*, review rows X1 to X3).
 - The ECO still reads the constraints before extraction, and its margins were
-  set on run 9's correlation; the correlation of run 26 finds every class's
-  worst end positive on sign-off's extraction. It was not run on run 28.
+  set on run 9's correlation. The correlation of runs 26 and 28 finds every
+  class's worst end positive on sign-off's extraction (run 28: largest loss
+  29.4 ps out of the register domain against a 45 ps margin, 15.0 ps from
+  scan_en against 25 ps).
 - The flat-budget round pads 360 output port nets to a 60 ps hold
   requirement, a margin measured on run 25 (the flat and the top-alone
   reference registers differ by 41 to 54 ps); it added 587 delay cells, and

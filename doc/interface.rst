@@ -173,8 +173,9 @@ cycle after the pulse.
 A cell is discarded for the faults below. Each discarded cell raises exactly
 one event pulse of its slice (event_malformed, event_bad_key or
 event_overflow), counted in the matching register, and so does each beat
-outside a cell. At the sop beat the free slot
-is checked first and the key next. The slice's fabric time F is the
+outside a cell. A cell that has raised event_bad_key or event_overflow and is
+then cut short by a new sop raises event_malformed as well. At the sop beat the
+free slot is checked first and the key next. The slice's fabric time F is the
 fabric_time port value of the cycle before the header is at the link port.
 
 .. list-table:: Discards
@@ -214,8 +215,9 @@ fabric_time port value of the cycle before the header is at the link port.
      - freed
      - returned
    * - A write of the cell finds its SRAM's write buffer full (only after a
-       cut cell, with three plays in the slice's grant loop); the pulse comes
-       the cycle after the cell's last beat
+       cut cell, with three plays in the slice's grant loop). The pulse is at
+       the event port two cycles after the cell's last beat is at the slice's
+       link port
      - overflow
      - freed
      - returned
@@ -295,9 +297,10 @@ awready and wready stay low from a write's acceptance until its response is
 taken, and arready likewise for a read. bresp and rresp are OKAY (0) or SLVERR
 (2).
 
-A write reaches the core domain as a single core-cycle strobe, and bvalid
-rises only after the write has taken effect there. A read samples its
-register in one core cycle between its acceptance and rvalid.
+A write reaches the core domain as a single core-cycle strobe. The write has
+taken effect there by the rising edge of axil_clk_out at which the master
+first sees bvalid high. A read samples its register in one core cycle between
+its acceptance and rvalid.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -322,7 +325,8 @@ register in one core cycle between its acceptance and rvalid.
      - STATUS
      - RO
      - 1
-     - [0] output buffer empty, [1] last played key held. [31:2] read 0.
+     - [0] no returned beat is in the output buffer or on the mapper port, [1]
+       last played key held. [31:2] read 0.
    * - 0x00C
      - FABRIC_TIME
      - RO
@@ -498,7 +502,9 @@ before then. The mapper and the link senders must ignore them until then.
        after any write accepted before the readies fell has reached its
        register
    * - Core domain leaves reset
-     - No earlier than the second core_clk edge that samples core_rst_n high
+     - No earlier than the second core_clk edge that samples core_rst_n high.
+       A beat outside a cell is counted once core_rst_n has been sampled high
+       at five core_clk edges, and one before that may go uncounted.
    * - Readies may rise
      - One axil cycle after the axil domain's copy of the core reset is
        released
@@ -531,7 +537,8 @@ before then. The mapper and the link senders must ignore them until then.
    * - axil_rst_n_out rises
      - At a rising edge of axil_clk_out, once axil_rst_n is high and
        axil_rst_n_out has been low at four or more rising edges of
-       axil_clk_out, counted from the restart where the clock was stopped
+       axil_clk_out, the edge at which it rises included, counted from the
+       restart where the clock was stopped
 
 The integrator must:
 
@@ -582,7 +589,8 @@ specification*, section Slice port budgets.
      - in
      - 1
      - north
-     - The top's registered core reset, synchronous, active low
+     - The top's registered core reset, synchronous, active low. A link beat
+       in the last cycle in which rst_n is low is ignored.
    * - fabric_time
      - in
      - 24
@@ -701,7 +709,7 @@ a queued cell and offer_valid[1] while it holds two. An offer's overdue bit is
 the cell's mark, and for the second cell of a source it is set only while the
 source's head is marked too. offer_count counts every grant the slice
 receives, applied or ignored, in the same register update that first shows
-the grant's effect on the offers, five cycles after the grant is at the grant
+the grant's effect on the offers, six cycles after the grant is at the grant
 port.
 
 The bound is a lower bound for every key the slice holds other than its two
@@ -714,7 +722,7 @@ source's head, so the top may grant it as a third offer.
 A grant in cycle c names a slot that must be its source's head. A play grant
 gives return word 0 (return_valid 1, return_last 0) in cycle c+3 and word 1
 (return_last 1) in c+4, in every slice. A drop grant returns nothing. The
-return outputs are zero while return_valid is low. The top keeps four rules
+return outputs are zero while return_valid is low. The top keeps five rules
 that the slice relies on:
 
 * At most one grant per cycle over all slices.
@@ -722,6 +730,7 @@ that the slice relies on:
   gets plays in consecutive cycles.
 * At most three grants outstanding at one slice, counting from grants sent to
   offer_count.
+* At most three play grants at one slice in any eight consecutive cycles.
 * A grant names only a slot that the slice has offered.
 
 

@@ -135,6 +135,12 @@ overflow, so no other cell's data is lost. An assertion checks in
 every simulation that no write buffer overflows. A cell joins its source queue
 only once all nine of its words are in the SRAMs.
 
+A complete cell can be offered 7 cycles after its ninth beat is at the link
+port, and at most 13 cycles after it while plays read its SRAMs. The worst
+case is three plays granted from the cycle after the ninth beat, whose reads
+hold every payload SRAM for six cycles while the ninth beat waits in its
+write buffer.
+
 Source queues
 -------------
 
@@ -202,14 +208,16 @@ registered on entry.
    * - c
      - Grant registered at the end of the cycle
    * - c+1
-     - Head check, pop, next-slot and key table read
+     - Head check against every source's head
    * - c+2
-     - Tournament stage 1
+     - Pop, next-slot and key table read
    * - c+3
-     - Tournament stage 2
+     - Tournament stage 1
    * - c+4
-     - Offer register loaded, with offer_count counting the grant
+     - Tournament stage 2
    * - c+5
+     - Offer register loaded, with offer_count counting the grant
+   * - c+6
      - New offer at the slice's ports, loaded into the top's offer register
 
 .. list-table:: Grant to returned words
@@ -452,11 +460,11 @@ within one loop.
 
 For example, u_slice0 offers keys 100 and 101 with bound 200, and u_slice1
 holds 102 to 110 (their plane B twins in u_slice4 and u_slice5 behave alike).
-After 100 and 101 are played, u_slice0's stand-in is 200, so 102, 103 and
-onwards keep playing one per two cycles while u_slice0's offer catches up. If
-instead u_slice0's bound were 102 and exact, it would be played third. Had the
-stand-in been the last granted key (101), it would have been lower than every
-playable key and stopped all plays for the whole loop.
+After 100 and 101 are played, u_slice0's stand-in is 200, so 102, 103 and 104
+keep playing one per two cycles, and 105 follows once u_slice1's offers catch
+up. If instead u_slice0's bound were 102 and exact, it would be played third.
+Had the stand-in been the last granted key (101), it would have been lower
+than every playable key and stopped all plays for the whole loop.
 
 The workload run measures 2.000 cycles per cell at seeds 1 to 4 (run record
 *Workload throughput*). A review's cycle model of random traffic with exact

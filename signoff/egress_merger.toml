@@ -48,13 +48,13 @@ reason = "the registers are 32-bit words and the AXI4-Lite slave ignores address
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_clock_reset.u_core_reset_sync.stage"]
-reason = "asynchronous core reset, asserted at once and released through the two-flop synchronizer on core_clk in the clock and reset unit"
+reason = "asynchronous core reset, asserted and released through the two-flop synchronizer on core_clk in the clock and reset unit"
 
 [[crossing]]
 scheme = "reset"
 from = ["axil_rst_n"]
 to = ["u_clock_reset.u_axil_reset_sync.stage"]
-reason = "asynchronous register interface reset, asserted at once and released through its two-flop synchronizer on core_clk in the clock and reset unit"
+reason = "asynchronous register interface reset, asserted and released through its two-flop synchronizer on core_clk in the clock and reset unit, and taken to the AXI4-Lite outputs without a clock edge only by the reset gates"
 
 [[crossing]]
 scheme = "static"

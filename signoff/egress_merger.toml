@@ -23,6 +23,8 @@ model = ["models/fakeram7_128x64.v"]
 name = "link_slice"
 lef = "$top_build/slice_views/link_slice.lef"
 gds = "build/slice/final.gds"
+# Sign-off takes one Liberty file a corner for every mode, so the slices' func views serve shift as well.
+# They have no arc on scan_en, whose paths into the slices only the flat report times in shift.
 lib = { slow = "$top_build/slice_views/link_slice_SS.lib", typical = "$top_build/slice_views/link_slice_TT.lib", fast = "$top_build/slice_views/link_slice_FF.lib" }
 
 [[mode]]
@@ -63,14 +65,26 @@ to = ["u_slice*.scan_in"]
 modes = ["func"]
 reason = "scan_in is read in shift only; in func scan_en is held at 0, so every scan flop takes its data input and no register captures scan_in"
 
-# Hand-off views, made by make views
+# Hand-off views, made by make views: Liberty in func by corner and in shift by mode and corner
 [[rebuilt]]
 committed = "views/egress_merger.lef"
 built = "build/views/egress_merger/egress_merger.lef"
 
 [[rebuilt]]
-committed = "views/egress_merger_*.lib"
-built = "build/views/egress_merger/egress_merger_*.lib"
+committed = "views/egress_merger_SS.lib"
+built = "build/views/egress_merger/egress_merger_SS.lib"
+
+[[rebuilt]]
+committed = "views/egress_merger_TT.lib"
+built = "build/views/egress_merger/egress_merger_TT.lib"
+
+[[rebuilt]]
+committed = "views/egress_merger_FF.lib"
+built = "build/views/egress_merger/egress_merger_FF.lib"
+
+[[rebuilt]]
+committed = "views/egress_merger_shift_*.lib"
+built = "build/views/egress_merger/egress_merger_shift_*.lib"
 
 # Supply feed points: the chip grid's bumps on the M9 straps, as written to
 # build/top/power_sources.toml by flow/top/power.tcl

@@ -58,14 +58,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# Hand-off views, made by make views
+# Hand-off views, made by make views: Liberty in func by corner and in shift by mode and corner
 [[rebuilt]]
 committed = "views/link_slice.lef"
 built = "build/views/link_slice/link_slice.lef"
 
 [[rebuilt]]
-committed = "views/link_slice_*.lib"
-built = "build/views/link_slice/link_slice_*.lib"
+committed = "views/link_slice_SS.lib"
+built = "build/views/link_slice/link_slice_SS.lib"
+
+[[rebuilt]]
+committed = "views/link_slice_TT.lib"
+built = "build/views/link_slice/link_slice_TT.lib"
+
+[[rebuilt]]
+committed = "views/link_slice_FF.lib"
+built = "build/views/link_slice/link_slice_FF.lib"
+
+[[rebuilt]]
+committed = "views/link_slice_shift_*.lib"
+built = "build/views/link_slice/link_slice_shift_*.lib"
 
 [[rebuilt]]
 committed = "views/link_slice_clock.tcl"

@@ -6,6 +6,9 @@ set mode $::env(VIEW_MODE)
 set parasitics $::env(VIEW_SPEF)
 set_thread_count $::env(VIEW_THREADS)
 
+# Func views are named by corner alone, the other modes' by mode and corner
+set view [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+
 source flow/common/platform.tcl
 
 # The first line of each file names the step that wrote it
@@ -23,10 +26,10 @@ proc stamp {file open close} {
 }
 
 # Layout and parasitics
-# The top is read with the slice views it was built with, the Liberty of this corner among them.
+# The top is read with the slice views it was built with, the Liberty of this mode and corner among them.
 if {$level eq "egress_merger"} {
   read_lef $::env(SLICE_VIEWS)/link_slice.lef
-  read_liberty $::env(SLICE_VIEWS)/link_slice_$corner.lib
+  read_liberty $::env(SLICE_VIEWS)/link_slice_$view.lib
 }
 read_db $::env(VIEW_DB)
 read_spef $parasitics
@@ -53,7 +56,7 @@ if {[info exists ::env(VIEW_SDC_OUT)]} {
   stamp $::env(VIEW_SDC_OUT) "# " ""
 }
 if {[info exists ::env(VIEW_LIB)]} {
-  write_timing_model -library_name ${level}_$corner -cell_name $level $::env(VIEW_LIB)
+  write_timing_model -library_name ${level}_$view -cell_name $level $::env(VIEW_LIB)
   stamp $::env(VIEW_LIB) "/* " " */"
 }
 if {[info exists ::env(VIEW_LEF)]} {

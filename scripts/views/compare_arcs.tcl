@@ -1,6 +1,8 @@
-# Arcs of the top's timing model against flat timing of its netlist at one corner
+# Arcs of the top's timing model against flat timing of its netlist in one mode at one corner
 
 set corner $::env(CORNER)
+set mode $::env(COMPARE_MODE)
+set view [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
 set model_file $::env(BLOCK_LIB)
 set_thread_count $::env(COMPARE_THREADS)
 
@@ -11,8 +13,14 @@ set tolerance_ps 1.0
 set tolerance_share 0.01
 
 # Arcs compared: setup at inputs, and clock to output, late and early
-set setup_ports {link_valid[6] fabric_time[7] axil_wdata[12]}
-set output_ports {link_credit[6] mapper_valid}
+# In shift, scan_in[0] and scan_out[0] reach u_slice0's chain and bit 32 the top's own.
+if {$mode eq "func"} {
+  set setup_ports {link_valid[6] fabric_time[7] axil_wdata[12]}
+  set output_ports {link_credit[6] mapper_valid}
+} else {
+  set setup_ports {scan_en scan_in[0] scan_in[32] link_valid[6]}
+  set output_ports {scan_out[0] scan_out[32]}
+}
 
 # Table points nearest these slews (ps) and this load (fF)
 set clock_slew_aim 40
@@ -21,7 +29,7 @@ set load_aim 23
 
 set failures 0
 proc figure {name passed detail} {
-  puts "[expr {$passed ? "PASS" : "FAIL"}] $name $::corner: $detail"
+  puts "[expr {$passed ? "PASS" : "FAIL"}] $name $::view: $detail"
   if {!$passed} {
     incr ::failures
   }
@@ -143,7 +151,7 @@ close $channel
 # Flat design
 source flow/common/platform.tcl
 read_lef $::env(SLICE_VIEWS)/link_slice.lef
-read_liberty $::env(SLICE_VIEWS)/link_slice_$corner.lib
+read_liberty $::env(SLICE_VIEWS)/link_slice_$view.lib
 read_verilog $::env(TOP_NETLIST)
 link_design egress_merger
 read_spef $::env(TOP_SPEF)
@@ -238,7 +246,7 @@ foreach port_name $output_ports {
 }
 
 if {$failures} {
-  puts "compare_arcs: $failures arcs of $model_file disagree with flat timing at $corner"
+  puts "compare_arcs: $failures arcs of $model_file disagree with flat timing in $mode at $corner"
   exit 1
 }
-puts "compare_arcs: every compared arc of $model_file agrees with flat timing at $corner"
+puts "compare_arcs: every compared arc of $model_file agrees with flat timing in $mode at $corner"

@@ -44,6 +44,16 @@ $(TOP_BUILD)/slice_views/link_slice.lef: $(SLICE_VIEWS_DIR)/link_slice_SS.lib $(
 $(TOP_BUILD)/slice_views/link_slice_clock.tcl: $(SLICE_VIEWS_DIR)/link_slice_clock.tcl
 	mkdir -p $(TOP_BUILD)/slice_views
 	cp $< $@
+
+# The slice's flow writes func views only, so the shift views come from its hand-off views (make
+# views-link-slice). No stage of the top reads them, so they have a rule of their own too and redo no stage.
+SLICE_SHIFT_VIEWS_DIR ?= build/views/link_slice
+
+$(TOP_BUILD)/slice_views/link_slice_shift_%.lib: $(SLICE_SHIFT_VIEWS_DIR)/link_slice_shift_%.lib
+	mkdir -p $(TOP_BUILD)/slice_views
+	cp $< $@
+
+slice-views: $(foreach corner,SS TT FF,$(TOP_BUILD)/slice_views/link_slice_shift_$(corner).lib)
 else
 # One session a corner, so that each view gets its own clock-to-output
 $(TOP_BUILD)/slice_views/link_slice.lef: build/slice/placed.odb flow/top/slice_views.tcl constraints/link_slice.sdc \

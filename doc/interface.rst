@@ -297,10 +297,11 @@ awready and wready stay low from a write's acceptance until its response is
 taken, and arready likewise for a read. bresp and rresp are OKAY (0) or SLVERR
 (2).
 
-A write reaches the core domain as a single core-cycle strobe. The write has
-taken effect there by the rising edge of axil_clk_out at which the master
-first sees bvalid high. A read samples its register in one core cycle between
-its acceptance and rvalid.
+A write reaches the core domain as a single core-cycle strobe, and bvalid
+rises one axil cycle after the edge that sends it. The write has taken effect
+there, in its register and in every grant of the arbiter, by the rising edge of
+axil_clk_out at which the master first sees bvalid high. A read samples its
+register in one core cycle between its acceptance and rvalid.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -422,8 +423,12 @@ Requests that meet
    * - Write to a counter with wstrb 0
      - The counter is cleared.
    * - PLAYOUT_DELAY or CONTROL written while cells wait or are in flight
-     - The new value applies from the core cycle after its strobe. Cells
-       already granted complete, and the order of plays does not change.
+     - The register takes the new value at the core edge after its strobe.
+       CONTROL.enable governs the arbiter from that edge, and a new
+       PLAYOUT_DELAY reaches its due check two core edges later, so every
+       grant from the edge at which the master first sees bvalid uses both.
+       Cells already granted complete, and the order of plays does not
+       change.
    * - Write accepted just before core reset blocks the readies
      - The write completes with its response and reaches its register before
        the registers enter reset, which then resets the register.

@@ -214,7 +214,10 @@ module egress_merger_tb;
   int skew_high;
   int source_low;
   int source_high;
+  int stamp_lag;
   longint last_stamp[64];
+  bit track_pending;
+  longint pending[longint];
 
   int ready_percent;
   bit ready_hold_low;
@@ -237,6 +240,7 @@ module egress_merger_tb;
   logic [31:0] request_data[int];
   longint request_edge[int];
   longint request_accept_cycle[int];
+  longint request_response_cycle[int];
 
   bit write_busy;
   bit write_accepted;
@@ -258,6 +262,7 @@ module egress_merger_tb;
   logic [1:0] sampled_bresp;
   logic [1:0] sampled_rresp;
   logic [31:0] sampled_rdata;
+  longint sampled_cycle;
   int edges_in_axil_reset;
   bit axil_clock_started;
 
@@ -357,10 +362,14 @@ module egress_merger_tb;
       if (!generate_pair[p] || sender_in_reset(p) || send_queue[p].size() > 0)
         continue;
       stamp = fresh_stamp();
+      if (stamp_lag > 0)
+        stamp -= random_range(0, stamp_lag);
       source = pick_source(stamp);
       if (source < 0)
         continue;
       entry = make_cell(stamp, source);
+      if (track_pending)
+        pending[make_key(stamp, source)] = stamp;
       push_pair(p, entry, random_range(skew_low, skew_high));
     end
   endfunction
@@ -514,6 +523,7 @@ module egress_merger_tb;
         fail("bvalid before the write was accepted");
       request_done[write_current.id] = 1;
       request_response[write_current.id] = sampled_bresp;
+      request_response_cycle[write_current.id] = sampled_cycle;
       write_busy = 0;
     end
     if (fire_ar) begin
@@ -541,6 +551,7 @@ module egress_merger_tb;
     sampled_bresp = axil_bresp;
     sampled_rresp = axil_rresp;
     sampled_rdata = axil_rdata;
+    sampled_cycle = cycle;
     if (core_rst_n === 1'b0 && cycle - core_fall_cycle > RESET_LAG &&
         (axil_awready === 1'b1 || axil_wready === 1'b1 || axil_arready === 1'b1))
       fail("an AXI4-Lite ready is high during the core reset");
@@ -637,6 +648,7 @@ module egress_merger_tb;
     request_done[request.id] = 0;
     request_aborted[request.id] = 0;
     request_edge[request.id] = -1;
+    request_response_cycle[request.id] = -1;
     write_queue.push_back(request);
     return request.id;
   endfunction
@@ -1183,6 +1195,12 @@ module egress_merger_tb;
     end
     $display("plays while late copies arrive: %0d in %0d cycles", plays_so_far() - first, cycle - start);
     drain_and_check();
+
+    // Stops of plays behind a slice's three granted keys
+    three_in_slice_case();
+    drain_and_check();
+    random_backlog_case();
+    full_load_case();
   endtask
 
   // Four keys on link 0 and a later one on link 1, all due when granting starts. The fourth
@@ -1237,6 +1255,314 @@ module egress_merger_tb;
     if (!both_planes && beats[3] - beats[0] - 1 > 9)
       fail($sformatf("the hidden fourth key played %0d cycles after the first, the grant loop limit is 9",
                      beats[3] - beats[0] - 1));
+  endtask
+
+  // Grant loop allowance. The select that first uses a grant's effect on its slice's offers comes
+  // 9 cycles after the grant's own, so a slice takes at most three grants in any 8 cycles. The twin
+  // slice on the other plane takes the drop of each played key, one cycle after the play when the
+  // drop could be predicted. A twin that its slice could not yet show is dropped later, and the play
+  // after that drop waits a cycle for current flags. Every first beat follows its select by the
+  // same 7 cycles while mapper_ready stays high, so the loop is counted on first beats.
+  localparam int GRANT_LOOP = 9;
+  localparam int PLAY_SPACING = 2;
+  localparam int DUE_TO_BEAT_MAX = 12;
+  localparam int GAP_REPORTS = 6;
+
+  typedef struct {
+    int checked;
+    int violations;
+    longint allowed_extra;
+  } gap_result_t;
+
+  longint loop_grants[LINKS][$];
+
+  function automatic longint loop_limit(int link);
+    if (loop_grants[link].size() < 3)
+      return -1;
+    return loop_grants[link][0] + GRANT_LOOP;
+  endfunction
+
+  function automatic void loop_grant(int link, longint at);
+    loop_grants[link].push_back(at);
+    if (loop_grants[link].size() > 3)
+      void'(loop_grants[link].pop_front());
+  endfunction
+
+  // Checks every gap over two cycles between the first beats of plays first to last against the
+  // loop. A gap counts only where the next key was due and in its slice early enough to play at
+  // the earliest first beat that the loop allows.
+  function automatic gap_result_t check_gaps(string name, int first, int last, longint delay);
+    gap_result_t result;
+    longint key;
+    longint beat;
+    longint previous;
+    longint earliest;
+    longint limit;
+    longint drop;
+    longint next_floor;
+    longint uncertain_until;
+    int play_link;
+    int play_copy;
+    bit checkable;
+    key_record record;
+
+    result.checked = 0;
+    result.violations = 0;
+    result.allowed_extra = 0;
+    foreach (loop_grants[link])
+      loop_grants[link].delete();
+    next_floor = -1;
+    uncertain_until = -1;
+    previous = -1;
+
+    for (int i = first; i <= last; i++) begin
+      key = model.plays[i].key;
+      beat = model.plays[i].first_beat;
+      if (!model.records.exists(key)) begin
+        fail($sformatf("%s: play %0d %s has no record", name, i - first, key_text(key)));
+        return result;
+      end
+      record = model.records[key];
+      play_copy = -1;
+      foreach (record.copies[c])
+        if (record.copies[c].state == COPY_ACCEPTED && (play_copy < 0 || record.copies[c].link < record.copies[play_copy].link))
+          play_copy = c;
+      if (play_copy < 0) begin
+        uncertain_until = beat + GRANT_LOOP;
+        previous = beat;
+        continue;
+      end
+      play_link = record.copies[play_copy].link;
+
+      if (previous >= 0) begin
+        earliest = previous + PLAY_SPACING;
+        if (next_floor > earliest)
+          earliest = next_floor;
+        foreach (record.copies[c])
+          if (record.copies[c].state == COPY_ACCEPTED && loop_limit(record.copies[c].link) > earliest)
+            earliest = loop_limit(record.copies[c].link);
+        checkable = earliest > uncertain_until &&
+                    model.fabric_at(earliest - DUE_TO_BEAT_MAX - 1) - record.time_stamp >= delay &&
+                    record.copies[play_copy].arrival + ARRIVAL_TO_BEAT_MIN + 8 <= earliest;
+        if (checkable) begin
+          result.checked++;
+          result.allowed_extra += earliest - previous - PLAY_SPACING;
+          if (beat > earliest) begin
+            result.violations++;
+            if (result.violations <= GAP_REPORTS)
+              fail($sformatf("%s: play %0d %s from link %0d has its first beat %0d cycles after the previous, the grant loop allows %0d",
+                             name, i - first, key_text(key), play_link, beat - previous, earliest - previous));
+          end
+        end
+      end
+
+      loop_grant(play_link, beat);
+      next_floor = -1;
+      foreach (record.copies[c]) begin
+        if (c == play_copy)
+          continue;
+        if (record.copies[c].state != COPY_ACCEPTED || record.copies[c].arrival + ARRIVAL_TO_BEAT_MIN > beat) begin
+          if (record.copies[c].arrival + VISIBLE_MAX + GRANT_LOOP > uncertain_until)
+            uncertain_until = record.copies[c].arrival + VISIBLE_MAX + GRANT_LOOP;
+          continue;
+        end
+        limit = loop_limit(record.copies[c].link);
+        drop = (limit > beat + 1) ? limit : beat + 1;
+        loop_grant(record.copies[c].link, drop);
+        if (limit > beat && drop + PLAY_SPACING > next_floor)
+          next_floor = drop + PLAY_SPACING;
+      end
+      previous = beat;
+    end
+
+    if (result.violations > GAP_REPORTS)
+      fail($sformatf("%s: %0d gaps in all exceed the grant loop's allowance", name, result.violations));
+    return result;
+  endfunction
+
+  // Three keys of u_slice0, granted from its offers and bound, must not hold back the next key,
+  // which u_slice1 holds. Only the last key, the fourth of u_slice0 within its loop, may wait.
+  task automatic three_in_slice_case();
+    directed_key_t keys[$];
+    longint stamp;
+    longint beats[5];
+    int first;
+    gap_result_t result;
+
+    fabric_step_low = 1024;
+    fabric_step_high = 1024;
+    step(4);
+    fabric_step_low = 0;
+    fabric_step_high = 0;
+    configure(0, 0);
+    step(REGISTER_WINDOW);
+    stamp = past_stamp(300);
+    keys.push_back(directed(0, stamp, 1));
+    keys.push_back(directed(0, stamp + 1, 2));
+    keys.push_back(directed(0, stamp + 2, 3));
+    keys.push_back(directed(1, stamp + 3, 4));
+    keys.push_back(directed(0, stamp + 4, 5));
+    foreach (keys[n])
+      send_key(keys[n].link, keys[n].stamp, keys[n].source, 0);
+    wait_arrivals();
+    first = plays_so_far();
+    set_enable(1);
+    wait_plays(first + 5);
+    if (plays_so_far() < first + 5)
+      return;
+
+    foreach (keys[n]) begin
+      beats[n] = model.plays[first + n].first_beat - model.plays[first].first_beat;
+      if (model.plays[first + n].key != make_key(keys[n].stamp, keys[n].source))
+        fail($sformatf("play %0d of the three-in-slice case is %s, expected %s", n,
+                       key_text(model.plays[first + n].key), key_text(make_key(keys[n].stamp, keys[n].source))));
+    end
+    $display("three keys in u_slice0, the fourth on u_slice1: first beats at +0 +%0d +%0d +%0d +%0d",
+             beats[1], beats[2], beats[3], beats[4]);
+    result = check_gaps("three-in-slice case", first, first + 4, 0);
+  endtask
+
+  // Backlog of due keys on random plane A links, each with its copy four links higher, released
+  // together. The output runs at two cycles per cell but where a slice holds four keys in a row.
+  task automatic random_backlog_case();
+    localparam int CELLS = 400;
+    localparam int LINK_CELLS = 120;
+    int count[PAIRS];
+    int link;
+    longint stamp;
+    int first;
+    real rate;
+    gap_result_t result;
+
+    fabric_step_low = 1024;
+    fabric_step_high = 1024;
+    step(4);
+    fabric_step_low = 1;
+    fabric_step_high = 1;
+    configure(16, 0);
+    step(REGISTER_WINDOW);
+    foreach (count[p])
+      count[p] = 0;
+    stamp = past_stamp(CELLS + 200);
+    for (int n = 0; n < CELLS; n++) begin
+      do
+        link = random_range(0, PAIRS - 1);
+      while (count[link] >= LINK_CELLS);
+      count[link]++;
+      send_key(link, stamp + n, random_range(0, SURE_SOURCES - 1));
+    end
+    wait_arrivals();
+    first = plays_so_far();
+    set_enable(1);
+    wait_plays(first + CELLS);
+    if (plays_so_far() < first + CELLS)
+      return;
+
+    rate = output_rate(model.plays[first].first_beat, model.plays[first + CELLS - 1].first_beat);
+    result = check_gaps("random backlog", first, first + CELLS - 1, 16);
+    $display("random backlog: %0d cells at %0.3f cycles per cell, the grant loop allows up to %0.3f (%0d gaps checked, %0d over it)",
+             CELLS, rate, 2.0 + real'(result.allowed_extra) / real'(CELLS - 1), result.checked, result.violations);
+    drain_and_check();
+  endtask
+
+  // Due cells not yet played among the keys generated since tracking began, counting only those
+  // due by at least margin ticks
+  function automatic int due_backlog(longint margin);
+    longint played[$];
+    int count;
+    count = 0;
+    foreach (pending[key]) begin
+      if (model.play_of_key.exists(key))
+        played.push_back(key);
+      else if (fabric_now - pending[key] >= model.delay_now + margin)
+        count++;
+    end
+    foreach (played[n])
+      pending.delete(played[n]);
+    return count;
+  endfunction
+
+  // All links at full rate with the plane B copies up to 30 cycles late, and a mapper stall that
+  // leaves a backlog. The links bring four new cells in nine cycles (2.25 cycles per cell) against
+  // the output's two, so the backlog shrinks by 1/18 cell a cycle and is gone after 18 cycles for
+  // every waiting cell. The bound adds what the grant loop allows over two cycles per cell.
+  task automatic full_load_case();
+    localparam int DELAY = 200;
+    localparam int LOAD_CYCLES = 2000;
+    localparam int STALL_CYCLES = 700;
+    localparam int DRAIN_LIMIT = 12000;
+    longint release_cycle;
+    longint drained;
+    longint bound;
+    longint due_then;
+    longint due_end;
+    int backlog;
+    int became_due;
+    int first;
+    int last;
+    real rate;
+    gap_result_t result;
+
+    configure(DELAY, 1);
+    wait_credits();
+    fabric_step_low = 1;
+    fabric_step_high = 1;
+    skew_low = 0;
+    skew_high = 30;
+    source_low = 0;
+    source_high = SURE_SOURCES - 1;
+    stamp_lag = 40;
+    pending.delete();
+    track_pending = 1;
+    start_traffic();
+    step(LOAD_CYCLES);
+    ready_hold_low = 1;
+    step(STALL_CYCLES);
+    ready_hold_low = 0;
+    release_cycle = cycle;
+    backlog = due_backlog(0);
+
+    drained = -1;
+    while (drained < 0 && cycle < release_cycle + DRAIN_LIMIT) begin
+      step(8);
+      if (due_backlog(VISIBLE_MAX) == 0)
+        drained = cycle;
+    end
+    // The cell whose first beat waited through the stall is counted from that beat, so the
+    // window starts at the next one
+    last = plays_so_far() - 1;
+    first = last + 1;
+    while (first > 0 && model.plays[first - 1].first_beat >= release_cycle)
+      first--;
+
+    due_then = model.fabric_at(release_cycle);
+    due_end = model.fabric_at(cycle);
+    became_due = 0;
+    foreach (model.records[key])
+      if (due_then - model.records[key].time_stamp < DELAY && due_end - model.records[key].time_stamp >= DELAY)
+        became_due++;
+    rate = output_rate(release_cycle, cycle);
+    result = check_gaps("full load", first, last, DELAY);
+    bound = 2 * (backlog + became_due) + result.allowed_extra + VISIBLE_MAX;
+    $display("full load: %0d due cells waited at the release, %0d became due in the next %0d cycles (%0.3f cycles per cell)",
+             backlog, became_due, cycle - release_cycle, real'(cycle - release_cycle) / real'(became_due));
+    $display("full load: output at %0.3f cycles per cell, the grant loop allows up to %0d cycles over two per cell (%0d gaps checked, %0d over it)",
+             rate, result.allowed_extra, result.checked, result.violations);
+    if (drained < 0) begin
+      fail($sformatf("full load: %0d due cells still wait %0d cycles after the stall, the backlog of %0d should have drained in about %0d",
+                     due_backlog(0), DRAIN_LIMIT, backlog, 18 * backlog));
+    end
+    else begin
+      $display("full load: drained in %0d cycles, bound %0d (18 cycles per waiting cell give %0d)", drained - release_cycle,
+               bound, 18 * backlog);
+      if (drained - release_cycle > bound)
+        fail($sformatf("full load: the backlog drained in %0d cycles, the bound is %0d", drained - release_cycle, bound));
+    end
+
+    stop_traffic();
+    track_pending = 0;
+    stamp_lag = 0;
+    drain_and_check();
   endtask
 
   // Pop and join of one source in one cycle, swept over every phase
@@ -1882,6 +2208,64 @@ module egress_merger_tb;
       for (int link = 0; link < LINKS; link++)
         expect_played(stamp + 32 * link + SOURCES_USED - 1 - source, source);
     drain_and_check();
+
+    overdue_pair_case();
+    drain_and_check();
+  endtask
+
+  // Two cells of one source, both overdue and more than 2^23 ticks apart, on every link. The slice
+  // offers the older first, which the half-range compare alone would put second, and among overdue
+  // keys the order is free. Both are dropped as late, and the block goes on.
+  task automatic overdue_pair_case();
+    longint first_stamp;
+    longint second_stamp;
+    longint stamp;
+    logic [31:0] value;
+    int late_before;
+    int first;
+
+    fabric_step_low = 1;
+    fabric_step_high = 1;
+    configure(64, 0);
+    first_stamp = past_stamp(64);
+    for (int link = 0; link < LINKS; link++)
+      send_key(link, first_stamp, 10 + link, 0);
+    wait_arrivals();
+
+    fabric_step_low = 1024;
+    fabric_step_high = 1024;
+    while (fresh_stamp() - first_stamp < HALF_RANGE + 3000)
+      step();
+    second_stamp = fresh_stamp();
+    for (int link = 0; link < LINKS; link++)
+      send_key(link, second_stamp, 10 + link, 0);
+    wait_arrivals(20);
+    while (fabric_now - second_stamp < OVERDUE_AGE + 300000)
+      step();
+
+    read_register(LATE_COUNT, value);
+    late_before = int'(value);
+    first = plays_so_far();
+    set_enable(1);
+    step(200);
+    read_register(LATE_COUNT, value);
+    if (int'(value) != late_before + 2 * LINKS)
+      fail($sformatf("LATE_COUNT rose by %0d for %0d overdue pairs, expected %0d", int'(value) - late_before, LINKS,
+                     2 * LINKS));
+    for (int link = 0; link < LINKS; link++) begin
+      expect_dropped(first_stamp, 10 + link);
+      expect_dropped(second_stamp, 10 + link);
+    end
+
+    fabric_step_low = 1;
+    fabric_step_high = 1;
+    step(8);
+    stamp = past_stamp(64);
+    for (int link = 0; link < LINKS; link++)
+      send_key(link, stamp + link, 10 + link, 0);
+    wait_plays(first + LINKS);
+    for (int link = 0; link < LINKS; link++)
+      expect_played(stamp + link, 10 + link);
   endtask
 
   // Register access, collisions and limits
@@ -1999,12 +2383,138 @@ module egress_merger_tb;
     write_register(MALFORMED_COUNT + 12'd4, 0, OKAY, 4'b0000);
     expect_register(MALFORMED_COUNT + 12'd4, 0);
     drain_and_check_after_clear();
+
+    // Each sweep writes about a hundred register values, and the model's due bounds slow down
+    // with every change since the last core reset, so each starts from a fresh block
+    start_block(0);
+    delay_write_sweep();
+    drain_and_check();
+    start_block(50);
+    enable_write_sweep();
+    drain_and_check();
   endtask
 
   // The collision section leaves the model without a count for one register
   task automatic drain_and_check_after_clear();
     model.malformed[1] = 0;
     drain_and_check();
+  endtask
+
+  // A write governs every select from the rising edge of axil_clk_out at which the master first
+  // samples bvalid. A select's first beat is on mapper_data 7 cycles after it, so a play that
+  // only the old value allows must have its first beat within 6 cycles of that sample.
+  localparam int SELECT_TO_BEAT = 7;
+
+  // PLAYOUT_DELAY raised from 0 to 1000 while a cell 100 ticks old arrives, with fabric time held,
+  // over 48 arrival cycles around the write
+  task automatic delay_write_sweep();
+    localparam int OFFSETS = 48;
+    longint stamp;
+    longint key;
+    longint beat;
+    int write_id;
+    int waited;
+    int early;
+    int held;
+
+    fabric_step_low = 0;
+    fabric_step_high = 0;
+    configure(0, 1);
+    early = 0;
+    held = 0;
+    for (int offset = 0; offset < OFFSETS; offset++) begin
+      fabric_jump = 300;
+      step(4);
+      stamp = fabric_now - 100;
+      key = make_key(stamp, 9);
+      push_cell(offset % LINKS, make_cell(stamp, 9), cycle + offset);
+      step(24);
+      write_id = write_start(PLAYOUT_DELAY, 1000);
+      wait_request(write_id);
+      step(24);
+      if (!model.play_of_key.exists(key)) begin
+        held++;
+      end
+      else begin
+        beat = model.plays[model.play_of_key[key]].first_beat;
+        if (beat >= request_response_cycle[write_id] + SELECT_TO_BEAT)
+          fail($sformatf("offset %0d: cell %s played with its first beat %0d cycles after the master saw bvalid for PLAYOUT_DELAY 1000",
+                         offset, key_text(key), beat - request_response_cycle[write_id]));
+        else
+          early++;
+      end
+
+      write_register(PLAYOUT_DELAY, 0);
+      waited = 0;
+      while (!model.play_of_key.exists(key) && waited < 100) begin
+        step();
+        waited++;
+      end
+      if (!model.play_of_key.exists(key))
+        fail($sformatf("offset %0d: cell %s did not play once PLAYOUT_DELAY was 0 again", offset, key_text(key)));
+    end
+    $display("PLAYOUT_DELAY raised as a cell arrives, %0d arrival cycles: %0d played before bvalid was seen, %0d held",
+             OFFSETS, early, held);
+    fabric_step_low = 1;
+    fabric_step_high = 1;
+  endtask
+
+  // CONTROL.enable cleared while eight due keys play, with their start swept over 48 cycles
+  // around the write. No first beat may come from a select at or after the bvalid sample.
+  task automatic enable_write_sweep();
+    localparam int OFFSETS = 48;
+    localparam int KEYS = 8;
+    longint stamp;
+    longint start;
+    longint seen;
+    int write_id;
+    int first;
+    int played_before;
+    int stopped;
+
+    fabric_step_low = 0;
+    fabric_step_high = 0;
+    configure(50, 1);
+    played_before = 0;
+    stopped = 0;
+    for (int offset = 0; offset < OFFSETS; offset++) begin
+      fabric_jump = 300;
+      step(4);
+      stamp = fabric_now - 40;
+      first = plays_so_far();
+      for (int n = 0; n < KEYS; n++)
+        send_key(n % PAIRS, stamp + n, 10 + n, 0);
+      wait_arrivals(20);
+
+      // The jump makes every key due, and the write is presented 24 cycles after the earliest jump
+      start = cycle + 24;
+      write_id = -1;
+      while (cycle <= start + offset - 24 || write_id < 0 || !request_done[write_id]) begin
+        if (cycle == start + offset - 24)
+          fabric_jump = 20;
+        if (cycle == start)
+          write_id = write_start(CONTROL, 0);
+        step();
+      end
+      step(24);
+      seen = request_response_cycle[write_id];
+      for (int n = first; n < plays_so_far(); n++) begin
+        if (model.plays[n].first_beat >= seen + SELECT_TO_BEAT) begin
+          fail($sformatf("offset %0d: cell %s played with its first beat %0d cycles after the master saw bvalid for enable clear",
+                         offset, key_text(model.plays[n].key), model.plays[n].first_beat - seen));
+        end
+      end
+      played_before += plays_so_far() - first;
+      if (plays_so_far() < first + KEYS)
+        stopped++;
+
+      set_enable(1);
+      wait_plays(first + KEYS);
+    end
+    $display("CONTROL.enable cleared during a burst, %0d start cycles: %0d plays before bvalid was seen, %0d bursts stopped",
+             OFFSETS, played_before, stopped);
+    fabric_step_low = 1;
+    fabric_step_high = 1;
   endtask
 
   // Random traffic over a fabric time wrap, with backpressure and gaps
@@ -2168,6 +2678,8 @@ module egress_merger_tb;
     skew_high = 0;
     source_low = 0;
     source_high = SURE_SOURCES - 1;
+    stamp_lag = 0;
+    track_pending = 0;
     for (int i = 0; i < LINKS; i++) begin
       sending[i] = 0;
       credits[i] = 0;

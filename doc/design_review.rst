@@ -11,7 +11,8 @@ closure changes (reset gating, port strip and slice latency model), made
 against the requirements and the changed sections alone. Rows W1 to W11 are
 faults that the closure runs themselves showed. Rows X1 to X10 are the cases
 of the review of the register clock's round, made against the requirements
-and the change alone. Each row gives the failing case, its severity, the
+and the change alone. Rows Y1 to Y7 are the cases of the review of the later
+write response and of the output rate over a backlog, made the same way. Each row gives the failing case, its severity, the
 fix or the reason for none, and what covers it.
 
 
@@ -385,11 +386,14 @@ grants outstanding at one slice. That change was reviewed the same way.
        A cycle model gives 2.21 to 2.33 cycles per cell on random traffic,
        against about 2.01 with exact third and fourth keys.
      - serious
-     - Partly fixed. Each source now keeps its third key, so the bound is
-       exact in every case and the workload run reaches 2.000 at seeds 1 to
-       4. Four consecutive keys in one slice within a loop still leave a
-       gap, which a lower bound on the fourth key would close.
-     - Testbench run workload, FIGURE cycles_per_cell
+     - Open. Each source now keeps its third key, so the bound is exact in
+       every case and the workload run, whose keys follow each other over
+       the links, reaches 2.000 at seeds 1 to 4. Once the exact bound is
+       granted the slice still stands in with it, so three consecutive keys
+       in one slice stop plays for three or four cycles, and random links
+       give about 2.3 cycles per cell (rows Y5 to Y7).
+     - Testbench run workload, FIGURE cycles_per_cell; run order, a listed
+       miss
    * - U3
      - With three plays per loop a slice's payload SRAMs are read 6 cycles in
        8, and every write buffer peaks at exactly two entries. One cut cell
@@ -705,3 +709,72 @@ Closure changes
      - none
      - No change is needed. TT is not a sign-off corner for any target.
      - Not covered, since no run times TT
+   * - Y1
+     - With the write response a register cycle later, every write takes two
+       more core cycles, and the stall run's overdue pair (ts 893b3c, source
+       3) came out equal to a key that the run's traffic had played 2,400
+       cycles before, so the run reported it as played though it was dropped.
+     - moderate
+     - The testbench's keys of that case no longer meet earlier traffic.
+     - Testbench run stall, seeds 1 to 4
+   * - Y2
+     - No test held the claim that a write governs the arbiter once the
+       master sees bvalid. The reference model takes either register value
+       for 16 cycles, and the old slave passed every run.
+     - moderate
+     - Sweeps of a PLAYOUT_DELAY write and a CONTROL write over 48 phases
+       against an arriving due cell. The PLAYOUT_DELAY sweep fails on the old
+       slave. The CONTROL sweep passes on it with no cycle to spare and fails
+       with enable one cycle later.
+     - Testbench run registers
+   * - Y3
+     - With test_mode high the register clock is core_clk, the master sees
+       bvalid one core cycle after the write fires, and a play granted at
+       that edge still used the old PLAYOUT_DELAY.
+     - minor
+     - The interface states that the timing holds while test_mode is low, and
+       what it is otherwise.
+     - Not covered
+   * - Y4
+     - In RTL simulation the divided clock rises after the core flops have
+       updated, so in one divider phase a core-to-register-domain crossing is
+       sampled a core cycle early. A write accepted at the second register
+       edge after the core reset's synchronizer falls then reaches its
+       register with no cycle to spare before the register reset.
+     - minor
+     - None yet. A simulation-only divider that updates ahead of the core
+       flops would show the silicon's timing.
+     - Not covered
+   * - Y5
+     - Three consecutive keys in one slice stop plays: keys 100, 101 and 102
+       on link 0 and 103 on link 1 give first beats 2, 2, 5 and 2 cycles apart
+       (6 with the twin slice), and keys on random links play at 2.22 to 2.31
+       cycles per cell, where the specification claimed four keys and 2.000.
+     - serious
+     - The specification now states the three-key stop and the measured
+       rate. The fault is open.
+     - Testbench run order, a listed miss
+   * - Y6
+     - A fourth key from each slice, used as the stand-in once the exact
+       bound is granted, is a valid lower bound in every case (new arrivals
+       and overdue marks as for the bound), but still leaves 2.09 to 2.13
+       cycles per cell on random links, since four keys in one slice within
+       a loop stop plays. With v grantable keys at a slice and a grant loop
+       of 9 cycles from select to select, a run of more than v keys stalls
+       unless 2v is at least 9, so one cell every two cycles on random links
+       needs five grants outstanding or a loop of six cycles.
+     - serious
+     - Open. The requirement's rate on such traffic needs a change of the
+       architecture and of the slice's area ceiling.
+     - Testbench run order on the trial RTL (run record *Output rate over a
+       backlog: a fourth key from each slice (trial)*)
+   * - Y7
+     - No mend fits the slice's area. The fourth key costs 888 um2 of cells a
+       slice (the outline would grow from 18,639 to 20,372 um2 at 54%). Taken
+       from the root's keys alone it costs 51 um2 and gains nothing, and
+       lower bounds after the first tournament stage cost 364 um2 for 2.12 to
+       2.16. The top alone cannot tell a slice holding 102.5 from one holding
+       200 until the first grant's pop shows.
+     - moderate
+     - None. The trial is recorded.
+     - Synthesis of the trial and its variants

@@ -300,7 +300,10 @@ taken, and arready likewise for a read. bresp and rresp are OKAY (0) or SLVERR
 A write reaches the core domain as a single core-cycle strobe, and bvalid
 rises one axil cycle after the edge that sends it. The write has taken effect
 there, in its register and in every grant of the arbiter, by the rising edge of
-axil_clk_out at which the master first sees bvalid high. A read samples its
+axil_clk_out at which the master first sees bvalid high. This holds while
+test_mode is low. With test_mode high the register clock is core_clk itself,
+so a new PLAYOUT_DELAY reaches the due check up to two core edges after the
+master first sees bvalid. A read samples its
 register in one core cycle between its acceptance and rvalid.
 
 .. list-table:: Register map

@@ -261,10 +261,11 @@ candidate otherwise, because it then holds nothing beyond the keys already
 granted.
 
 For example, u_slice0 offers 100 and 101 with an exact bound 102, and
-u_slice1 holds 103. The top plays 100, 101 and 102 from u_slice0 in three
-consecutive play slots. Were 102 only a lower bound without its slot, it
-would stand in after the second play, and 103 would wait until u_slice0's
-offers caught up.
+u_slice1 holds 103. The top selects 100, 101 and 102 from u_slice0 in cycles
+s, s+2 and s+4. u_slice0 then stands in with 102, the granted bound, because
+it shows nothing above it. So 103 is selected at s+9, the first select that
+sees u_slice0's offers after the pop of 100, three cycles later than a free
+play slot would allow.
 
 Merge arbiter
 -------------
@@ -450,26 +451,31 @@ one play per two cycles, as long as the lowest key is always grantable.
 
 It is not when the next keys in order sit in one slice whose grants are still
 outstanding. With two offers, the keys after them are unknown to the top for
-the 8 cycles from select to select, so a slice holding three consecutive keys
-would stop plays for about four cycles. The exact bound is therefore a third
-grantable offer, and a slice may have three grants outstanding. A slice whose
-three visible keys are all granted stands in with its bound, the lowest key it
-may hold besides the granted ones. Plays stop only while that stand-in is the
-lowest candidate of all slices, which takes four consecutive keys in one slice
-within one loop.
+the 8 cycles from select to select. The exact bound is therefore a third
+grantable offer, and a slice may have three grants outstanding. Once all
+three are granted, the slice's stand-in is its granted bound, which lies
+below every other candidate, so plays stop until the first of the three
+grants shows in offer_count, 9 cycles after its select. Three consecutive
+keys in one slice within one loop therefore cost three cycles, and with the
+twin slice going blind a cycle later, four.
 
 For example, u_slice0 offers keys 100 and 101 with bound 200, and u_slice1
 holds 102 to 110 (their plane B twins in u_slice4 and u_slice5 behave alike).
-After 100 and 101 are played, u_slice0's stand-in is 200, so 102, 103 and 104
-keep playing one per two cycles, and 105 follows once u_slice1's offers catch
-up. If instead u_slice0's bound were 102 and exact, it would be played third.
-Had the stand-in been the last granted key (101), it would have been lower
-than every playable key and stopped all plays for the whole loop.
+After 100 and 101 are played, u_slice0's candidate is its bound 200, so 102,
+103 and 104 keep playing one per two cycles, and 105 follows once u_slice1's
+offers catch up, because u_slice1 then stands in with 104.
 
-The workload run measures 2.000 cycles per cell at seeds 1 to 4 (run record
-*Workload throughput*). A review's cycle model of random traffic with exact
-third keys but no fourth gave up to about 2.06, so four consecutive keys in
-one slice remain the limit.
+The workload run, whose keys follow each other over the links in turn,
+measures 2.000 cycles per cell at seeds 1 to 4 (run record *Workload
+throughput*). With each key on a random link, consecutive keys meet in one
+slice about once in sixteen keys with four plane A slices. The order run's
+backlog of 400 such keys plays at 2.22 to 2.31 cycles per cell at seeds 1 to
+6, above the requirement's one cell every two cycles, and its check of the
+gaps fails (run record *Output rate over a backlog: a fourth key from each
+slice (trial)*). A fourth key published by each slice gave 2.09 to 2.13 in a
+trial and does not fit in the slice's outline. One cell every two cycles on
+such traffic needs five grants outstanding at one slice, or a grant loop of
+six cycles.
 
 Size
 ====

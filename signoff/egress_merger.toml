@@ -23,9 +23,9 @@ model = ["models/fakeram7_128x64.v"]
 name = "link_slice"
 lef = "$top_build/slice_views/link_slice.lef"
 gds = "build/slice/final.gds"
-# Sign-off takes one Liberty file a corner for every mode, so the slices' func views serve shift as well.
-# They have no arc on scan_en, whose paths into the slices only the flat report times in shift.
-lib = { slow = "$top_build/slice_views/link_slice_SS.lib", typical = "$top_build/slice_views/link_slice_TT.lib", fast = "$top_build/slice_views/link_slice_FF.lib" }
+# Sign-off takes one Liberty file a corner for every mode, so it reads the slices' shift views in both.
+# They hold the func views' arcs and add scan_en's, which the func constraints hold at 0.
+lib = { slow = "$top_build/slice_views/link_slice_shift_SS.lib", typical = "$top_build/slice_views/link_slice_shift_TT.lib", fast = "$top_build/slice_views/link_slice_shift_FF.lib" }
 
 [[mode]]
 name = "func"

@@ -2598,8 +2598,16 @@ module egress_merger_tb;
     longint crossing_cycle;
     set_enable(0);
     step(REGISTER_WINDOW);
-    crossing_cycle = cycle + 40 + crossing;
+
+    // The stamp lies 2^22 ticks back, among the keys of earlier traffic. Step on while the run
+    // has played or still holds either key, because an old play of it would pass for a play of
+    // this case.
     stamp = fabric_now + 40 * 1024 + longint'(crossing) * 1024 - OVERDUE_AGE;
+    while (key_used(stamp, 3) || key_used(stamp + 1, 3)) begin
+      step();
+      stamp = fabric_now + 40 * 1024 + longint'(crossing) * 1024 - OVERDUE_AGE;
+    end
+    crossing_cycle = cycle + 40 + crossing;
     send_key(1, stamp, 3);
     send_key(1, stamp + 1, 3);
     while (cycle < crossing_cycle + enable_after)
@@ -2609,6 +2617,10 @@ module egress_merger_tb;
     expect_dropped(stamp, 3);
     expect_dropped(stamp + 1, 3);
   endtask
+
+  function automatic bit key_used(longint stamp, int source);
+    return model.records.exists(make_key(stamp, source)) || model.play_of_key.exists(make_key(stamp, source));
+  endfunction
 
   function automatic void expect_played(longint stamp, int source);
     if (!model.play_of_key.exists(make_key(stamp, source)))

@@ -169,6 +169,16 @@ proc route_again {nets pass} {
   return $violations
 }
 
+# A limit net whose pin the upper layers alone cannot reach is left open: on top run 29 each of the 15
+# limit nets kept one open pin through every pass, where more nets than tracks meet at the channel
+# crossings. A net at a marker gets the lower layers back for the next pass.
+proc open_low_layers {nets} {
+  set names [lsort -unique [lmap net $nets { if {$net eq "NULL"} continue; $net getName }]]
+  if {[llength $names]} {
+    set_net_routing -layers M2-M7 [get_nets $names]
+  }
+}
+
 # The first pass routes the limit nets. On the first trial it left 2 shorts, at the north end of the
 # vertical channel on M2 and south of u_slice5 on M6, between nets that it had not destroyed, so up to
 # two further passes route the nets at each marker again, as the ECO does with the routing stage's.
@@ -177,6 +187,7 @@ if {!$buffer_round && [dict size $limit_nets]} {
   set_net_routing -layers M4-M7 [get_nets [dict keys $limit_nets]]
   set violations [route_again [dict values $limit_nets] 0]
   for {set pass 1} {$violations && $pass <= 2} {incr pass} {
+    open_low_layers $marker_nets
     set violations [route_again [lsort -unique $marker_nets] $pass]
   }
   if {$violations} {
@@ -267,6 +278,7 @@ if {$buffer_round} {
   set_net_routing -layers M4-M7 [get_nets [lmap net $touched { $net getName }]]
   set violations [route_again $touched 3]
   for {set pass 4} {$violations && $pass <= 5} {incr pass} {
+    open_low_layers $marker_nets
     set violations [route_again [lsort -unique $marker_nets] $pass]
   }
   if {$violations} {

@@ -170,8 +170,9 @@ proc route_again {nets pass} {
 }
 
 # A limit net whose pin the upper layers alone cannot reach is left open: on top run 29 each of the 15
-# limit nets kept one open pin through every pass, where more nets than tracks meet at the channel
-# crossings. A net at a marker gets the lower layers back for the next pass.
+# limit nets kept one open pin through three passes, where more nets than tracks meet at the channel
+# crossings. A net at a marker gets the lower layers back for the next pass, and up to four marker
+# passes follow (a trial on run 29's first ECO database: 15, 15, then 7 left).
 proc open_low_layers {nets} {
   set names [lsort -unique [lmap net $nets { if {$net eq "NULL"} continue; $net getName }]]
   if {[llength $names]} {
@@ -186,7 +187,7 @@ set buffer_round [expr {[info exists ::env(ECO_BUFFER_LIMITS)] && $::env(ECO_BUF
 if {!$buffer_round && [dict size $limit_nets]} {
   set_net_routing -layers M4-M7 [get_nets [dict keys $limit_nets]]
   set violations [route_again [dict values $limit_nets] 0]
-  for {set pass 1} {$violations && $pass <= 2} {incr pass} {
+  for {set pass 1} {$violations && $pass <= 4} {incr pass} {
     open_low_layers $marker_nets
     set violations [route_again [lsort -unique $marker_nets] $pass]
   }
@@ -277,7 +278,7 @@ if {$buffer_round} {
   check_placement -verbose
   set_net_routing -layers M4-M7 [get_nets [lmap net $touched { $net getName }]]
   set violations [route_again $touched 3]
-  for {set pass 4} {$violations && $pass <= 5} {incr pass} {
+  for {set pass 4} {$violations && $pass <= 7} {incr pass} {
     open_low_layers $marker_nets
     set violations [route_again [lsort -unique $marker_nets] $pass]
   }

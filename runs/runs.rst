@@ -533,6 +533,36 @@ otherwise. Area is the outline's.
      - \-
      - 6
      - 269,812 (bounding box)
+   * - slice fourth-key trial
+     - link_slice
+     - f7bd3f3 with runs/patches/next_key_trial.patch, own build folder
+     - final; synthesis 46,211 cells, 10,153 um2 (39,140 and 9,265 committed); outline 20,372 um2 at 54%, over the 18,800 ceiling
+     - +9.0 final
+     - \-
+     - \-
+     - \-
+     - \-
+     - 20,372
+   * - slice run H
+     - link_slice
+     - a3bcfd8 (slice RTL and flow of run G)
+     - whole sign-off: SIGNOFF OPEN, 26 groups passed, bench, coverage, mutants and gatesim open on the order run; record 19 of 19; views equal the committed ones
+     - sign-off +42.7
+     - 0
+     - +8.9 in sign-off
+     - none reported
+     - 0
+     - 18,639
+   * - top run 29
+     - egress_merger
+     - f7bd3f3 RTL, flows up to 7b1fad9 and ac3a02c
+     - routing stage clean; the ECO's whole route stopped with 35 violations (one call), closed in five calls and then stopped the closing round with 15 open limit nets, and with its cells kept out of the crossings stopped with 6
+     - +2.2, -44.8 and -87.0 extracted after the ECO
+     - -287.1 and -661.9
+     - +13.5 at SS in the flow's extraction
+     - 0 after the routing stage
+     - 35, 0 and 6 after the ECO
+     - 269,812 (bounding box)
 
 Records
 -------
@@ -555,3 +585,5 @@ Records
 - *Top flat budgets and the whole sign-off* (runs 25 and 26)
 - *Clean-clone rebuild and sign-off with the release bars* (top run 27, slice run G)
 - *Register clock window* (top run 28, trials A and B)
+- *Output rate over a backlog: a fourth key from each slice (trial)*
+- *Top run 29: the later write response, and the ECO's route at a channel crossing*

@@ -10,40 +10,55 @@ Registers and discard counters sit behind AXI4-Lite at half the core clock.
 
 ![Routed top level, run 28: six slices in the left column, the output stage and two slices in the lower right, the notch outside the die](doc/images/egress_merger_routed.png)
 
-Both levels are signed off. The link slice's whole sign-off passed (SIGNOFF
-PASS, run D with `--record`, on the slice layout of commit 0be89f0's flow and
-the RTL of the freeze, and again as runs E, F and G with the same figures; G
-is the clean-clone rebuild below). The top's whole sign-off with `--record`
-passed on top run 28, the committed flow's result (commit 0371d85), with
-slice run G as its hardened block: 30 groups passed, among them slack (setup
-+29.2 ps, hold +4.8 ps), electrical, DRC, LVS, levels, gatesim, mutants and IR
-drop (run record *Register clock window*, excerpt
-runs/reports/top_run28_signoff.txt). Run 28 is run 26's layout, rebuilt from
-a clean clone as run 27, with the register clock's round after the
-flat-budget round. That round pads the divider's clock pin and the clock
-mux's shift input, so that the register domain lies in the core registers'
-window, and mends the flow's last hold misses. Flat on sign-off's extraction,
-run 28 meets insertion (591.9 ps at SS), setup and hold in both modes at both
-corners, and the window of both clocks together (73.4 ps at SS and 97.3 ps at
-FF in func, 76.2 and 91.9 ps in shift). Both flat reports, `make
-reports-routed` and `make reports-signoff`, pass on it, and exit criteria 1
-and 2 are met (integration notes, section Exit criteria 1 and 2).
+Neither level is signed off. Testing at the ports found that three
+consecutive keys in one slice stop plays from every slice, so a backlog whose
+keys lie on random links plays at 2.22 to 2.31 cycles per cell, against the
+requirements' one cell every two cycles (run record *Output rate over a
+backlog: a fourth key from each slice (trial)*). The testbench's order run
+checks it and fails, a listed miss in signoff/pending. Since sign-off judges
+coverage, mutants and the netlist simulations only when every run passes,
+those stay open with it at both levels. A fourth key published by each slice
+gave 2.09 to 2.13 in a trial and does not fit in the slice's outline. One
+cell every two cycles on such traffic needs five grants outstanding at one
+slice or a grant loop of six cycles, a change of the architecture and of the
+slice's area ceiling (design review rows Y5 to Y7).
 
-`make signoff` ran from a clean clone with the release bars on commit
-cd5ae01, the flow before the register clock's round (top run 27, slice run
-G). Both levels gave SIGNOFF PASS with `--release`, every recorded figure
-within 2% of runs/signoff.csv, and the hand-off views came out equal to the
-committed ones. Its own flat reports failed the window of both clocks and the
-flow's hold at one end, which run 28 closes (run record *Clean-clone rebuild
-and sign-off with the release bars*). Release 1.0 is not declared, because
-that clean-clone run has not been repeated on the flow of run 28. What stays
-open is listed below; signoff/pending is empty.
+The same testing found three other faults, now mended in the RTL, the
+testbench and the views. The AXI4-Lite write response comes one register
+cycle later, so that a write governs every grant from the edge at which the
+master first sees bvalid (registers run of the testbench). The offer
+table's order assertions take overdue keys in any order (full_hold run).
+The hand-off views have shift-mode Liberty at both levels (integration notes,
+table of views), and the top's sign-off reads the slices' shift views in both
+modes.
+
+The link slice's RTL did not change. Slice run H, its layout rebuilt from the
+committed flow, equals run G's: its LEF, Liberty and clock latency model came
+out equal to the committed views byte for byte. Its whole sign-off gives
+SIGNOFF OPEN: 26 groups pass, among them slack (setup +42.7 ps, hold +8.9 ps),
+electrical, DRC, LVS, equivalence, IR drop and the record (19 of 19), and
+bench, coverage, mutants and gatesim are open on the order run (excerpt
+runs/reports/slice_run_h_signoff.txt).
+
+The top has no layout of the current RTL. Top run 29 routed clean at its
+routing stage, but the ECO's whole route left violations where the vertical
+channel crosses the channels between the column's slices, in each of the
+three forms tried, or closed only after five router calls with detours that
+left the closing round 15 open nets there (run record *Top run 29: the later write response, and the
+ECO's route at a channel crossing*). `make gds-top` therefore stops at the
+ECO. The top's figures below, its committed views and its last whole
+sign-off are those of top run 28, on the RTL before the write response change
+(commit 0371d85), where both levels gave SIGNOFF PASS with `--record` and
+both flat reports passed (run record *Register clock window*, excerpt
+runs/reports/top_run28_signoff.txt). The top's shift views are listed for
+sign-off's rebuilt check but are not yet in views/. Release 1.0 is not
+declared.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Output rate over a backlog | 2.0 cycles per cell at most | 2.000 at seeds 1 to 4 | testbench workload run, 7ef6f51 |
+| Output rate over a backlog | 2.0 cycles per cell at most | 2.000 at seeds 1 to 4 with keys over the links in turn; 2.22 to 2.31 at seeds 1 to 6 with keys on random links (a miss) | testbench workload run, 7ef6f51; order run, a92ee91 |
 | Grant to next offer | 9 cycles at most | 8 | slice sign-off run D |
 | Due key to first beat | 12 cycles at most | 9 | slice sign-off run D |
 | Slice size | about 39,100 cells (planned as synthesized) | 39,135 cells and 5 SRAMs at SOURCES = 24 | slice sign-off run D |
@@ -53,7 +68,7 @@ open is listed below; signoff/pending is empty.
 | Slice setup / hold, sign-off | WNS 0 or better | +42.7 ps at SS / +8.9 ps at FF, both modes | slice sign-off runs C, D and F, 0be89f0 and c6efb4c |
 | Slice DRC, LVS, IR drop (limit 1%) | clean, 1% | pass, pass, 0.37% | slice sign-off runs C and D; DRC and LVS pass again in run F |
 | Slice hold buffers, SLVT | under 10% of cell area, 25% of cells | 4.66%, 10.5% | make reports, slice of 0be89f0 |
-| Top router markers | none | 0 after the register clock's round (run 28, both passes) and the flat-budget round (run 26, first pass) and after the closing rounds (runs 23 to 25); 0 after the ECO (runs 9, 19 and 21); after routing 0 (runs 9, 19) and 20 (run 21, which the ECO routes again) | top runs 28 and 26, 131dcbf and 1d5eaaa; top runs 9, 19 and 21 |
+| Top router markers | none | run 29: 0 after the routing stage, 35, 0 (five calls, then 15 open limit nets in the closing round) and 6 after the ECO; 0 after the register clock's round (run 28, both passes) and the flat-budget round (run 26, first pass) and after the closing rounds (runs 23 to 25); 0 after the ECO (runs 9, 19 and 21); after routing 0 (runs 9, 19) and 20 (run 21, which the ECO routes again) | top run 29, 7b1fad9 and ac3a02c; top runs 28 and 26, 131dcbf and 1d5eaaa; top runs 9, 19 and 21 |
 | Top setup and hold, sign-off | WNS 0 or better, both modes | run 28 whole: 36 of 36 items pass, setup +29.2 ps at SS, hold +4.8 ps; run 26 whole: 36 of 36 items pass, setup +29.2 ps at SS, hold +4.4 ps at SS and +4.8 ps at FF, both modes; run 25 (`--only slack`): setup +25.0 ps, hold +4.3 ps; run 21: setup -16.7 ps at SS (link inputs of u_slice7) | top whole sign-off runs 28 and 26, 459d8c9 and c9b1981; `--only slack,electrical` on run 25; top whole sign-off run 21 |
 | Top slew, capacitance | Liberty and SDC limits | runs 28 and 26 whole: 13 of 13 items pass; run 21: slew 11 pins over at SS (worst 0.42 ns against 0.32 ns) | top whole sign-off runs 28, 26 and 21 |
 | Top DRC | clean | pass, 0 violations on the 555 windows the deck ran (runs 28 and 26); pass (runs 21 and 9) | top whole sign-off runs 28, 26, 21 and 9 |
@@ -65,12 +80,12 @@ open is listed below; signoff/pending is empty.
 | Top hold buffers | under 10% of cell area | 8.15% (run 28), 8.14% (run 26), 7.49% (run 21), 7.22% (run 9) | make reports-routed, top runs 28, 26, 21 and 9 |
 | Top SLVT share | 25% of cells at most | 6.8% (runs 28, 26 and 21), 13.9% (run 9) | make reports-routed, top runs 28, 26, 21 and 9 |
 | Channels between slices | at most 12 um | 11.88 um (44 rows) | make reports-routed, top runs 9, 21, 26 and 28 |
-| Mutants caught | 85% of all, 70% of control | slice 100% and 90%, top 90% and 95% | slice sign-off run F; top whole sign-off runs 28 and 26 |
-| Line and branch coverage | as the limits set | slice 99.6% and 99.56%, top 99.78% and 99.73% | slice sign-off run F; top whole sign-off runs 28 and 26 |
+| Mutants caught | 85% of all, 70% of control | not judged on the current RTL, since the order run fails; slice 100% and 90%, top 90% and 95% before it | slice sign-off run H; slice sign-off run F; top whole sign-off runs 28 and 26 |
+| Line and branch coverage | as the limits set | not judged on the current RTL, since the order run fails; slice 99.6% and 99.56%, top 99.78% and 99.73% before it | slice sign-off run H; slice sign-off run F; top whole sign-off runs 28 and 26 |
 | Scan chains | 36 chains, every one shifts | 36 of 36 shift with the database's lengths, placed and routed | make scan-shift, baa4162; make scan-shift-routed, top runs 9, 21, 26, 27 and 28 |
 | Control outputs after reset, four-state | none unknown | none in three reset orders, RTL, placed and routed netlists | make reset-x, fef4c53; make reset-x-routed, top runs 9, 21, 26, 27 and 28 |
 | AXI4-Lite outputs low from the axil_rst_n pin | before any clock edge | power_up, six-cycle pulses in both divider phases and torn writes pass in both simulators; power_up fails on the frozen RTL | make reset-bench, f7ed74d |
-| Hand-off views | built, checked, compared by sign-off | `make views` passes on top run 28 and slice run G, and sign-off's rebuilt item passes 4 of 4 on them (and on run 27, whose views equal run 26's); `views-compare` agrees within tolerance at 14 arcs at SS and FF; `views-consistency` passes, and fails on its bad input | make views, 459d8c9; top whole sign-off run 28; 5485fca |
+| Hand-off views | built, checked, compared by sign-off, in func and in shift | slice: func and shift views from slice run H, sign-off's rebuilt item passes 8 of 8; top: func views of run 28 (`make views` passed, rebuilt 4 of 4 then), shift views not built, since the current RTL has no top layout; `views-compare` agreed within tolerance at 14 arcs at SS and FF on run 28; `views-consistency` passes, and fails on its bad input | slice sign-off run H, 31c8190; make views, 459d8c9; top whole sign-off run 28; 5485fca |
 | Slice latency model in all eight placements | inside the model at SS and FF | runs 28 and 26 pass the like-for-like check in all eight at SS and FF on both the flow's and sign-off's SPEF; model SS 154.5 to 214.6 ps, FF 97.1 to 132.1 ps (on sign-off's slice SPEF: SS 155.2 to 214.5, FF 97.1 to 132.7) | clock report, c9b6ef4; make reports-routed and reports-signoff, top runs 28 and 26 |
 
 Runs 4 to 8 of the top and its ECO are described in *Top clock tree,
@@ -82,6 +97,27 @@ table (*Run table*) and a record where it decided something.
 
 ## Open
 
+- Output rate over a backlog (signoff/pending): keys on random links play at
+  2.22 to 2.31 cycles per cell, because three consecutive keys in one slice
+  stop plays for three or four cycles. The order run fails on it, and with
+  it sign-off's bench, coverage, mutants and gatesim stay open at both
+  levels. A fourth key from each slice fits neither the slice's outline nor
+  the rate (2.09 to 2.13); the fix needs a decision on the architecture and
+  the slice's area (run record *Output rate over a backlog: a fourth key
+  from each slice (trial)*, review rows Y5 to Y7).
+- The top has no layout of the current RTL. The ECO's whole route of top
+  run 29 leaves violations at the crossings of the vertical channel with the
+  channels between the column's slices, and `make gds-top`, and so `make
+  signoff`, stop there. The next step is to keep cells out of those
+  crossings from placement on, or to give them more room (run record *Top
+  run 29: the later write response, and the ECO's route at a channel
+  crossing*). Until then the top's results are run 28's, on the RTL before
+  the write response change, and the top's shift views are missing from
+  views/, so the top's rebuilt check cannot pass.
+- In RTL simulation the divided register clock rises after the core flops
+  have updated, so in one divider phase a write accepted at the last edge
+  before the readies fall reaches its register with no cycle to spare
+  before the register reset (review row Y4). The testbench does not see it.
 - The window of both clocks at FF on sign-off's extraction is 97.3 ps, 2.7 ps
   inside the limit. The register clock's round counts its delay cells on the
   flow's extraction, which reads the top's earliest core register 22 ps
@@ -102,11 +138,10 @@ table (*Run table*) and a record where it decided something.
   requirement, a margin measured on run 25 (the flat and the top-alone
   reference registers differ by 41 to 54 ps); it added 587 delay cells, and
   the top's hold buffers rose from 7.49% to 8.14% of its cell area.
-- Release 1.0 is not declared. `make signoff` from a clean clone with the
-  release bars (commit cd5ae01, about 3 hours 20 minutes) passed sign-off on
-  both levels and both routed simulations, and failed only the two flat
-  reports, on the flow before the register clock's round. It has not been
-  run on the flow of run 28, whose whole top sign-off and flat reports pass.
+- Release 1.0 is not declared, since neither level is signed off. The last
+  clean-clone `make signoff` with the release bars (commit cd5ae01, top run
+  27, slice run G) passed sign-off on both levels before the output rate
+  fault was found.
 - Mutants: bound_open in the offer table (slice 5) and the head_valid
   mutants in third_slot_next (slices 4 and 7) are equivalent. The first was
   proved on an excerpt of the candidate logic with sby, whose scripts are

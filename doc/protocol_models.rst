@@ -648,7 +648,7 @@ cycle model run has a key hidden behind three grants. With every environment
 event the cycle model ran past 10 minutes already at 3 cells. A top that acts
 on the bound while offer_bound_exact is low is no longer modelled, since the
 slice now always sends an exact bound. Neither model measures throughput, so
-the gap after four consecutive keys in one slice is not checked here.
+the gap after three consecutive keys in one slice is not checked here.
 
 Running the models
 ------------------

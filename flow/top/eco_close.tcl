@@ -172,7 +172,8 @@ proc route_again {nets pass} {
 # A limit net whose pin the upper layers alone cannot reach is left open: on top run 29 each of the 15
 # limit nets kept one open pin through three passes, where more nets than tracks meet at the channel
 # crossings. A net at a marker gets the lower layers back for the next pass, and up to four marker
-# passes follow (a trial on run 29's first ECO database: 15, 15, then 7 left).
+# passes follow while the count does not grow: on run 29 the first round left 15, 15, 7, 7 and 0, and
+# the buffer round's passes went from 192 to 1,047, 1,890 and 5,647.
 proc open_low_layers {nets} {
   set names [lsort -unique [lmap net $nets { if {$net eq "NULL"} continue; $net getName }]]
   if {[llength $names]} {
@@ -189,7 +190,12 @@ if {!$buffer_round && [dict size $limit_nets]} {
   set violations [route_again [dict values $limit_nets] 0]
   for {set pass 1} {$violations && $pass <= 4} {incr pass} {
     open_low_layers $marker_nets
+    set before $violations
     set violations [route_again [lsort -unique $marker_nets] $pass]
+    if {$violations > $before} {
+      incr pass
+      break
+    }
   }
   if {$violations} {
     write_db $build_dir/${eco_name}_failed.odb
@@ -280,7 +286,12 @@ if {$buffer_round} {
   set violations [route_again $touched 3]
   for {set pass 4} {$violations && $pass <= 7} {incr pass} {
     open_low_layers $marker_nets
+    set before $violations
     set violations [route_again [lsort -unique $marker_nets] $pass]
+    if {$violations > $before} {
+      incr pass
+      break
+    }
   }
   if {$violations} {
     write_db $build_dir/${eco_name}_failed.odb

@@ -421,9 +421,9 @@ if {$whole_route} {
 # Detailed route
 # The stop file ends a route that does not close, with its violations left for the check below. A route
 # that ends with a few knots gets further calls, each of which starts from the wires before it, for as long
-# as the count falls: top run 29's whole route left 35 violations where the vertical channel crosses a
-# horizontal one at about (210, 200) um, among the routing stage's rebuffer cells, and three more calls
-# left 12, 8 and 1.
+# as the count does not grow: top run 29's whole route left 35 violations where the vertical channel
+# crosses a horizontal one at about (210, 200) um, among the routing stage's rebuffer cells, and four more
+# calls left 12, 8, 1 and 0. With the crossings kept free of the ECO's cells the calls left 8, 6 and 6.
 proc route_violations {report} {
   set drc [open $report]
   set count [regexp -all -line {^violation type:} [read $drc]]
@@ -442,7 +442,7 @@ foreach attempt {1 2 3 4 5 6} {
   set before $violations
   set violations [route_violations $build_dir/${eco_name}_drc.rpt]
   puts "eco: $violations routing violations after detailed route call $attempt"
-  if {!$violations || ($before >= 0 && $violations >= $before)} {
+  if {!$violations || ($before >= 0 && $violations > $before)} {
     break
   }
 }

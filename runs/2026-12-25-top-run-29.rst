@@ -39,6 +39,13 @@ repair and 8 wire buffers). Its message says that a further call goes on from th
      - -87.0 (TNS -661.9)
      - \-
 
+A fourth form ran in a scratch worktree of commit ca8973c with ac3a02c taken back (trial D, eight threads,
+from run 29's routing stage): the ECO repeated the second form (35, 12, 8, 1, 0; -44.8 ps), the threshold
+round gave +10.6 ps, and the closing round, with its marker nets opened to the lower layers, left 15, 15,
+7, 7 and then 0, at -14.3 ps setup with 9 pins still over a limit. Its buffer round then routed 80 nets
+again, left 192 violations, and its marker passes went to 1,047, 1,890, 4,697 and 5,647, so the round
+stopped (commit 72e70e8 now ends the passes at the first growth).
+
 Two probes ran beside these, outside the make chain: a second router call on the first flow's
 failed database left 11 violations (six threads), and the ECO patching only the nets that its edits
 touched (ECO_WHOLE_ROUTE=0, six threads) left 33 after its first call and 18 to 170 in its second,
@@ -57,7 +64,8 @@ The crossings of the vertical channel with the channels between the column's sli
 floorplan. Runs 26 to 28 routed them, and the routing stage of run 29 routed them again with no
 violation, but the ECO's whole route on run 29's slightly different placement did not, whether or not
 its own cells stood in them. Keeping the ECO's cells out brought the first call from 35 violations to 8
-but not to 0. The next step is to keep cells out of the crossings from placement on, or to give the
+but not to 0, and the router calls that close the route leave long nets that the closing rounds cannot
+route again in the same crossings. The next step is to keep cells out of the crossings from placement on, or to give the
 crossings more room, and to judge it at the ECO's first route; it was not tried, because a top run with
 its sign-off takes about three hours.
 

@@ -108,8 +108,10 @@ table (*Run table*) and a record where it decided something.
 - The top has no layout of the current RTL. The ECO's whole route of top
   run 29 leaves violations at the crossings of the vertical channel with the
   channels between the column's slices, and `make gds-top`, and so `make
-  signoff`, stop there. The next step is to keep cells out of those
-  crossings from placement on, or to give them more room (run record *Top
+  signoff`, stop there. A trial without the ECO's keep-out of the crossings
+  got through the ECO and the first closing round and stopped in the buffer
+  round. The next step is to keep cells out of those crossings from
+  placement on, or to give them more room (run record *Top
   run 29: the later write response, and the ECO's route at a channel
   crossing*). Until then the top's results are run 28's, on the RTL before
   the write response change, and the top's shift views are missing from

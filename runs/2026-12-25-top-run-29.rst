@@ -46,6 +46,10 @@ round gave +10.6 ps, and the closing round, with its marker nets opened to the l
 again, left 192 violations, and its marker passes went to 1,047, 1,890, 4,697 and 5,647, so the round
 stopped (commit 72e70e8 now ends the passes at the first growth).
 
+The committed flow of commit be9ef2a (the keep-out, with calls that go on at an equal count) ran last, at
+eight threads: its calls left 8, 6, 6, 6 and 6 violations, and its sixth call was still running when the
+run was ended, so it was not judged.
+
 Two probes ran beside these, outside the make chain: a second router call on the first flow's
 failed database left 11 violations (six threads), and the ECO patching only the nets that its edits
 touched (ECO_WHOLE_ROUTE=0, six threads) left 33 after its first call and 18 to 170 in its second,

@@ -472,8 +472,14 @@ slice about once in sixteen keys with four plane A slices. The order run's
 backlog of 400 such keys plays at 2.22 to 2.31 cycles per cell at seeds 1 to
 6, above the requirement's one cell every two cycles, and its check of the
 gaps fails (run record *Output rate over a backlog: a fourth key from each
-slice (trial)*). A fourth key published by each slice gave 2.09 to 2.13 in a
-trial and does not fit in the slice's outline. One cell every two cycles on
+slice (trial)*). At full link rate this means that a backlog left by a
+mapper stall drains at a small fraction of the rate that one cell every two
+cycles gives, so cells play long after they are due: with all eight links at
+full rate and mapper_ready low for 700 cycles, 228 to 278 due cells still
+wait 12,000 cycles after the stall in the order run, where one cell every
+two cycles would have drained them in about 5,800. A fourth key published
+by each slice gave 2.09 to 2.13 in a trial and does not fit in the slice's
+outline. One cell every two cycles on
 such traffic needs five grants outstanding at one slice, or a grant loop of
 six cycles.
 

@@ -257,69 +257,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-
-# Channel crossings
-# Where the vertical channel crosses the channels between the column's slices, the placement stage's
-# rebuffer cells already fill the tracks. On top run 29 the ECO legalized 22 of its own cells into the
-# crossing at (213, 201) um, and its whole route left 35 violations there. The free rows of every crossing,
-# 1.5 um wider on each side, are blocked while the new and resized cells are legalized, and cleared after.
-proc block_free_rows {x0 y0 x1 y1 obstacles} {
-  set created {}
-  foreach row [$::block getRows] {
-    set rbox [$row getBBox]
-    if {[$rbox yMin] >= $y1 || [$rbox yMax] <= $y0} continue
-    set spans [list [list [expr {max($x0, [$rbox xMin])}] [expr {min($x1, [$rbox xMax])}]]]
-    foreach inst $obstacles {
-      set ibox [$inst getBBox]
-      if {[$ibox yMin] >= [$rbox yMax] || [$ibox yMax] <= [$rbox yMin]} continue
-      if {[$ibox xMin] >= $x1 || [$ibox xMax] <= $x0} continue
-      set kept {}
-      foreach span $spans {
-        lassign $span a b
-        if {[$ibox xMax] <= $a || [$ibox xMin] >= $b} { lappend kept $span; continue }
-        if {[$ibox xMin] > $a} { lappend kept [list $a [$ibox xMin]] }
-        if {[$ibox xMax] < $b} { lappend kept [list [$ibox xMax] $b] }
-      }
-      set spans $kept
-    }
-    foreach span $spans {
-      lassign $span a b
-      if {$b > $a} {
-        lappend created [odb::dbBlockage_create $::block $a [$rbox yMin] $b [$rbox yMax]]
-      }
-    }
-  }
-  return $created
-}
-
-set column {}
-for {set k 0} {$k < 6} {incr k} {
-  lappend column [[$block findInst u_slice$k] getBBox]
-}
-set column [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $column]
-set channel_west [expr {[[lindex $column 0] xMax] - [ord::microns_to_dbu 1.5]}]
-set channel_east [expr {[[[$block findInst u_slice6] getBBox] xMin] + [ord::microns_to_dbu 1.5]}]
-set obstacles {}
-foreach inst [$block getInsts] {
-  set ibox [$inst getBBox]
-  if {[$inst isFixed] && [$ibox xMax] > $channel_west && [$ibox xMin] < $channel_east} {
-    lappend obstacles $inst
-  }
-}
-set crossing_blockages {}
-foreach lower [lrange $column 0 end-1] upper [lrange $column 1 end] {
-  lappend crossing_blockages {*}[block_free_rows $channel_west [$lower yMax] $channel_east [$upper yMin] $obstacles]
-}
-
 detailed_placement
-foreach blockage $crossing_blockages {
-  odb::dbBlockage_destroy $blockage
-}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 set added [expr {[llength [$block getInsts]] - [dict size $original_cells]}]
-puts "eco: $added cells added, $resized resized, [llength $crossing_blockages] rows of the channel crossings blocked while they were legalized"
+puts "eco: $added cells added, $resized resized"
 
 # Wires of every net whose pins changed or moved
 set moved {}

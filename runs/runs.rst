@@ -563,6 +563,36 @@ otherwise. Area is the outline's.
      - 0 after the routing stage
      - 35, 0 and 6 after the ECO
      - 269,812 (bounding box)
+   * - slice run I
+     - link_slice
+     - 9aa27a0 (slice RTL and flow of run H)
+     - whole sign-off: SIGNOFF OPEN, 26 groups passed, bench, coverage, mutants and gatesim open on the order run; views equal the committed ones
+     - sign-off +42.7
+     - 0
+     - +8.9 in sign-off
+     - none reported
+     - 0
+     - 18,639
+   * - top run 30
+     - egress_merger
+     - 9aa27a0 with runs/patches/crossing_rows_trial.patch
+     - routing stage's global route stopped with congestion (11,636 tracks short); clock spread 173.6 ps at SS
+     - 0.00 placed
+     - 0.00 placed
+     - +27.1 at SS after the tree
+     - 11,636 tracks short
+     - \-
+     - 269,812 (bounding box)
+   * - top run 31
+     - egress_merger
+     - 7cc4b85 (run 29's routing stage)
+     - ECO 35, 12, 8, 1, 0; closing round 15, 15, 7, 7, 0; buffer round and every trial in its place stopped with violations; flat-budget probe in sign-off: setup -52.8 ps, 13 pins over slew
+     - -44.8 after the ECO, +10.6 after the swaps, -14.3 after the closing round (extracted)
+     - -287.1, 0.0, -35.8
+     - +10.5 at FF in the flow's extraction
+     - 1 track short after the ECO's global route
+     - 0 after the closing round
+     - 269,812 (bounding box)
 
 Records
 -------
@@ -587,3 +617,4 @@ Records
 - *Register clock window* (top run 28, trials A and B)
 - *Output rate over a backlog: a fourth key from each slice (trial)*
 - *Top run 29: the later write response, and the ECO's route at a channel crossing*
+- *Top runs 30 and 31: the channel crossings*

@@ -105,6 +105,17 @@ check at -14.2 ps setup. A probe took that flat-budget database through the fina
 (`--only slack,electrical`, not a layout of the flow): setup -52.8 ps at SS (11 ends), hold +2.3 ps,
 and 13 pins over the 0.32 ns slew limit, up to 0.67 ns.
 
+The routing stage in sign-off
+-----------------------------
+
+A second probe took run 31's routing stage itself, with no ECO, through the final stage to sign-off
+(`--only slack,electrical`). Setup was +14.8 ps at SS; hold missed by 1.9 and 2.0 ps at two ends at SS
+and FF in each mode; 29 pins were over the slew limit at SS, the worst on test_mode's net to the slices
+(3.9 ns), and 15 ports met logic without a buffer. The ECO exists for those last two and the hold ends.
+A patched ECO with only them (ECO_MINIMAL, runs/patches/eco_minimal_trial.patch: no setup repair and
+no hold repair to the register domain's and the scan enable's margins) still added 176 cells, and its
+first router call left 38 violations, all but 19 at the crossing above u_slice4; it was stopped there.
+
 What it shows
 -------------
 
@@ -114,6 +125,7 @@ u_slice4 and u_slice5 to the output stage. The vertical channel has no rows besi
 keeps it for wires there), so every buffer of its long nets stands in the two crossings. The routing stage routes them, but every later change there, whether a whole route, a patch,
 a keep-out or an obstruction, leaves violations or closes with detours of two to three times a net's
 length that break setup and slew. Cutting the crossings' rows moves the same cells to their edges and
-fails the global route. The mend is in the floorplan or the pin plan (fewer link nets through the crossing
-above u_slice4, or room for buffers along the vertical channel), or in doing the ECO's edits before the
-routing stage's detailed route; none of these was tried.
+fails the global route. The routing stage's own layout is within a few ps of sign-off's timing, so the
+top's mend is to make the ECO's edits before the routing stage's detailed route (port buffers, the limit
+nets, hold) or to change the floorplan or the pin plan (fewer link nets through the crossing above
+u_slice4, or room for buffers along the vertical channel); none of these was tried.

@@ -115,6 +115,10 @@ and FF in each mode; 29 pins were over the slew limit at SS, the worst on test_m
 A patched ECO with only them (ECO_MINIMAL, runs/patches/eco_minimal_trial.patch: no setup repair and
 no hold repair to the register domain's and the scan enable's margins) still added 176 cells, and its
 first router call left 38 violations, all but 19 at the crossing above u_slice4; it was stopped there.
+The same port buffers and limit repair made on the global routes of the routing stage, before its
+detailed route (ROUTE_ECO_EDITS, runs/patches/route_eco_edits_trial.patch, seven threads), took setup on
+the global routes from +6.7 to -48.3 ps at SS, and the detailed route ended with 43 violations, most of
+them at the two crossings.
 
 What it shows
 -------------
@@ -125,7 +129,7 @@ u_slice4 and u_slice5 to the output stage. The vertical channel has no rows besi
 keeps it for wires there), so every buffer of its long nets stands in the two crossings. The routing stage routes them, but every later change there, whether a whole route, a patch,
 a keep-out or an obstruction, leaves violations or closes with detours of two to three times a net's
 length that break setup and slew. Cutting the crossings' rows moves the same cells to their edges and
-fails the global route. The routing stage's own layout is within a few ps of sign-off's timing, so the
-top's mend is to make the ECO's edits before the routing stage's detailed route (port buffers, the limit
-nets, hold) or to change the floorplan or the pin plan (fewer link nets through the crossing above
-u_slice4, or room for buffers along the vertical channel); none of these was tried.
+fails the global route. The routing stage's own layout is within a few ps of sign-off's timing, but
+neither the ECO after it nor its edits made before its detailed route fit through the crossings. The
+top's mend is in the floorplan or the pin plan (fewer link nets through the crossing above u_slice4, or
+room for buffers along the vertical channel), which was not tried.

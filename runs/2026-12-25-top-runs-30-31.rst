@@ -9,8 +9,9 @@ at eight threads. Neither run reached a layout that the flow accepts, so the top
 views and last sign-off remain those of top run 28, on the RTL before the write response change.
 
 The top's synthesis on this checkout gave a netlist equal to run 29's byte for byte, and the flow's
-floorplan, placement, clock tree and routing scripts are those of run 29, so run 31 starts from run 29's
-routing stage (0 violations) instead of routing it again.
+floorplan, placement, clock tree and routing scripts are those of run 29, so run 31 first started from
+run 29's routing stage (0 violations). It was then run again from the floorplan with ``make
+build/top/eco4.odb`` on the flow of commit 7cc4b85, and every round gave the figures below again.
 
 Run 30: the crossings without rows
 ----------------------------------
@@ -59,9 +60,9 @@ run 29 exactly, which shows that the top's route repeats at a pinned thread coun
      - -14.3 (TNS -35.8)
      - 9
    * - buffer round (eco4)
-     - 192, 1,047 and growing on trial D; stopped
+     - 192, then 1,047; stopped at the growth
      - \-
-     - \-
+     - 9 before it
 
 The closing round's reroute of the limit nets is what takes setup from +10.6 to -14.3 ps. Its worst path,
 from u_offer_table.older_slot_q[36] to u_arbiter.ahead_q[5], spends 227 ps on net10617, which joins a

@@ -121,6 +121,12 @@ detailed route (ROUTE_ECO_EDITS, runs/patches/route_eco_edits_trial.patch, seven
 the global routes from +6.7 to -48.3 ps at SS, and the detailed route ended with 43 violations, most of
 them at the two crossings.
 
+A last trial moved the link ports of u_slice7 from the channel above u_slice4 to the channel above
+u_slice5, so that each crossing carries one quadrant slice's links
+(runs/patches/quadrant_links_trial.patch, eight threads, from the floorplan). Placement met timing and the
+clock tree spread both levels by 68.6 ps at SS, but the routing stage's global route stopped with 92
+edges short of tracks, now at the crossing above u_slice5 (x 190 to 210 um, y 80 to 110 um).
+
 What it shows
 -------------
 
@@ -131,6 +137,8 @@ keeps it for wires there), so every buffer of its long nets stands in the two cr
 a keep-out or an obstruction, leaves violations or closes with detours of two to three times a net's
 length that break setup and slew. Cutting the crossings' rows moves the same cells to their edges and
 fails the global route. The routing stage's own layout is within a few ps of sign-off's timing, but
-neither the ECO after it nor its edits made before its detailed route fit through the crossings. The
-top's mend is in the floorplan or the pin plan (fewer link nets through the crossing above u_slice4, or
-room for buffers along the vertical channel), which was not tried.
+neither the ECO after it nor its edits made before its detailed route fit through the crossings, and
+moving half of the quadrant's links to the other crossing moves the shortage with them. The two crossings
+together are short of room for the wires that the floorplan sends through them. The top's mend needs
+more room there (the channels are at the 12 um that the specification allows, and the outline within
+0.1% of its ceiling) or fewer wires through them, which is a change of the architecture.

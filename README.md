@@ -110,10 +110,11 @@ it decided something.
   layout read +14.8 ps setup in sign-off, with hold 2 ps short at two ends,
   29 slew misses (test_mode's net the worst) and 15 unbuffered ports, but
   the ECO's edits for those, made after the routing stage or before its
-  detailed route, left router violations at the crossings. The mend lies in
-  the floorplan or the pin plan (fewer of the 134 quadrant link nets
-  through the crossing above u_slice4, or room for buffers along the
-  vertical channel), which was not tried. The patches of the trials are in runs/patches and
+  detailed route, left router violations at the crossings, and moving half of the
+  quadrant's link ports to the other crossing moved the shortage there.
+  The mend needs more room at the crossings, where the channels are at the
+  specification's 12 um and the outline within 0.1% of its ceiling, or
+  fewer wires through them: a change of the architecture. The patches of the trials are in runs/patches and
   are not part of the flow.
 - In RTL simulation the divided register clock rises after the core flops
   have updated, so in one divider phase a write accepted at the last edge

@@ -593,6 +593,16 @@ otherwise. Area is the outline's.
      - 1 track short after the ECO's global route
      - 0 after the closing round
      - 269,812 (bounding box)
+   * - top quadrant link trial
+     - egress_merger
+     - a00226d with runs/patches/quadrant_links_trial.patch
+     - routing stage's global route stopped with 92 edges short at the crossing above u_slice5; clock spread 68.6 ps at SS
+     - 0.00 placed
+     - 0.00 placed
+     - +10.3 at FF after the tree
+     - 92 tracks short
+     - \-
+     - 269,812 (bounding box)
 
 Records
 -------

@@ -5,20 +5,20 @@ INTEGRATION_RUN ?= top run 28
 INTEGRATION_SLICE_RUN ?= slice sign-off run G
 INTEGRATION_THREADS ?= 2
 INTEGRATION_OUT ?= doc/generated
-INTEGRATION_TOP_BUILD ?= build/top
+INTEGRATION_TOP_BUILD ?= build/eco
 INTEGRATION_SLICE_BUILD ?= build/slice
-INTEGRATION_TOP_SIGNOFF ?= build/signoff/egress_merger
+INTEGRATION_TOP_SIGNOFF ?= build/signoff/egress_merger_eco
 INTEGRATION_SLICE_SIGNOFF ?= build/signoff/link_slice
 INTEGRATION_REPORTS ?= build/reports-signoff
 # The supply feed points that sign-off took for the layout. A layout signed off with an earlier
 # configuration names its commit in INTEGRATION_FEEDS_COMMIT, and the points are read from that commit.
 INTEGRATION_FEEDS_COMMIT ?=
 ifeq ($(INTEGRATION_FEEDS_COMMIT),)
-INTEGRATION_FEEDS := signoff/egress_merger.toml
-INTEGRATION_FEEDS_LABEL := ``signoff/egress_merger.toml``
+INTEGRATION_FEEDS := signoff/egress_merger_eco.toml
+INTEGRATION_FEEDS_LABEL := ``signoff/egress_merger_eco.toml``
 else
 INTEGRATION_FEEDS := $(DOC_BUILD)/egress_merger_$(INTEGRATION_FEEDS_COMMIT).toml
-INTEGRATION_FEEDS_LABEL := signoff/egress_merger.toml of commit $(INTEGRATION_FEEDS_COMMIT)
+INTEGRATION_FEEDS_LABEL := signoff/egress_merger_eco.toml of commit $(INTEGRATION_FEEDS_COMMIT)
 endif
 INTEGRATION_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
 DOC_LAYPNR = laypnr -threads $(INTEGRATION_THREADS) -no_splash -exit
@@ -65,15 +65,15 @@ $(DOC_BUILD)/top_chains.f: $(INTEGRATION_TOP_BUILD)/final.odb $(DOC_BUILD)/slice
 
 $(DOC_BUILD)/egress_merger_%.toml:
 	mkdir -p $(DOC_BUILD)
-	git show $*:signoff/egress_merger.toml > $@.part
+	git show $*:signoff/egress_merger_eco.toml > $@.part
 	mv $@.part $@
 
 # Tables
-# INTEGRATION_RUN names the layout in build/top for every table; the tables are written only when
+# INTEGRATION_RUN names the delivered top's layout (the ECO's, in build/eco) for every table; the tables are written only when
 # every input is there and agrees with the layouts.
 integration_inputs = --run "$(INTEGRATION_RUN)" --slice-run "$(INTEGRATION_SLICE_RUN)" \
   --top-def $(INTEGRATION_TOP_BUILD)/final.def --slice-def $(INTEGRATION_SLICE_BUILD)/final.def \
-  --slice-lef $(INTEGRATION_TOP_BUILD)/slice_views/link_slice.lef --lef-dir $(INTEGRATION_LEF_DIR) \
+  --slice-lef $(TOP_BUILD)/slice_views/link_slice.lef --lef-dir $(INTEGRATION_LEF_DIR) \
   --top-report $(INTEGRATION_TOP_SIGNOFF)/report.json --slice-report $(INTEGRATION_SLICE_SIGNOFF)/report.json \
   --feeds $(INTEGRATION_FEEDS) --feeds-label "$(INTEGRATION_FEEDS_LABEL)" --clock-rows $(DOC_BUILD) --chains $(DOC_BUILD)
 

@@ -12,6 +12,8 @@ REPORT_MODES := func shift
 # CORNER in a SPEF path stands for SS or FF, for example REPORT_SLICE_SPEF=build/slice/link_slice_CORNER.spef.
 REPORT_SLICE_FLOORPLAN ?= build/slice/floorplan.odb
 REPORT_SLICE_DB ?= build/slice/placed.odb
+# The routed top is the delivered one, the ECO's layout
+REPORT_TOP_LAYOUT ?= build/eco
 REPORT_TOP_DB ?= build/top/placed.odb
 REPORT_SLICE_LEF ?= build/top/slice_views/link_slice.lef
 REPORT_SLICE_NETLIST ?= $(REPORTS)/placed/link_slice.v
@@ -89,8 +91,8 @@ reports-routed:
 	$(MAKE) reports REPORTS=build/reports-routed REPORT_CLOCKS=propagated \
 	  REPORT_SLICE_DB=build/slice/final.odb REPORT_SLICE_NETLIST=build/slice/final.v \
 	  REPORT_SLICE_SPEF=build/slice/link_slice_CORNER.spef \
-	  REPORT_TOP_DB=build/top/final.odb REPORT_TOP_NETLIST=build/top/final.v \
-	  REPORT_TOP_SPEF=build/top/egress_merger_CORNER.spef
+	  REPORT_TOP_DB=$(REPORT_TOP_LAYOUT)/final.odb REPORT_TOP_NETLIST=$(REPORT_TOP_LAYOUT)/final.v \
+	  REPORT_TOP_SPEF=$(REPORT_TOP_LAYOUT)/egress_merger_CORNER.spef
 
 # Failing cases
 # Each report is run once on a spoiled design and must fail with the figure that the fault touches.
@@ -103,8 +105,8 @@ report-clocks-bad: report-views
 	  REPORT_FAULT=tests/cases/slice_clock_tied.tcl \
 	  $(REPORT_LAYPNR) scripts/reports/clock_report.tcl > $(REPORTS)/clocks_bad.log 2>&1
 	set -o pipefail; grep -E '^FAIL clocked_sinks SS: .* without a rising clock \{u_slice3/' $(REPORTS)/clocks_bad.log | cut -c1-120
-	! CORNER=SS REPORT_THREADS=$(REPORT_THREADS) TOP_NETLIST=build/top/final.v SLICE_NETLIST=build/slice/final.v \
-	  TOP_SPEF=build/top/egress_merger_SS.spef SLICE_SPEF=build/slice/link_slice_SS.spef \
+	! CORNER=SS REPORT_THREADS=$(REPORT_THREADS) TOP_NETLIST=$(REPORT_TOP_LAYOUT)/final.v SLICE_NETLIST=build/slice/final.v \
+	  TOP_SPEF=$(REPORT_TOP_LAYOUT)/egress_merger_SS.spef SLICE_SPEF=build/slice/link_slice_SS.spef \
 	  REPORT_MODE=func REPORT_CLOCKS=propagated ARRIVAL_ROWS=$(REPORTS)/clocks_bad_driver.tsv \
 	  REPORT_FAULT=tests/cases/slice_clock_weak_driver.tcl \
 	  $(REPORT_LAYPNR) scripts/reports/clock_report.tcl > $(REPORTS)/clocks_bad_driver.log 2>&1
@@ -128,24 +130,24 @@ report-levels-bad:
 # the parasitics folders of its runs (by default the last whole runs). The layout that sign-off read,
 # which it keeps beside them, must equal the level's final DEF but for the writer's line. A missing
 # file or another layout stops the target, and the flow's own SPEF never stands in.
-SIGNOFF_TOP_PARASITICS ?= build/signoff/egress_merger/parasitics
+SIGNOFF_TOP_PARASITICS ?= build/signoff/egress_merger_eco/parasitics
 SIGNOFF_SLICE_PARASITICS ?= build/signoff/link_slice/parasitics
 REPORTS_SIGNOFF ?= build/reports-signoff
 REPORTS_CORRELATION ?= build/corr
 
 report_final_inputs = REPORT_CLOCKS=propagated \
   REPORT_SLICE_DB=build/slice/final.odb REPORT_SLICE_NETLIST=build/slice/final.v \
-  REPORT_TOP_DB=build/top/final.odb REPORT_TOP_NETLIST=build/top/final.v
+  REPORT_TOP_DB=$(REPORT_TOP_LAYOUT)/final.odb REPORT_TOP_NETLIST=$(REPORT_TOP_LAYOUT)/final.v
 report_signoff_spef = REPORT_TOP_SPEF=$(SIGNOFF_TOP_PARASITICS)/CORNER.spef \
   REPORT_SLICE_SPEF=$(SIGNOFF_SLICE_PARASITICS)/CORNER.spef
-report_flow_spef = REPORT_TOP_SPEF=build/top/egress_merger_CORNER.spef \
+report_flow_spef = REPORT_TOP_SPEF=$(REPORT_TOP_LAYOUT)/egress_merger_CORNER.spef \
   REPORT_SLICE_SPEF=build/slice/link_slice_CORNER.spef
 
 .PHONY: reports-signoff report-signoff-spef report-endpoints report-stages reports-correlation
 
 report-signoff-spef:
 	status=0; \
-	for level in "$(SIGNOFF_TOP_PARASITICS) build/top/final.def" "$(SIGNOFF_SLICE_PARASITICS) build/slice/final.def"; do \
+	for level in "$(SIGNOFF_TOP_PARASITICS) $(REPORT_TOP_LAYOUT)/final.def" "$(SIGNOFF_SLICE_PARASITICS) build/slice/final.def"; do \
 	  set -- $$level; \
 	  for corner in $(REPORT_CORNERS); do \
 	    if [ ! -s $$1/$$corner.spef ]; then \

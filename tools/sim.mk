@@ -15,12 +15,17 @@ KIT_MODELS := \
   $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
   $(KIT_CELLS)/asap7sc7p5t_OA_RVT_TT_201020.v
 
-BENCH_RTL := \
+# The runs read the delivered RTL: rtl/ with the ECO's patch, as make eco-rtl copies it (tools/eco.mk)
+SIM_RTL_DIR := build/eco/rtl
+BENCH_RTL := $(patsubst rtl/%,$(SIM_RTL_DIR)/%, \
   rtl/common/merger_pkg.sv \
   $(filter-out rtl/common/merger_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
   $(sort $(wildcard rtl/slice/*.sv)) \
-  $(sort $(wildcard rtl/top/*.sv)) \
+  $(sort $(wildcard rtl/top/*.sv))) \
   $(sort $(wildcard models/*.v))
+
+$(SIM_RTL_DIR)/%.sv: | $(SIM_RTL_DIR)/.patched
+	@test -f $@
 BENCH_TB := tb/merger_reference.sv tb/egress_merger_tb.sv
 
 $(BENCH_OUT)/files.f: $(BENCH_RTL) $(BENCH_TB) tools/sim.mk
@@ -163,6 +168,7 @@ reset-bench-bad: $(RESET_OUT)/rtl/files.f
 	  if [ -f tests/cases/$$name.sed ]; then \
 	    case=tests/cases/$$name.sed; \
 	    source=$$(sed -n 's/^# file: //p' $$case); \
+	    source=$$(echo "$$source" | sed 's|^rtl/|$(SIM_RTL_DIR)/|'); \
 	    run=$$(sed -n 's/^# test: //p' $$case); \
 	    [ -n "$$source" ] && [ -n "$$run" ] && grep -qx "$$source" $< || \
 	      { echo "$$name: no file or test"; status=1; continue; }; \

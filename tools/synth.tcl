@@ -1,20 +1,22 @@
-# gatesyn tools/synth.tcl LEVEL [-macro_lib FILE].. [-blackbox MODULE].. [-keep MODULE].. [-out FOLDER]
+# gatesyn tools/synth.tcl LEVEL [-macro_lib FILE].. [-blackbox MODULE].. [-keep MODULE].. [-out FOLDER] [-rtl FOLDER]
+# -rtl names a copy of rtl/, such as the ECO's patched one
 
 set level [lindex $argv 0]
 switch -- $level {
   slice {
     set top link_slice
-    set rtl_folders {rtl/common rtl/slice}
+    set rtl_folders {common slice}
   }
   top {
     set top egress_merger
-    set rtl_folders {rtl/common rtl/slice rtl/top}
+    set rtl_folders {common slice top}
   }
   default {
     error "synth.tcl: give the level, slice or top"
   }
 }
 set out build/$level
+set rtl_root rtl
 
 set macro_libs {}
 set blackboxes {}
@@ -25,6 +27,7 @@ foreach {option value} [lrange $argv 1 end] {
     -blackbox { lappend blackboxes $value }
     -keep { lappend kept_modules $value }
     -out { set out $value }
+    -rtl { set rtl_root $value }
     default { error "synth.tcl: unknown option $option" }
   }
 }
@@ -81,9 +84,9 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L
 set_layout_estimate -no_port_buffers
 
 # Sources
-set sources [list rtl/common/merger_pkg.sv]
+set sources [list $rtl_root/common/merger_pkg.sv]
 foreach folder $rtl_folders {
-  foreach file [lsort [glob -nocomplain $folder/*.sv]] {
+  foreach file [lsort [glob -nocomplain $rtl_root/$folder/*.sv]] {
     if {$file ni $sources} {
       lappend sources $file
     }

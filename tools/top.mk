@@ -1,6 +1,8 @@
 # Top level: slice views, synthesis, floorplan, placement and its picture
 
 TOP_BUILD := build/top
+# The delivered top: the ECO on the frozen top's final database (tools/eco.mk)
+ECO_BUILD := build/eco
 # Eight threads, as every top run since run 10; the router's result depends on the count.
 TOP_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
@@ -185,11 +187,11 @@ doc/images/egress_merger_placed.png: $(TOP_BUILD)/placed.odb flow/top/picture.tc
 	  openroad -exit -no_init flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 	magick $(TOP_BUILD)/placed_full.png -resize 800x1200 -colors 64 $@
 
-doc/images/egress_merger_routed.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
+doc/images/egress_merger_routed.png: $(ECO_BUILD)/final.def flow/top/picture.tcl
 	mkdir -p doc/images
-	$(TOP_ENV) WIRES=1 DEF_FILE=$(TOP_BUILD)/final.def IMAGE_FILE=$(TOP_BUILD)/routed_full.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init flow/top/picture.tcl > $(TOP_BUILD)/picture_routed.log 2>&1
-	magick $(TOP_BUILD)/routed_full.png -resize 800x1200 -colors 64 $@
+	$(TOP_ENV) WIRES=1 DEF_FILE=$(ECO_BUILD)/final.def IMAGE_FILE=$(ECO_BUILD)/routed_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/top/picture.tcl > $(ECO_BUILD)/picture_routed.log 2>&1
+	magick $(ECO_BUILD)/routed_full.png -resize 800x1200 -colors 64 $@
 
 picture-top: doc/images/egress_merger_placed.png doc/images/egress_merger_routed.png
 

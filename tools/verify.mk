@@ -118,9 +118,9 @@ reset-x-bad: $(VERIFY_DIR)/rtl.f tb/reset_x_tb.sv tests/cases/axil_reset_release
 # rising edge
 restart-assert-bad: $(VERIFY_DIR)/rtl.f tb/reset_x_tb.sv tests/cases/restart_off_edge.sed
 	mkdir -p $(VERIFY_DIR)/restart_bad
-	sed -f tests/cases/restart_off_edge.sed rtl/top/clock_reset.sv > $(VERIFY_DIR)/restart_bad/clock_reset.sv
-	! cmp -s rtl/top/clock_reset.sv $(VERIFY_DIR)/restart_bad/clock_reset.sv
-	sed 's|^rtl/top/clock_reset.sv$$|$(VERIFY_DIR)/restart_bad/clock_reset.sv|' $< > $(VERIFY_DIR)/restart_bad/rtl.f
+	sed -f tests/cases/restart_off_edge.sed $(SIM_RTL_DIR)/top/clock_reset.sv > $(VERIFY_DIR)/restart_bad/clock_reset.sv
+	! cmp -s $(SIM_RTL_DIR)/top/clock_reset.sv $(VERIFY_DIR)/restart_bad/clock_reset.sv
+	sed 's|^$(SIM_RTL_DIR)/top/clock_reset.sv$$|$(VERIFY_DIR)/restart_bad/clock_reset.sv|' $< > $(VERIFY_DIR)/restart_bad/rtl.f
 	grep -q restart_bad/clock_reset.sv $(VERIFY_DIR)/restart_bad/rtl.f
 	! $(VERIFY_POPPY) -f $(VERIFY_DIR)/restart_bad/rtl.f tb/reset_x_tb.sv --top reset_x_tb \
 	  $(RESET_X_ARGS_together) > $(VERIFY_DIR)/restart_bad/reset_x.log 2>&1

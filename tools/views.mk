@@ -8,9 +8,11 @@ VIEWS_SLICE := $(VIEWS_DIR)/link_slice
 VIEW_CORNERS := SS TT FF
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_shift_$(corner).lib)
 VIEWS_PYTHON ?= python3
+# The delivered top's layout is the ECO's, on the frozen top's slice views
+VIEWS_TOP_LAYOUT ?= $(ECO_BUILD)
 
-TOP_VIEW_INPUTS = $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds \
-  $(foreach corner,$(VIEW_CORNERS),$(TOP_BUILD)/egress_merger_$(corner).spef) \
+TOP_VIEW_INPUTS = $(VIEWS_TOP_LAYOUT)/final.odb $(VIEWS_TOP_LAYOUT)/final.def $(VIEWS_TOP_LAYOUT)/final.v $(VIEWS_TOP_LAYOUT)/final.gds \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_TOP_LAYOUT)/egress_merger_$(corner).spef) \
   $(TOP_BUILD)/slice_views/link_slice.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_BUILD)/slice_views/link_slice_$(corner).lib)
 SLICE_VIEW_INPUTS = $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.gds \
   $(foreach corner,$(VIEW_CORNERS),$(SLICE_DIR)/link_slice_$(corner).spef) $(SLICE_DIR)/views/link_slice_clock.tcl
@@ -69,7 +71,7 @@ $(VIEWS_TOP)/work/egress_merger_views.sdc: constraints/egress_merger.sdc
 	! grep -n set_driving_cell $@
 
 top_view_env = VIEW_LEVEL=egress_merger VIEW_THREADS=$(VIEWS_THREADS) SLICE_VIEWS=$(TOP_BUILD)/slice_views \
-  VIEW_DB=$(TOP_BUILD)/final.odb VIEW_SPEF=$(TOP_BUILD)/egress_merger_$(1).spef VIEW_SDC=$(VIEWS_TOP)/work/egress_merger_views.sdc
+  VIEW_DB=$(VIEWS_TOP_LAYOUT)/final.odb VIEW_SPEF=$(VIEWS_TOP_LAYOUT)/egress_merger_$(1).spef VIEW_SDC=$(VIEWS_TOP)/work/egress_merger_views.sdc
 
 # One session a mode and corner. The SS sessions also write their mode's constraints, and func's the raw
 # abstract. A shift view reads the slice's shift view of its corner.
@@ -98,23 +100,23 @@ $(VIEWS_TOP)/egress_merger_shift.sdc: $(VIEWS_TOP)/egress_merger_shift_SS.lib
 # The abstract is cut to the L outline and given the grid's straps, then checked against the layout.
 $(VIEWS_TOP)/egress_merger.lef: $(VIEWS_TOP)/work/egress_merger_raw.lef flow/views/top_abstract.py flow/top/slice_abstract.py \
     scripts/views/check_lef.py
-	$(VIEWS_PYTHON) flow/views/top_abstract.py $< $(TOP_BUILD)/final.def $@.new \
+	$(VIEWS_PYTHON) flow/views/top_abstract.py $< $(VIEWS_TOP_LAYOUT)/final.def $@.new \
 	  "# $(call view_stamp,egress_merger,flow/views/top_abstract.py)"
-	$(VIEWS_PYTHON) scripts/views/check_lef.py $@.new $(TOP_BUILD)/final.def --blocked M1-M7 --supply M8,M9 \
+	$(VIEWS_PYTHON) scripts/views/check_lef.py $@.new $(VIEWS_TOP_LAYOUT)/final.def --blocked M1-M7 --supply M8,M9 \
 	  > $(VIEWS_TOP)/work/check_lef.log; status=$$?; cat $(VIEWS_TOP)/work/check_lef.log; exit $$status
 	mv $@.new $@
 
 $(VIEWS_TOP)/egress_merger.v: $(VIEWS_TOP)/work/inputs.txt
-	cp $(TOP_BUILD)/final.v $@
+	cp $(VIEWS_TOP_LAYOUT)/final.v $@
 
 $(VIEWS_TOP)/egress_merger_%.spef: $(VIEWS_TOP)/work/inputs.txt
-	cp $(TOP_BUILD)/egress_merger_$*.spef $@
+	cp $(VIEWS_TOP_LAYOUT)/egress_merger_$*.spef $@
 
 # The GDS already holds the slices, so it is checked for them before the copy.
 $(VIEWS_TOP)/egress_merger.gds: $(VIEWS_TOP)/work/inputs.txt scripts/views/check_gds.py
-	$(VIEWS_PYTHON) scripts/views/check_gds.py $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def --block link_slice:8 \
+	$(VIEWS_PYTHON) scripts/views/check_gds.py $(VIEWS_TOP_LAYOUT)/final.gds $(VIEWS_TOP_LAYOUT)/final.def --block link_slice:8 \
 	  > $(VIEWS_TOP)/work/check_gds.log; status=$$?; cat $(VIEWS_TOP)/work/check_gds.log; exit $$status
-	cp $(TOP_BUILD)/final.gds $@
+	cp $(VIEWS_TOP_LAYOUT)/final.gds $@
 
 # Partition: link_slice
 views-link-slice: $(VIEWS_SLICE)/link_slice.lef $(VIEWS_SLICE)/link_slice.gds $(VIEWS_SLICE)/link_slice.v \
@@ -234,13 +236,13 @@ views-consistency-shift-bad: views-link-slice
 # Failing cases of the checks
 views-check-lef-bad: $(VIEWS_TOP)/egress_merger.lef
 	sed -f tests/cases/views_notch_metal.sed $< > $(VIEWS_TOP)/work/notch_metal.lef
-	! $(VIEWS_PYTHON) scripts/views/check_lef.py $(VIEWS_TOP)/work/notch_metal.lef $(TOP_BUILD)/final.def \
+	! $(VIEWS_PYTHON) scripts/views/check_lef.py $(VIEWS_TOP)/work/notch_metal.lef $(VIEWS_TOP_LAYOUT)/final.def \
 	  --blocked M1-M7 --supply M8,M9 > $(VIEWS_TOP)/work/check_lef_bad.log
 	grep -E '^FAIL outline: 1 shapes outside the outline on M5' $(VIEWS_TOP)/work/check_lef_bad.log
 
 views-check-gds-bad: $(VIEWS_TOP)/work/inputs.txt
 	$(VIEWS_PYTHON) tests/cases/views_empty_slice.py $(VIEWS_TOP)/work/empty_slice.gds
-	! $(VIEWS_PYTHON) scripts/views/check_gds.py $(VIEWS_TOP)/work/empty_slice.gds $(TOP_BUILD)/final.def \
+	! $(VIEWS_PYTHON) scripts/views/check_gds.py $(VIEWS_TOP)/work/empty_slice.gds $(VIEWS_TOP_LAYOUT)/final.def \
 	  --block link_slice:8 > $(VIEWS_TOP)/work/check_gds_bad.log
 	grep -E '^FAIL block_link_slice: 8 placements of 8, drawn on 0 layers' $(VIEWS_TOP)/work/check_gds_bad.log
 

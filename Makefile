@@ -13,6 +13,7 @@ include tools/verify.mk
 include tools/slice.mk
 include tools/equiv.mk
 include tools/top.mk
+include tools/eco.mk
 include tools/reports.mk
 include tools/size.mk
 include tools/views.mk
@@ -40,23 +41,25 @@ TOP_MUTANT_JOBS ?= 6
 lock:
 	signoff lock
 
-function-slice:
+# The benches run on the delivered RTL, rtl/ with the ECO's patch (make eco-rtl): the top's bench,
+# mutants and coverage under the ECO's configuration, and the slice's through the top as its harness
+function-slice: eco-rtl
 	signoff run signoff/link_slice.toml --only lock,design,bench -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/slice-function
 
-function-top:
-	signoff run signoff/egress_merger.toml --only lock,design,bench -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/top-function
+function-top: eco-rtl
+	signoff run signoff/egress_merger_eco.toml --only lock,design,bench -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/top-function
 
-mutants-slice:
+mutants-slice: eco-rtl
 	signoff run signoff/link_slice.toml --only mutants -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/slice-mutants
 
-mutants-top:
-	signoff run signoff/egress_merger.toml --only mutants -j $(TOP_MUTANT_JOBS) --out $(SIGNOFF_OUT)/top-mutants
+mutants-top: eco-rtl
+	signoff run signoff/egress_merger_eco.toml --only mutants -j $(TOP_MUTANT_JOBS) --out $(SIGNOFF_OUT)/top-mutants
 
-coverage-slice:
+coverage-slice: eco-rtl
 	signoff run signoff/link_slice.toml --only coverage -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/slice-coverage
 
-coverage-top:
-	signoff run signoff/egress_merger.toml --only coverage -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/top-coverage
+coverage-top: eco-rtl
+	signoff run signoff/egress_merger_eco.toml --only coverage -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/top-coverage
 
 early-slice: $(SLICE_DIR)/placed.def
 	signoff run signoff/link_slice.toml --early $(SLICE_DIR)/placed.def --out $(SIGNOFF_OUT)/slice-early
@@ -68,8 +71,9 @@ check-floorplan-all: check-floorplan check-floorplan-bad check-floorplan-top che
                      check-floorplan-top-ports-bad
 
 # Whole sign-off
-# Both levels are rebuilt to GDS first; the top then starts from the routed slice's views, and the hand-off
-# views, which sign-off compares with the committed ones, are made from both layouts. The slice's views and
+# Both levels are rebuilt to GDS first; the frozen top then starts from the routed slice's views, the ECO
+# makes the delivered top from its final database, and the hand-off views, which sign-off compares with the
+# committed ones, are made from the slice's and the ECO's layouts. The slice's views and
 # sign-off run beside the top's layout, which needs only the slice's flow views; the flat reports and the
 # routed simulations follow once both sign-offs have ended, since they read both extractions. Every step
 # runs even after a failure, and the target fails if any did. SIGNOFF_FLAGS passes options such as
@@ -78,21 +82,21 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_SLICE_JOBS ?= $(SIGNOFF_JOBS)
 SIGNOFF_TOP_JOBS ?= $(SIGNOFF_JOBS)
 SIGNOFF_FLAGS ?=
-SIGNOFF_LANES := views-link-slice,signoff-slice gds-top,views-egress-merger,signoff-top
+SIGNOFF_LANES := views-link-slice,signoff-slice gds-top,synth-eco,gds-eco,views-egress-merger,signoff-top
 SIGNOFF_STEPS := reports-routed reports-signoff scan-shift-routed reset-x-routed
 SIGNOFF_STEP_LOGS ?= build/signoff-steps
 
-signoff-slice:
+signoff-slice: eco-rtl
 	signoff run signoff/link_slice.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/link_slice
 
-signoff-top:
-	signoff run signoff/egress_merger.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/egress_merger
+signoff-top: eco-rtl
+	signoff run signoff/egress_merger_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/egress_merger_eco
 
 scan-shift-routed:
-	$(MAKE) scan-shift SCAN_SLICE_DB=build/slice/final.odb SCAN_TOP_DB=build/top/final.odb
+	$(MAKE) scan-shift SCAN_SLICE_DB=build/slice/final.odb SCAN_TOP_DB=build/eco/final.odb
 
 reset-x-routed:
-	$(MAKE) reset-x SCAN_SLICE_DB=build/slice/final.odb SCAN_TOP_DB=build/top/final.odb
+	$(MAKE) reset-x SCAN_SLICE_DB=build/slice/final.odb SCAN_TOP_DB=build/eco/final.odb
 
 signoff: gds-slice views-slice
 	STEP_LOG_DIR=$(SIGNOFF_STEP_LOGS)/levels scripts/run_steps.sh --lanes $(SIGNOFF_LANES); levels=$$?; \

@@ -34,15 +34,15 @@
       "rtl/common/clock_gate.sv",
       "rtl/common/clock_mux.sv",
       "rtl/common/reset_sync.sv",
-      "rtl/top/axil_slave.sv",
-      "rtl/top/clock_reset.sv",
-      "rtl/top/egress_merger.sv",
-      "rtl/top/merge_arbiter.sv",
-      "rtl/top/offer_table.sv",
-      "rtl/top/output_buffer.sv",
-      "rtl/top/register_file.sv",
-      "rtl/top/reset_gate.sv",
-      "rtl/top/return_combine.sv",
+      "build/eco/rtl/top/axil_slave.sv",
+      "build/eco/rtl/top/clock_reset.sv",
+      "build/eco/rtl/top/egress_merger.sv",
+      "build/eco/rtl/top/merge_arbiter.sv",
+      "build/eco/rtl/top/offer_table.sv",
+      "build/eco/rtl/top/output_buffer.sv",
+      "build/eco/rtl/top/register_file.sv",
+      "build/eco/rtl/top/reset_gate.sv",
+      "build/eco/rtl/top/return_combine.sv",
       "tb/merger_reference.sv",
       "tb/egress_merger_tb.sv"
     ],

@@ -1,3 +1,7 @@
+# The frozen top, as top run 28 built and signed it off. Its RTL and flow stay as they are, so that make
+# rebuilds its database; the delivered top is its ECO (signoff/egress_merger_eco.toml), whose layout the
+# hand-off views come from. The bench's registers run fails on this RTL, whose write response is the
+# one that the ECO changes.
 include = "signoff/egress_merger.limits.toml"
 design = "designs/egress_merger.json"
 patience = 3
@@ -64,27 +68,6 @@ from = ["scan_in"]
 to = ["u_slice*.scan_in"]
 modes = ["func"]
 reason = "scan_in is read in shift only; in func scan_en is held at 0, so every scan flop takes its data input and no register captures scan_in"
-
-# Hand-off views, made by make views: Liberty in func by corner and in shift by mode and corner
-[[rebuilt]]
-committed = "views/egress_merger.lef"
-built = "build/views/egress_merger/egress_merger.lef"
-
-[[rebuilt]]
-committed = "views/egress_merger_SS.lib"
-built = "build/views/egress_merger/egress_merger_SS.lib"
-
-[[rebuilt]]
-committed = "views/egress_merger_TT.lib"
-built = "build/views/egress_merger/egress_merger_TT.lib"
-
-[[rebuilt]]
-committed = "views/egress_merger_FF.lib"
-built = "build/views/egress_merger/egress_merger_FF.lib"
-
-[[rebuilt]]
-committed = "views/egress_merger_shift_*.lib"
-built = "build/views/egress_merger/egress_merger_shift_*.lib"
 
 # Supply feed points: the chip grid's bumps on the M9 straps, as written to
 # build/top/power_sources.toml by flow/top/power.tcl

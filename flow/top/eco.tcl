@@ -362,37 +362,20 @@ if {$whole_route} {
 }
 
 # Detailed route
-# The stop file ends a route that does not close, with its violations left for the check below. A route
-# that ends with a few knots gets further calls, each of which starts from the wires before it, for as long
-# as the count does not grow: top run 29's whole route left 35 violations where the vertical channel
-# crosses a horizontal one at about (210, 200) um, among the routing stage's rebuffer cells, and four more
-# calls left 12, 8, 1 and 0. With the crossings kept free of the ECO's cells the calls left 8, 6 and 6.
-proc route_violations {report} {
-  set drc [open $report]
-  set count [regexp -all -line {^violation type:} [read $drc]]
-  close $drc
-  return $count
-}
-
-set violations -1
-foreach attempt {1 2 3 4 5 6} {
-  detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
-    -output_drc $build_dir/${eco_name}_drc.rpt \
-    -droute_stop_file $build_dir/$eco_name.stop \
-    -verbose 1
-  set before $violations
-  set violations [route_violations $build_dir/${eco_name}_drc.rpt]
-  puts "eco: $violations routing violations after detailed route call $attempt"
-  if {!$violations || ($before >= 0 && $violations > $before)} {
-    break
-  }
-}
+# The stop file ends a route that does not close, with its violations left for the check below.
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc $build_dir/${eco_name}_drc.rpt \
+  -droute_stop_file $build_dir/$eco_name.stop \
+  -verbose 1
 
 # Checks after routing
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_eco ${eco_name}_after $build_dir/${eco_name}_after.rpt
+set drc [open $build_dir/${eco_name}_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $drc]]
+close $drc
 if {$violations} {
   write_db $build_dir/${eco_name}_failed.odb
   error "eco: $violations routing violations left, see $build_dir/${eco_name}_drc.rpt"

@@ -169,18 +169,6 @@ proc route_again {nets pass} {
   return $violations
 }
 
-# A limit net whose pin the upper layers alone cannot reach is left open: on top run 29 each of the 15
-# limit nets kept one open pin through three passes, where more nets than tracks meet at the channel
-# crossings. A net at a marker gets the lower layers back for the next pass, and up to four marker
-# passes follow while the count does not grow: on run 29 the first round left 15, 15, 7, 7 and 0, and
-# the buffer round's passes went from 192 to 1,047, 1,890 and 5,647.
-proc open_low_layers {nets} {
-  set names [lsort -unique [lmap net $nets { if {$net eq "NULL"} continue; $net getName }]]
-  if {[llength $names]} {
-    set_net_routing -layers M2-M7 [get_nets $names]
-  }
-}
-
 # The first pass routes the limit nets. On the first trial it left 2 shorts, at the north end of the
 # vertical channel on M2 and south of u_slice5 on M6, between nets that it had not destroyed, so up to
 # two further passes route the nets at each marker again, as the ECO does with the routing stage's.
@@ -188,14 +176,8 @@ set buffer_round [expr {[info exists ::env(ECO_BUFFER_LIMITS)] && $::env(ECO_BUF
 if {!$buffer_round && [dict size $limit_nets]} {
   set_net_routing -layers M4-M7 [get_nets [dict keys $limit_nets]]
   set violations [route_again [dict values $limit_nets] 0]
-  for {set pass 1} {$violations && $pass <= 4} {incr pass} {
-    open_low_layers $marker_nets
-    set before $violations
+  for {set pass 1} {$violations && $pass <= 2} {incr pass} {
     set violations [route_again [lsort -unique $marker_nets] $pass]
-    if {$violations > $before} {
-      incr pass
-      break
-    }
   }
   if {$violations} {
     write_db $build_dir/${eco_name}_failed.odb
@@ -284,14 +266,8 @@ if {$buffer_round} {
   check_placement -verbose
   set_net_routing -layers M4-M7 [get_nets [lmap net $touched { $net getName }]]
   set violations [route_again $touched 3]
-  for {set pass 4} {$violations && $pass <= 7} {incr pass} {
-    open_low_layers $marker_nets
-    set before $violations
+  for {set pass 4} {$violations && $pass <= 5} {incr pass} {
     set violations [route_again [lsort -unique $marker_nets] $pass]
-    if {$violations > $before} {
-      incr pass
-      break
-    }
   }
   if {$violations} {
     write_db $build_dir/${eco_name}_failed.odb

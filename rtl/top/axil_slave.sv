@@ -1,6 +1,5 @@
 // AXI4-Lite slave in the register clock domain. Address and data are taken in any order and held;
-// the cycle after both are held the write fires towards the core domain, and the response follows
-// one cycle later, once the new value has reached the arbiter's due and enable checks.
+// the cycle after both are held the write fires towards the core domain and the response is raised.
 // A read samples the core registers one cycle after its address is taken, so a write taken in the
 // same cycle is not yet visible to it. The readies stay low while the core domain
 // is in reset and for one cycle after, and no write is taken while a response is pending.
@@ -70,14 +69,13 @@ module axil_slave (
   logic        write_mapped;
   logic        delay_too_large;
   logic        write_error;
-  logic        response_due;
   logic        bvalid_q;
   logic [1:0]  bresp_q;
 
   // Handshake outputs are held low combinationally in reset, since the register
   // clock can be stopped then
-  assign awready = rst_n && !address_held && !response_due && !bvalid_q && !blocked;
-  assign wready = rst_n && !data_held && !response_due && !bvalid_q && !blocked;
+  assign awready = rst_n && !address_held && !bvalid_q && !blocked;
+  assign wready = rst_n && !data_held && !bvalid_q && !blocked;
   assign bvalid = rst_n && bvalid_q;
   assign bresp = rst_n ? bresp_q : OKAY;
 
@@ -94,16 +92,14 @@ module axil_slave (
       write_fire <= 1'b0;
       bvalid_q <= 1'b0;
       bresp_q <= OKAY;
-      response_due <= 1'b0;
     end
     else begin
       write_fire <= 1'b0;
-      response_due <= 1'b0;
       if (address_held && data_held) begin
         address_held <= 1'b0;
         data_held <= 1'b0;
         write_fire <= !write_error;
-        response_due <= 1'b1;
+        bvalid_q <= 1'b1;
         bresp_q <= write_error ? SLVERR : OKAY;
       end
       else begin
@@ -112,9 +108,6 @@ module axil_slave (
         end
         if (wvalid && wready) begin
           data_held <= 1'b1;
-        end
-        if (response_due) begin
-          bvalid_q <= 1'b1;
         end
         if (bvalid_q && bready) begin
           bvalid_q <= 1'b0;

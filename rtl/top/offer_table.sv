@@ -194,11 +194,10 @@ module offer_table
       end
     end
 
-    // The slice sorts its offers and its bound. Overdue keys may come in any order, because their
-    // timestamps can lie more than half the time range apart.
+    // The slice sorts its offers and its bound
     assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) valid_q[k][1] |-> valid_q[k][0]);
-    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) &valid_q[k] && !(&overdue_q[k]) |-> key_less(first_key, second_key));
-    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) valid_q[k][1] && bound_valid_q[k] && !(overdue_q[k][1] && bound_overdue_q[k]) |-> !key_less(bound_key, second_key));
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) &valid_q[k] |-> key_less(first_key, second_key));
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) valid_q[k][1] && bound_valid_q[k] |-> !key_less(bound_key, second_key));
     assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) bound_exact_q[k] |-> bound_valid_q[k] && valid_q[k][1]);
     assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) bound_exact_q[k] |-> bound_slot_q[k] != first_slot_seen && bound_slot_q[k] != second_slot_seen);
 

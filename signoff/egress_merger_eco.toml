@@ -80,6 +80,28 @@ to = ["u_slice*.scan_in"]
 modes = ["func"]
 reason = "scan_in is read in shift only; in func scan_en is held at 0, so every scan flop takes its data input and no register captures scan_in"
 
+# The ECO's own targets: the change's cells alone are added, and no cell of the frozen top moves, changes
+# size or goes; the router touches the changed nets and their neighbours only
+[[goal]]
+figure = "cells_added"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
+
 # Hand-off views, made by make views: Liberty in func by corner and in shift by mode and corner
 [[rebuilt]]
 committed = "views/egress_merger.lef"

@@ -3,6 +3,8 @@
 # final database with the change made by flow/top/eco_function.tcl, in build/eco. The limits are the
 # specification's, as for the frozen top.
 include = "signoff/egress_merger.limits.toml"
+# The block is egress_merger, whose sign-off figures runs/signoff.csv records under that name
+name = "egress_merger"
 design = "designs/egress_merger_eco.json"
 patience = 3
 

@@ -11,13 +11,17 @@ ECO_MEASURE = /usr/bin/time -f "$@: %e s, %M kB" -a -o $(ECO_BUILD)/runtime.txt
 
 .PHONY: eco-rtl synth-eco eco-function eco-function-bad gds-eco equiv-eco
 
-# The patched copy of the RTL; its stamp is the patch's result
+# The patched copy of the RTL. Its stamp holds the hash of the patch and the RTL it was made from, so
+# that a new date alone remakes nothing, and the lanes of make ci, which all ask for it, make it once
+# under a lock.
 $(ECO_RTL)/.patched: $(ECO_PATCH) $(shell find rtl -name '*.sv')
-	rm -rf $(ECO_RTL)
 	mkdir -p $(ECO_BUILD)
-	cp -r rtl $(ECO_RTL)
-	patch -d $(ECO_BUILD) -p1 --no-backup-if-mismatch --forward < $(ECO_PATCH)
-	touch $@
+	flock $(ECO_BUILD)/rtl.lock bash -c 'set -e; \
+	  sum=$$(cat $(ECO_PATCH) $$(find rtl -name "*.sv" | sort) | sha256sum); \
+	  if [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ]; then touch $@; exit 0; fi; \
+	  rm -rf $(ECO_RTL); cp -r rtl $(ECO_RTL); \
+	  patch -d $(ECO_BUILD) -p1 --no-backup-if-mismatch --forward < $(ECO_PATCH); \
+	  echo "$$sum" > $@'
 
 eco-rtl: $(ECO_RTL)/.patched
 

@@ -1,8 +1,8 @@
 # Generated tables of the integration notes and the clock and hold section, by laypnr and Python
 
 DOC_BUILD ?= build/doc
-INTEGRATION_RUN ?= top run 28
-INTEGRATION_SLICE_RUN ?= slice sign-off run G
+INTEGRATION_RUN ?= top run 32
+INTEGRATION_SLICE_RUN ?= slice run J
 INTEGRATION_THREADS ?= 2
 INTEGRATION_OUT ?= doc/generated
 INTEGRATION_TOP_BUILD ?= build/eco

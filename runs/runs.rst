@@ -603,6 +603,36 @@ otherwise. Area is the outline's.
      - 92 tracks short
      - \-
      - 269,812 (bounding box)
+   * - slice run J
+     - link_slice
+     - 9ef0e9c (slice RTL and flow of run H; bench through the patched top RTL)
+     - whole sign-off: SIGNOFF OPEN, 26 groups passed, bench, coverage, mutants and gatesim open on the order run; views equal the committed ones
+     - sign-off +42.7
+     - 0
+     - +8.9 in sign-off
+     - none reported
+     - 0
+     - 18,639
+   * - top run 32, frozen top
+     - egress_merger
+     - 128e16f (RTL and flow of run 28), eight threads
+     - final; every round's figures those of run 28; routing stage left 20 violations, which the ECO's whole route clears
+     - +3.8 extracted
+     - 0
+     - +10.3 at SS in the flow's extraction
+     - none reported
+     - 0 after every round from the ECO on
+     - 269,812 (bounding box)
+   * - top run 32, ECO
+     - egress_merger
+     - 128e16f, eco/write_response.patch and flow/top/eco_function.tcl on the frozen final database
+     - whole sign-off from a clean clone (make signoff): SIGNOFF OPEN, 26 groups passed, bench, coverage, mutants, gatesim and levels open on the order run; 7 cells added, none moved; views equal the committed ones
+     - +4.0 extracted; sign-off +29.2
+     - 0
+     - +10.3 in the flow's extraction; +4.8 in sign-off
+     - none reported
+     - 0
+     - 269,812 (bounding box)
 
 Records
 -------
@@ -628,3 +658,4 @@ Records
 - *Output rate over a backlog: a fourth key from each slice (trial)*
 - *Top run 29: the later write response, and the ECO's route at a channel crossing*
 - *Top runs 30 and 31: the channel crossings*
+- *Top run 32: run 28 rebuilt, and the write response as an ECO*

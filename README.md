@@ -219,8 +219,8 @@ simulation and equivalence tools, their versions and which one runs each
 step are listed in tools/README.rst, the only folder that names them. The
 rest is open: OpenROAD for pictures and checks, Verilator for the testbench
 under sign-off, Rumur (Debian package rumur) for `make model`, SymbiYosys
-with Yices for `make formal-queues`, and ImageMagick for shrinking the
-pictures.
+with Yices for `make formal-queues`, GNU patch (Debian package patch) for
+the ECO's copy of the RTL, and ImageMagick for shrinking the pictures.
 
 ## Layout of the repository
 
